@@ -77,7 +77,8 @@ byte to the last.
 design has left reset, and from the edge that accepts the last byte of a
 read until the response's first byte has been offered on the status stream.
 It is high at every other time, so a command processor that sends no read
-can send a byte every cycle.
+can send a byte every cycle. On an idle status stream the response's first
+byte is offered within 4 edges of the read's last byte.
 
 Command packets
   .. list-table::
@@ -229,7 +230,7 @@ Register map
      - ``TRK_CFG``
      - RW
      - ``0x08C60400``
-     - bits 15:0 ``INTERVAL`` (dumps, 16 or more), 19:16 ``K1``, 23:20 ``K2``, 27:24 ``K3``
+     - bits 15:0 ``INTERVAL`` (dumps, 16 or more; smaller values are stored, and the loop is then undefined), 19:16 ``K1``, 23:20 ``K2``, 27:24 ``K3``
    * - ``0x12``
      - ``AID_RATIO``
      - RW
@@ -280,7 +281,7 @@ Register bits outside the fields read as 0 and are ignored on write.
        - a search has begun its first dwell and is not done
      * - 1
        - ``START_WAITING``
-       - a search start is remembered and has not begun
+       - a start has been taken and its search has not begun its first dwell
      * - 2
        - ``RESULT_WAITING``
        - a search is done and its result packet has not been sent to its last byte
@@ -289,7 +290,7 @@ Register bits outside the fields read as 0 and are ignored on write.
        - sticky, a chip value above 261,887 was written and ignored
      * - 4
        - ``START_IGNORED``
-       - sticky, a search start with a dwell count of 0, or a start while one was already remembered, was ignored
+       - sticky, a search start with a dwell count of 0, or a start while one was already waiting, was ignored
      * - 5
        - ``BAD_OPCODE``
        - sticky, a command packet began with an unknown byte
@@ -301,8 +302,8 @@ Register bits outside the fields read as 0 and are ignored on write.
   at the same edge as the clearing write stays set.
 
 Chip values
-  A write of a value above 261,887 to ``SRCH_CHIP``, ``TRK_AT`` or
-  ``TRK_CHIP`` leaves the register unchanged and sets
+  A write whose bits 17:0 hold a value above 261,887 to ``SRCH_CHIP``,
+  ``TRK_AT`` or ``TRK_CHIP`` leaves the register unchanged and sets
   ``STATUS.CHIP_REJECTED``. A write of exactly 261,887 is accepted.
 
 Requests that meet
@@ -316,8 +317,8 @@ Requests that meet
    * - A search parameter (``SRCH_CHIP``, ``SRCH_G1``, ``SRCH_G2``) is written during a search
      - The running search is unaffected, since the sequencer copied the values at its start. The next start uses the new values.
    * - ``SRCH_START`` while a search runs or a result waits
-     - The start is remembered (``START_WAITING``) and begins at the first swap after the result packet has been sent.
-   * - ``SRCH_START`` while a start is already remembered
+     - The start waits (``START_WAITING``) and begins at the first swap after the result packet has been sent.
+   * - ``SRCH_START`` while a start is already waiting, including a start on an idle sequencer that waits for its first swap
      - Ignored, ``START_IGNORED`` set.
    * - The status stream is stalled when a search ends
      - The result and its reference stay unchanged until the packet has been sent. No later search starts its first dwell before then.

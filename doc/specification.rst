@@ -65,12 +65,17 @@ Each bank replays the stored block once for each group of ``LANES`` phases.
    * - Phases per dwell
      - 4 x LANES x REPLAYS
      - 2,048
-   * - Replay length (cycles, upper bound)
+   * - Replay length (cycles)
      - 2,048 + 2 x LANES + 14
      - 2,190
-   * - Dwell length (cycles, upper bound)
-     - 128 + REPLAYS x (2,048 + 2 x LANES + 14)
-     - 17,648
+   * - Dwell length (cycles)
+     - 134 + REPLAYS x (2,048 + 2 x LANES + 14)
+     - 17,654
+
+A dwell starts with 134 cycles from the swap to the first replay: one to
+take the swap, one to load the generator, 128 window writes, and the wait
+that puts ``ctl_dwell_start`` 8 edges ahead of the first sample in the
+banks. The plan's estimate was 128 cycles.
 
 A dwell must end well inside the fill of the other buffer, so that normal
 operation never drops a block. The bound is 24,000 cycles, which is the
@@ -312,11 +317,14 @@ Result and reference
   offset from the local code NCO by 2W + p - h0 half chips, where h0 is the
   fill start as a half-chip index.
 
-  The result is held until the result packet has been sent to its last
-  byte. A search that is started while another runs, or while a result
-  waits, is remembered and begins at the first swap after that result has
-  been sent. Only one start is remembered. A further start while one waits
-  is ignored and flagged in ``STATUS``.
+  A start copies ``SRCH_CHIP``, ``SRCH_G1``, ``SRCH_G2`` and the dwell
+  count when it takes effect, into a single waiting slot. The waiting search
+  begins its first dwell at the first swap after that, once no search runs
+  and no result waits. A result is held until its packet has been sent to
+  the last byte, so a start made while a search runs, or while a result
+  waits, begins at the first swap after that result has been sent. A start
+  that takes effect while the slot is full is ignored and flagged in
+  ``STATUS``.
 
 Search bank
 -----------
@@ -378,7 +386,12 @@ Code NCO
   when ``TRACK`` is cleared.
 
   Starting the front end resets the code NCO to phase 0, count 0 and both
-  generators to their seeds. While ``RUN`` is 0 both NCOs hold their state.
+  generators to their seeds, and the carrier NCO's phase to 0. These are
+  also the reset values. While ``RUN`` is 0 both NCOs hold their state.
+
+  A live frequency or rate word that changes at edge e is first used by the
+  advance at edge e + 1, since every advance adds the word held before its
+  edge.
 
 Tracking load
   The command processor hands a search result to tracking by a load that
@@ -419,13 +432,16 @@ Loop update
      * - New carrier frequency
        - live frequency + (dc >>> K2)
      * - Carrier phase step
-       - dc >>> K1, added once to the carrier phase
+       - dc << K1, added once to the carrier phase
      * - aid
        - ((new carrier frequency - ``IF_WORD``) x ``AID_RATIO``) >>> 20, from the 48-bit signed product
      * - dll
        - dd >>> K3
 
-  The shifts are arithmetic. The absolute values and sums are formed in 34
+  The right shifts are arithmetic. The phase step shifts left, because the
+  discriminator counts in sample units while the phase counts in 2^-32 of a
+  cycle, so a right shift would leave the loop almost without a phase term.
+  The absolute values and sums are formed in 34
   bits and truncated to 32 after the shift. The carrier aid uses only the
   Doppler part of the carrier word, because ``IF_WORD`` is taken off first.
   Let E be the edge at which the code NCO enters the half chip after the
@@ -440,7 +456,9 @@ Downlink regenerator
 
 The regenerator shapes the tracked code for the 10-bit offset-binary DAC.
 From the code NCO state after edge e it takes the current chip c, the chip
-before it c', and the phase bits k = phase[31:29]. With A = ``DAC_AMP`` and
+before it c', and the phase bits k = phase[31:29]. The chip c' is the chip
+that the generators produced before their last change, which is a step, a
+restart at the code end, a tracking load or a start of the front end. With A = ``DAC_AMP`` and
 s = +1 for chip 0 and -1 for chip 1, the DAC sample is 512 + s(c) x A when
 c equals c', and 512 + s(c) x floor(A x R[k] / 256) when they differ, with
 R = (0, 181, 256, 256, 256, 256, 256, 256).
