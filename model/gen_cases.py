@@ -384,24 +384,33 @@ def case_code_end(positions):
              11: 101, 12: 113, 13: 120, 14: 126, 15: 2}
     order = [0, 1] + list(range(2, 16))
     order = [j for j in order if j in positions]
-    end = 400 + fill * len(order) + DWELL_BOUND + 900
-    adc = random_adc(end + 8, seed=3303)
+    fast_rate = 4 * NOMINAL_RATE
     run_at = 300
+
+    # Find the fill ends by a dry run of the NCO, with the code rate raised after the last search begins
+    last = len(order) - 1
+    dry = Channel(np.zeros(4), 400 + fill * (len(order) + 4))
+    dry.write(45, 'CODE_RATE', rate)
+    dry.write(run_at, 'CTRL', 1)
+    while len(dry.blocks) <= last:
+        dry.run_to(dry.edge + 200)
+    fast_at = dry.blocks[last]['end'] + 1000
+    dry.write(fast_at, 'CODE_RATE', fast_rate)
+    while len(dry.blocks) <= last + 4:
+        dry.run_to(dry.edge + 200)
+    end = dry.blocks[last + 4]['end'] + DWELL_BOUND + 1000
+    adc = random_adc(end + 8, seed=3303)
 
     # Keep only the first two dumps of one block, so that its energies tie
     tie_block = order.index(2) if 2 in order else None
     if tie_block is not None:
-        dry = Channel(np.zeros(4), end)
-        dry.write(45, 'CODE_RATE', rate)
-        dry.write(run_at, 'CTRL', 1)
-        while len(dry.blocks) <= tie_block:
-            dry.run_to(dry.edge + 1000)
         first = dry.blocks[tie_block - 1]['end']
         half = 2 * dry.count + (dry.phase >> 31)
         changes = [e for e in range(first + 1, first + 100) if half[e] != half[e - 1]]
         adc[changes[1] - 1:dry.blocks[tie_block]['end'] - 1] = 0
     case = Case('code_end', f'Code end: {len(order)} one-dwell searches whose windows cross '
-                            f'chip 261,887 at word positions {order}', adc, end)
+                            f'chip 261,887 at word positions {order}, then a 2-dwell search '
+                            f'with blocks dropped at four times the nominal code rate', adc, end)
     channel = case.channel
 
     # Configure a faster code so that blocks fill in about 18,700 cycles
@@ -433,7 +442,29 @@ def case_code_end(positions):
         if k == 2:
             case.write('STATUS', 0x08)
             case.read('STATUS', case.cursor + 20)
+
+    # Raise the code rate so that a fill is shorter than a dwell, and search across the drops
+    case.write('CODE_RATE', fast_rate, fast_at)
+    window = 200000
+    g1, g2 = code().state(window)
+    case.write('SRCH_CHIP', window)
+    case.write('SRCH_G1', g1)
+    case.write('SRCH_G2', g2)
+    case.write('SRCH_START', 2)
+    ends = [case.block_end(k) for k in range(last + 1, last + 5)]
+    if ends != [dry.blocks[k]['end'] for k in range(last + 1, last + 5)]:
+        raise ModelError('dry run and case disagree on the fill ends')
+    if channel.searcher.results[-1]['dwell_edges'] != [ends[1], ends[3]]:
+        raise ModelError('the 2-dwell search does not run on the blocks after the drops')
+
+    # Read the overruns in the second dwell, clear them, and read them after the search
+    case.read('OVERRUNS', ends[3] + 4000)
+    case.write('OVERRUNS', 0)
+    case.read('OVERRUNS', case.cursor + 200)
+    case.read('OVERRUNS', ends[3] + DWELL_BOUND + 750)
     case.notes.append(f'fill about {fill} cycles, CODE_RATE {rate:#010x}, tie block {tie_block}')
+    case.notes.append(f'CODE_RATE {fast_rate:#010x} at {fast_at}, fill ends {ends}, '
+                      f'dwells from {ends[1]} and {ends[3]}')
     return case
 
 
@@ -571,6 +602,9 @@ def case_result_hold():
     case.write('SRCH_G2', g2)
     case.write('SRCH_START', 1)
     case.write('SRCH_START', 2, case.cursor + 1000)
+
+    # Read the status while the result waits behind the held response
+    case.read('STATUS', case.cursor + 2000)
     end1 = case.block_end(1)
 
     # Read the status once the stream is released

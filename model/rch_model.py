@@ -407,8 +407,8 @@ class Channel:
                 raise ModelError('CAR_FREQ written while running is not scheduled')
             self.car_live = self.reg['CAR_FREQ']
         elif name == 'CODE_RATE':
-            if self.running:
-                raise ModelError('CODE_RATE written while running is not scheduled')
+            if self.running and (self.reg['CTRL'] >> 1 & 1 or self.aid or self.dll):
+                raise ModelError('CODE_RATE written while tracking is not scheduled')
             self.code_live = (self.reg['CODE_RATE'] + self.aid + self.dll) & MASK32
         elif name == 'SRCH_START':
             self.searcher.start(edge, value & 0xF, accepted)
@@ -705,7 +705,7 @@ class Channel:
                 busy.append((result['done'][0] - 10, high + 10))
         commands = sorted(c for c in self.commands if c[1] != 'O')
         free_from = 40
-        pending_until = None
+        held = []
         for edge, kind, address, value in commands:
             first = edge - (5 if kind == 'W' else 1)
             if first < free_from:
@@ -714,21 +714,33 @@ class Channel:
                 free_from = edge + 1
                 continue
             stream_busy = any(low <= t <= high for low, high in busy for t in (edge, edge + 20))
-            if pending_until is not None and edge <= pending_until:
-                raise ModelError(f'read at {edge} while an earlier response is held')
-            if self.ready_at(edge + 3):
-                if stream_busy:
-                    free_from = max(high for low, high in busy if low <= edge + 20 and high >= edge) + 20
-                else:
-                    free_from = edge + 30
-            else:
-                if stream_busy:
-                    raise ModelError(f'read at {edge} while the status stream is held by a result')
-                free_from = edge + 30
+            ahead = [sent for sent in held if sent >= edge]
+            ready = self.ready_at(edge + 3)
+            release = edge
+            if not ready:
                 release = min((c for c, level in self.ready_changes if c > edge and level), default=None)
                 if release is None:
                     raise ModelError(f'read at {edge} is never answered')
-                pending_until = release + RESPONSE_BYTES + 4
+
+            # Offer the response at once on a free stream, even when it is held
+            if not ahead and not stream_busy:
+                free_from = edge + 30
+                if not ready:
+                    held.append(release + RESPONSE_BYTES + 4)
+                continue
+
+            # Wait for the result being sent
+            if ready and not ahead:
+                free_from = max(high for low, high in busy if low <= edge + 20 and high >= edge) + 20
+                continue
+
+            # Queue behind the held response and any result that can go first.
+            # The command stream stays held until this response is offered.
+            results = sum(1 for low, high in busy if high >= edge and low <= release + 200)
+            waiting = RESPONSE_BYTES * len(ahead) + RESULT_BYTES * results + PACKET_SLACK
+            offered = self.ready_edges_after(edge, waiting)
+            free_from = offered + 20
+            held.append(offered + RESPONSE_BYTES + 4)
 
 
 class Searcher:
@@ -788,7 +800,14 @@ class Searcher:
         for change, level in channel.ready_changes:
             if change <= done_low and not level:
                 held_from = min(held_from, change)
-        queued = sum(1 for edge, _ in channel.reads if held_from <= edge <= done_high + 400)
+        queued_until = done_high + 400
+
+        # Count reads made while the stream stays held past the search end, which may go first
+        if not channel.ready_at(done_high):
+            release = min((c for c, level in channel.ready_changes if c > done_high and level),
+                          default=done_high)
+            queued_until = max(queued_until, release + 400)
+        queued = sum(1 for edge, _ in channel.reads if held_from <= edge <= queued_until)
         high = channel.ready_edges_after(done_high, RESULT_BYTES + RESPONSE_BYTES * queued + PACKET_SLACK)
         return low, high
 
