@@ -320,7 +320,7 @@ def case_workload():
 
 def case_replays():
     # Register reset values and fields, then a 2-dwell and a 1-dwell search back to back
-    end = 136000
+    end = 141000
     adc = random_adc(end + 8, seed=2202)
     case = Case('replays', 'Replays: reset values, register fields, 2-dwell search then a '
                            'remembered 1-dwell search', adc, end)
@@ -378,13 +378,13 @@ def case_replays():
 
 def case_code_end(positions):
     # One-dwell searches whose windows cross the code end at each position of a word
-    fill = 18700
+    fill = 23000
     rate = round(1024 * 2 ** 32 / fill)
     words = {0: 127, 1: 0, 2: 1, 3: 5, 4: 17, 5: 31, 6: 46, 7: 63, 8: 64, 9: 77, 10: 90,
              11: 101, 12: 113, 13: 120, 14: 126, 15: 2}
     order = [0, 1] + list(range(2, 16))
     order = [j for j in order if j in positions]
-    fast_rate = 4 * NOMINAL_RATE
+    fast_rate = round(2.5 * NOMINAL_RATE)
     run_at = 300
 
     # Find the fill ends by a dry run of the NCO, with the code rate raised after the last search begins
@@ -410,10 +410,10 @@ def case_code_end(positions):
         adc[changes[1] - 1:dry.blocks[tie_block]['end'] - 1] = 0
     case = Case('code_end', f'Code end: {len(order)} one-dwell searches whose windows cross '
                             f'chip 261,887 at word positions {order}, then a 2-dwell search '
-                            f'with blocks dropped at four times the nominal code rate', adc, end)
+                            f'with a block dropped at 2.5 times the nominal code rate', adc, end)
     channel = case.channel
 
-    # Configure a faster code so that blocks fill in about 18,700 cycles
+    # Configure a faster code so that blocks fill in about 23,000 cycles
     if case.write('CODE_RATE', rate) != 45:
         raise ModelError('CODE_RATE write moved from the dry run')
     case.write('CAR_FREQ', carrier_word(-21.7e6))

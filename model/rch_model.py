@@ -3,7 +3,7 @@
 import numpy as np
 
 # Bank size
-LANES = 64
+LANES = 48
 REPLAYS = 512 // LANES
 PHASES = 4 * LANES * REPLAYS
 BANK_PHASES = LANES * REPLAYS
@@ -19,8 +19,8 @@ CHIP_MASK = 0x3FFFF
 BLOCK = 2048
 WINDOW_CHIPS = 2048
 SNAPSHOT_CHIP = 1024
-DWELL_MIN = 128 + REPLAYS * 2048
-DWELL_BOUND = 128 + REPLAYS * (2048 + 2 * LANES + 14)
+DWELL_MIN = 134 + REPLAYS * 2048
+DWELL_BOUND = 134 + REPLAYS * (2048 + 2 * LANES + 14)
 ENERGY_MAX = 0xFFFFFFFF
 RESULT_BYTES = 104
 RESPONSE_BYTES = 6
@@ -923,7 +923,7 @@ def self_test():
     sample_q = rng.randint(-7, 8, size=BLOCK)
     chips = rng.randint(0, 2, size=WINDOW_CHIPS).astype(np.uint8)
     energy = correlate(sample_i, sample_q, chips)
-    for p in (0, 1, 63, 64, 511, 512, 1023, 1537, 2046, 2047):
+    for p in (0, 1, LANES - 1, LANES, BANK_PHASES - 1, BANK_PHASES, 1023, PHASES - 2, PHASES - 1):
         acc_i = acc_q = 0
         for n in range(BLOCK):
             sign = 1 - 2 * int(chips[(n + p) // 2])

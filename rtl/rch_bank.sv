@@ -199,7 +199,9 @@ module rch_bank
     end
   end
 
-  // Gate the replica taps, the accumulators and the dump path
+  // Gate the replica taps, the accumulators and the dump path.
+  // The lane and dump gates also open during reset, because a simulator sees no reset edge at
+  // time zero and would otherwise leave the registers behind a closed gate uncleared.
   rch_clock_gate u_gate_taps (
     .clk_core    (clk_core),
     .enable      (word_shift | sample_valid),
@@ -209,19 +211,19 @@ module rch_bank
 
   rch_clock_gate u_gate_lanes (
     .clk_core    (clk_core),
-    .enable      (sample_valid | (dumping & dump_odd)),
+    .enable      (sample_valid | (dumping & dump_odd) | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (clk_lanes)
   );
 
   rch_clock_gate u_gate_dump (
     .clk_core    (clk_core),
-    .enable      (dump_busy | (in_start & in_last_dwell)),
+    .enable      (dump_busy | (in_start & in_last_dwell) | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (clk_dump)
   );
 
-  // Replica store, written in the window load and read for the taps
+  // Keep the window, written in the load and read for the taps
   rch_sram_256x16 u_replica (
     .clk_core (clk_core),
     .cs       (in_rep_en | replica_read),
@@ -246,7 +248,7 @@ module rch_bank
     .taps         (taps)
   );
 
-  // Lanes
+  // Accumulate the samples in the lanes
   rch_bank_lanes u_lanes (
     .clk_core        (clk_core),
     .clk_lanes       (clk_lanes),
@@ -258,7 +260,7 @@ module rch_bank
     .head_q          (head_q)
   );
 
-  // Energy store, read and written on alternate cycles of the dump
+  // Keep the energies, read and written on alternate cycles of the dump
   rch_sram_512x32 u_energy (
     .clk_core (clk_core),
     .cs       (energy_cs),
@@ -291,7 +293,7 @@ module rch_bank
     .final_write (final_write)
   );
 
-  // Best four of the last dwell
+  // Keep the best four of the last dwell
   rch_bank_best u_best (
     .clk_dump    (clk_dump),
     .reset_n     (reset_n),

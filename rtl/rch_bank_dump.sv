@@ -1,8 +1,6 @@
 // Search bank dump and energy path
 
-module rch_bank_dump
-  import rch_pkg::*;
-(
+module rch_bank_dump (
   input  logic        clk_core,
   input  logic        clk_dump,
   input  logic        reset_n,

@@ -42,7 +42,10 @@ module rch_bank_replica
   // Choose the phase base of the replay to prime
   assign next_base = dwell_start ? bank_base : base + 11'(LANES);
 
-  // Issue the priming reads, then one read after each word reload
+  // Issue the priming reads, then one read after each word reload.
+  // Priming ends SLOTS + 5 edges after the registered dwell start, in time for a first sample
+  // 8 cycles later while LANES is at most 128. The reads run one word ahead of the taps, so the
+  // last reads of a replay fetch words beyond the window that no lane uses.
   assign prime_read = priming && (prime_count < 3'(PRIME_READS));
   assign read_en = prime_read | stream_read;
   assign word_shift = priming && (prime_count >= 3'd3);

@@ -3,7 +3,7 @@
 package rch_pkg;
 
   // Search bank size
-  localparam int LANES = 64;
+  localparam int LANES = 48;
   localparam int REPLAYS = 512 / LANES;
 
   // Code length and generator seeds

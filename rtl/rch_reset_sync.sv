@@ -12,11 +12,21 @@ module rch_reset_sync #(
   logic [STAGES-1:0] stage;
 
   // Assert at once, release on the clock
-  always_ff @(posedge clk_core or negedge arst_n) begin
-    if (!arst_n) begin
-      stage <= '0;
-    end else begin
-      stage <= (stage << 1) | STAGES'(1);
+  if (STAGES == 1) begin : g_single
+    always_ff @(posedge clk_core or negedge arst_n) begin
+      if (!arst_n) begin
+        stage <= 1'b0;
+      end else begin
+        stage <= 1'b1;
+      end
+    end
+  end else begin : g_chain
+    always_ff @(posedge clk_core or negedge arst_n) begin
+      if (!arst_n) begin
+        stage <= '0;
+      end else begin
+        stage <= {stage[STAGES-2:0], 1'b1};
+      end
     end
   end
 
