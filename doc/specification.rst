@@ -4,7 +4,7 @@ Charlock-RCH specification
 Charlock-RCH is the ranging channel of a near-Earth and lunar spread-spectrum
 transponder. It takes 8-bit IF samples from the converter macro at 115 Msps,
 removes the carrier, stores two complex 4-bit samples per chip, and searches
-2,048 code phases of each stored block in four identical search banks. A
+1,920 code phases of each stored block in four identical search banks. A
 tracking unit then follows the code and the carrier, and a downlink
 regenerator sends the tracked code back out through the converter's 10-bit
 DAC. The command processor configures the channel and collects its results
@@ -34,13 +34,13 @@ Design at a glance
    * - Partition
      - ``rch_bank``, about 17,000 cells, one 256x16 replica store and one 512x32 energy store, placed four times (``u_bank0`` to ``u_bank3``)
    * - Lanes per bank
-     - ``LANES`` = 64, set from the cell count of the first synthesis
+     - ``LANES`` = 48, set from the cell count of the first synthesis
    * - Code
      - Gold-type, 261,888 chips, about 3.081 Mcps (37.33 cycles a chip)
    * - Block
      - 2,048 complex 4-bit samples at half-chip spacing, 1,024 chips
    * - Phases per dwell
-     - 2,048 at 64 lanes
+     - 1,920 at 48 lanes
 
 Schedule numbers
 ----------------
@@ -52,25 +52,30 @@ round(3,081,035 / 115e6 x 2^32) = 115,069,094 (``0x06DBD0A6``). A block of
 2,048 half chips takes 38,236 cycles to fill.
 
 Each bank replays the stored block once for each group of ``LANES`` phases.
+The lane count was set at the first synthesis of the bank. At 64 lanes the
+bank came to 25,735 cells, of which the lane array took 20,612, about 322
+cells a lane. The lowest accepted count, 48 lanes, gives about 20,600
+cells, which is the nearest to the planned 17,000 that the accepted range
+allows, so the bank stays about 20% above its estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Formula
-     - At 64 lanes
+     - At 48 lanes
    * - Replays per dwell ``REPLAYS``
      - floor(512 / LANES)
-     - 8
+     - 10
    * - Phases per dwell
      - 4 x LANES x REPLAYS
-     - 2,048
+     - 1,920
    * - Replay length (cycles)
      - 2,048 + 2 x LANES + 14
-     - 2,190
+     - 2,158
    * - Dwell length (cycles)
      - 134 + REPLAYS x (2,048 + 2 x LANES + 14)
-     - 17,654
+     - 21,714
 
 A dwell starts with 134 cycles from the swap to the first replay: one to
 take the swap, one to load the generator, 128 window writes, and the wait
