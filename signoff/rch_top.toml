@@ -2,6 +2,9 @@ include = "signoff/rch_top.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/flow"
+
 # Kit memories
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -15,6 +18,12 @@ name = "rch_conv"
 lef = "views/rch_conv.lef"
 lib = { slow = "views/rch_conv_slow.lib", typical = "views/rch_conv_typ.lib", fast = "views/rch_conv_fast.lib" }
 model = ["tb/rch_conv_model.sv"]
+
+# Hardened search bank, placed four times
+[[macro]]
+name = "rch_bank"
+lef = "$flow/results/ihp-sg13g2/rch_bank/base/rch_bank.lef"
+lib = { slow = "$flow/results/ihp-sg13g2/rch_bank/base/rch_bank_slow.lib", typical = "$flow/results/ihp-sg13g2/rch_bank/base/rch_bank_typ.lib", fast = "$flow/results/ihp-sg13g2/rch_bank/base/rch_bank_fast.lib" }
 
 # Modes
 [[mode]]
@@ -33,3 +42,20 @@ sdc = ["constraints/rch_top_shift.sdc"]
 [[timing.analog_port]]
 name = ["ana_if_p", "ana_if_n", "ana_dac_p", "ana_dac_n"]
 reason = "analog IF input and DAC output, wired straight to the converter's own pins"
+
+# Chain ends outside shift, at the west edge's budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+# Reset from the tester through the bypass multiplexers in capture
+[[timing.port]]
+name = "rst_n"
+modes = ["capture"]
+input_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 15

@@ -1,0 +1,13 @@
+# Bank, implementation constraints
+
+# Leave test_mode and scan_en free, so that one session at the functional
+# period covers the functional, capture and shift paths and repairs hold on all.
+set clk_core_period 8.695
+source constraints/clk_core.sdc
+source constraints/rch_bank_drive.sdc
+source constraints/rch_bank_ports.sdc
+source constraints/rch_bank_scan.sdc
+
+# Time reset as in capture
+set_input_delay {*}$outside -max 6.0 [get_ports rst_n]
+set_input_delay {*}$outside -min -2.1 [get_ports rst_n]

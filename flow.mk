@@ -1,0 +1,102 @@
+# Flow targets
+
+FLOW_WORK ?= build/flow
+FLOW_VARIANT ?= base
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT)
+BANK_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=flow/rch_bank/config.mk
+TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=flow/rch_top/config.mk
+BANK_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rch_bank/$(FLOW_VARIANT)
+TOP_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rch_top/$(FLOW_VARIANT)
+
+.PHONY: conv-views conv-check bank-synth bank-outline bank-floorplan bank-place bank-abstract \
+        top-synth top-outline top-floorplan top-place floorplan-check floorplan-check-bad \
+        bank-report top-report bank-image top-image
+
+# Converter views
+conv-views:
+	tclsh views/rch_conv_views.tcl
+
+conv-check:
+	mkdir -p $(FLOW_WORK)/views_check
+	CHECK_DIR=$(FLOW_WORK)/views_check sta -no_init -exit views/check_views.tcl
+	CHECK_DIR=$(FLOW_WORK)/views_check openroad -no_init -exit views/check_views.tcl
+
+# Bank: each stage keeps its database, so a stage reruns alone with do-STAGE
+bank-synth:
+	$(BANK_FLOW) synth
+
+$(BANK_RESULTS)/outline.mk: $(BANK_RESULTS)/1_synth.odb flow/rch_bank/outline.tcl
+	$(BANK_FLOW) run RUN_SCRIPT=flow/rch_bank/outline.tcl
+	test -f $@
+	$(BANK_FLOW) clean_floorplan clean_place
+
+bank-outline: bank-synth
+	$(MAKE) --no-print-directory -f flow.mk $(BANK_RESULTS)/outline.mk
+
+bank-floorplan: bank-outline
+	$(BANK_FLOW) floorplan
+
+bank-place: bank-floorplan
+	$(BANK_FLOW) place
+
+# Bank timing views, one corner a session
+BANK_VIEWS = $(BANK_RESULTS)/rch_bank.lef $(foreach corner,slow typ fast,$(BANK_RESULTS)/rch_bank_$(corner).lib)
+
+$(BANK_VIEWS) &: $(BANK_RESULTS)/3_place.odb flow/rch_bank/abstract.tcl $(wildcard constraints/*.sdc)
+	for corner in slow typ fast; do \
+	  RCH_TIMING_VIEW=1 $(BANK_FLOW) run RUN_SCRIPT=flow/rch_bank/abstract.tcl ABSTRACT_CORNER=$$corner; \
+	done
+	for view in $(BANK_VIEWS); do \
+	  test $$view -nt $(BANK_RESULTS)/3_place.odb || { echo "stale $$view"; exit 1; }; \
+	done
+
+bank-abstract: bank-place
+	$(MAKE) --no-print-directory -f flow.mk $(BANK_VIEWS)
+
+# Top level on the bank's views
+top-synth: bank-abstract
+	$(TOP_FLOW) synth
+
+$(TOP_RESULTS)/outline.mk: $(BANK_RESULTS)/rch_bank.lef flow/rch_top/outline.tcl
+	mkdir -p $(TOP_RESULTS)
+	BANK_LEF=$(BANK_RESULTS)/rch_bank.lef OUTLINE=$@ tclsh flow/rch_top/outline.tcl
+	$(TOP_FLOW) clean_floorplan clean_place
+
+top-outline: bank-abstract
+	$(MAKE) --no-print-directory -f flow.mk $(TOP_RESULTS)/outline.mk
+
+top-floorplan: top-synth top-outline
+	$(TOP_FLOW) floorplan
+
+top-place: top-floorplan
+	$(TOP_FLOW) place
+
+# Floorplan and scan targets on the placed databases
+floorplan-check:
+	CHECK_LEVEL=rch_bank CHECK_ODB=$(BANK_RESULTS)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	CHECK_LEVEL=rch_top CHECK_ODB=$(TOP_RESULTS)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Run the check against deliberately wrong targets, which must fail
+floorplan-check-bad:
+	! CHECK_WRONG=1 CHECK_LEVEL=rch_bank CHECK_ODB=$(BANK_RESULTS)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	! CHECK_WRONG=1 CHECK_LEVEL=rch_top CHECK_ODB=$(TOP_RESULTS)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Placed summaries
+bank-report:
+	$(BANK_FLOW) run RUN_SCRIPT=flow/report_placed.tcl RUN_LOG_NAME_STEM=placed_summary
+
+top-report:
+	$(TOP_FLOW) run RUN_SCRIPT=flow/report_placed.tcl RUN_LOG_NAME_STEM=placed_summary
+
+# Layout pictures of the placed levels
+IMAGE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+             $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+             $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
+             views/rch_conv.lef $(BANK_RESULTS)/rch_bank.lef
+
+bank-image top-image: %-image:
+	mkdir -p $(FLOW_WORK)/images
+	IMAGE_ODB=$(FLOW_WORK)/results/ihp-sg13g2/rch_$*/$(FLOW_VARIANT)/3_place.odb IMAGE_DEF=$(FLOW_WORK)/images/rch_$*.def \
+	  openroad -no_init -exit flow/write_def.tcl
+	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(FLOW_WORK)/images/rch_$*.def IMAGE_PNG=$(FLOW_WORK)/images/rch_$*.png \
+	  klayout -zz -r flow/layout_image.py

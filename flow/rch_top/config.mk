@@ -1,0 +1,39 @@
+# Top level flow settings
+
+export DESIGN_NAME = rch_top
+export DESIGN_NICKNAME = rch_top
+include flow/common.mk
+
+# The bank comes in through its views, so its own module is left out
+export VERILOG_FILES ?= $(filter-out rtl/rch_bank.sv,$(sort $(wildcard rtl/*.sv))) views/rch_conv.v
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = constraints/rch_top_flow.sdc
+export RCH_SDC = $(SDC_FILE)
+
+# Hardened banks and the converter, read through their views
+BANK_VIEWS = $(WORK_HOME)/results/$(PLATFORM)/rch_bank/$(FLOW_VARIANT)
+export SYNTH_BLACKBOXES = rch_bank
+export ADDITIONAL_LEFS += $(BANK_VIEWS)/rch_bank.lef views/rch_conv.lef
+export ADDITIONAL_SLOW_LIBS += $(BANK_VIEWS)/rch_bank_slow.lib views/rch_conv_slow.lib
+export ADDITIONAL_TYP_LIBS += $(BANK_VIEWS)/rch_bank_typ.lib views/rch_conv_typ.lib
+export ADDITIONAL_FAST_LIBS += $(BANK_VIEWS)/rch_bank_fast.lib views/rch_conv_fast.lib
+
+# Outline, derived from the bank outline by flow/rch_top/outline.tcl
+-include $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/outline.mk
+
+# Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Floorplan hooks
+export FOOTPRINT_TCL = flow/rch_top/footprint.tcl
+export POST_FLOORPLAN_TCL = flow/rch_top/floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/rch_top/macros.tcl
+export TAPCELL_TCL = flow/rch_top/tapcell.tcl
+export PDN_TCL = flow/rch_top/pdn.tcl
+
+export PLACE_DENSITY = 0.60
+
+# Skip the optimizer after legalization, which leaves cells off their sites
+# on this floorplan (DPL-0006, DPL-0033)
+export ENABLE_DPO = 0

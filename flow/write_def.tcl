@@ -1,0 +1,4 @@
+# Placed database to DEF
+
+read_db $::env(IMAGE_ODB)
+write_def $::env(IMAGE_DEF)

@@ -1,0 +1,273 @@
+# Floorplan and scan check
+
+source flow/pin_side.tcl
+
+set level $::env(CHECK_LEVEL)
+set odb_file $::env(CHECK_ODB)
+set wrong [expr {[info exists ::env(CHECK_WRONG)] && $::env(CHECK_WRONG)}]
+set failures 0
+
+proc check {name ok detail} {
+    global failures
+    puts [format "%-4s %-34s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    if {!$ok} {
+        incr failures
+    }
+}
+
+proc microns {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+# Read a setting from the level's flow configuration
+proc flow_setting {level name} {
+    set stream [open flow/$level/config.mk]
+    set text [read $stream]
+    close $stream
+    if {![regexp -line "^export $name\\s*\\??=\\s*(.*)$" $text -> value]} {
+        return ""
+    }
+    return [string trim $value]
+}
+
+puts "checking $level in $odb_file"
+read_db $odb_file
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Sort the instances into cells, flops and macros
+set cells {}
+set macros {}
+set cell_area 0.0
+set plain_flops {}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        continue
+    }
+    lappend cells $inst
+    set cell_area [expr {$cell_area + $area}]
+    set name [$master getName]
+    if {[string match sg13g2_sdf* $name]} {
+        incr scan_flops
+    } elseif {[string match sg13g2_df* $name]} {
+        lappend plain_flops [$inst getName]
+    }
+}
+set macro_area 0.0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set macro_area [expr {$macro_area + [microns [$box getDX]] * [microns [$box getDY]]}]
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+# Find the macros of a master pattern, in name order
+proc macros_of {macros pattern} {
+    set found {}
+    foreach inst $macros {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
+}
+
+# Count standard cells that overlap a box grown by a margin
+proc cells_within {cells box margin} {
+    set grow [ord::microns_to_dbu $margin]
+    set count 0
+    foreach inst $cells {
+        set cell [$inst getBBox]
+        if {[$cell xMax] > [$box xMin] - $grow && [$cell xMin] < [$box xMax] + $grow &&
+            [$cell yMax] > [$box yMin] - $grow && [$cell yMin] < [$box yMax] + $grow} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Give the edge that a port's pin lies on
+proc port_edge {bterm die} {
+    set box [$bterm getBBox]
+    if {[$box xMin] <= [$die xMin]} { return W }
+    if {[$box xMax] >= [$die xMax]} { return E }
+    if {[$box yMin] <= [$die yMin]} { return S }
+    if {[$box yMax] >= [$die yMax]} { return N }
+    return inside
+}
+
+# Hold a group of ports to one edge
+proc check_ports {block die pattern edge} {
+    set wrong_ports {}
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]] || [$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        incr count
+        if {[port_edge $bterm $die] ne $edge} {
+            lappend wrong_ports [$bterm getName]
+        }
+    }
+    check "pins $pattern on edge $edge" [expr {$count > 0 && ![llength $wrong_ports]}] \
+        "$count pins, [llength $wrong_ports] elsewhere [lrange $wrong_ports 0 3]"
+}
+
+# Give the highest routing layer of a port's pins
+proc pin_layers {block sig_types} {
+    set layers {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni $sig_types} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                dict set layers [[$box getTechLayer] getName] 1
+            }
+        }
+    }
+    return [dict keys $layers]
+}
+
+# Scan replacement: every flop is a scan flop once scan_replace has run
+check "scan flops" [expr {$scan_flops > 0 && ![llength $plain_flops]}] \
+    "$scan_flops scan flops, [llength $plain_flops] plain [lrange $plain_flops 0 2]"
+
+if {$level eq "rch_bank"} {
+    # Utilization and outline
+    set target [expr {$wrong ? 80.0 : 53.0}]
+    check "utilization near $target%" [expr {abs($utilization - $target) <= 7.0}] \
+        [format "%.1f%% of a %.0f x %.0f um core" $utilization [microns [$core dx]] [microns [$core dy]]]
+    set aspect [expr {double([$core dx]) / [$core dy]}]
+    check "outline about 1.5:1" [expr {$aspect > 1.4 && $aspect < 1.6}] [format "%.2f:1" $aspect]
+
+    # Pins on the east edge near the south corner
+    set edge [expr {$wrong ? "W" : "E"}]
+    check_ports $block $die * $edge
+    set highest 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            set highest [expr {max($highest, [[$bterm getBBox] yMax])}]
+        }
+    }
+    check "pins in the south quarter" [expr {$highest < [$die yMin] + [$die dy] / 4}] \
+        [format "highest pin at %.1f um" [microns $highest]]
+
+    # Stores on the west edge, turned toward the lanes, with their halo
+    foreach inst $macros {
+        set box [$inst getBBox]
+        check "[$inst getName] pins face E" [expr {[pin_side $inst] eq "E"}] \
+            "[$inst getOrient], pins on [pin_side $inst]"
+        check "[$inst getName] flush west" [expr {[$box xMin] == [$core xMin]}] \
+            [format "x %.2f, core %.2f" [microns [$box xMin]] [microns [$core xMin]]]
+        set intruders [cells_within $cells $box 5.0]
+        check "[$inst getName] halo clear" [expr {$intruders == 0}] "$intruders cells within 5 um"
+    }
+
+    # Layers: signals to Metal4, supplies on TopMetal1
+    set max_layer [flow_setting rch_bank MAX_ROUTING_LAYER]
+    check "MAX_ROUTING_LAYER Metal4" [expr {$max_layer eq "Metal4"}] $max_layer
+    set signal_layers [pin_layers $block {SIGNAL CLOCK}]
+    check "signal pins at or below Metal4" [expr {[llength [lsearch -all -inline -regexp $signal_layers {Metal5|TopMetal}]] == 0}] $signal_layers
+    set supply_layers [pin_layers $block {POWER GROUND}]
+    check "supply pins on TopMetal1" [expr {$supply_layers eq "TopMetal1"}] $supply_layers
+} else {
+    # Die from the bank outlines, with the band, margins and channels that
+    # the outline step wrote beside the database
+    set stream [open [file join [file dirname $odb_file] outline.mk]]
+    set outline [read $stream]
+    close $stream
+    regexp -line {^export RCH_BAND = (.*)$} $outline -> band
+    regexp -line {^export RCH_MARGIN = (\S+) (\S+)$} $outline -> margin_x margin_north
+    regexp -line {^export RCH_CHANNEL = (\S+) (\S+)$} $outline -> channel_x channel_y
+    set banks [macros_of $macros rch_bank]
+    set bank_master [[lindex $banks 0] getMaster]
+    set expected_width [expr {2 * [microns [$bank_master getWidth]] + 2 * $margin_x + $channel_x}]
+    set expected_height [expr {$band + 2 * [microns [$bank_master getHeight]] + $channel_y + $margin_north}]
+    check "die from the bank outlines" [expr {abs([microns [$die dx]] - $expected_width) < 0.01 &&
+        abs([microns [$die dy]] - $expected_height) < 0.01}] \
+        [format "%.2f x %.2f um" [microns [$die dx]] [microns [$die dy]]]
+    check "utilization" [expr {$utilization < 100.0}] [format "%.1f%% with the banks" $utilization]
+
+    # Banks in a 2 by 2 array, west column R0, east column MY, pins to the channel
+    set index 0
+    foreach bank $banks {
+        set column [expr {$index % 2}]
+        set orient [expr {$column == 0 ? "R0" : "MY"}]
+        set facing [expr {$column == 0 ? "E" : "W"}]
+        if {$wrong && $index == 0} {
+            set orient MY
+        }
+        check "[$bank getName] $orient, pins $facing" \
+            [expr {[$bank getOrient] eq $orient && [pin_side $bank] eq $facing}] \
+            "[$bank getOrient], pins on [pin_side $bank]"
+        incr index
+    }
+
+    # Converter at the south edge centre, with its keep-out and blockages
+    set converter [$block findInst u_conv]
+    set box [$converter getBBox]
+    set centre_offset [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0)}]
+    check "u_conv R0 on the south edge" [expr {[$converter getOrient] eq "R0" && [$box yMin] == [$die yMin] &&
+        $centre_offset < [ord::microns_to_dbu 1.0]}] \
+        [format "%s at %.2f %.2f" [$converter getOrient] [microns [$box xMin]] [microns [$box yMin]]]
+    set intruders [cells_within $cells $box 15.0]
+    check "u_conv 15 um keep-out" [expr {$intruders == 0}] "$intruders cells within 15 um"
+    set blocked {}
+    foreach obstruction [$block getObstructions] {
+        set obstruction_box [$obstruction getBBox]
+        if {[$obstruction_box xMin] >= [$box xMin] && [$obstruction_box xMax] <= [$box xMax] &&
+            [$obstruction_box yMin] >= [$box yMin] && [$obstruction_box yMax] <= [$box yMax]} {
+            dict set blocked [[$obstruction_box getTechLayer] getName] 1
+        }
+    }
+    check "u_conv routing blocked" [expr {[dict size $blocked] == 7}] "[dict size $blocked] layers: [dict keys $blocked]"
+
+    # Stores on either side of the front end, pins facing it
+    foreach store [macros_of $macros RM_IHPSG13_1P_512x32_*] {
+        set store_box [$store getBBox]
+        set facing [expr {[$store_box xMax] <= [$box xMin] ? "E" : "W"}]
+        check "[$store getName] pins face $facing" [expr {[pin_side $store] eq $facing}] \
+            "[$store getOrient], pins on [pin_side $store]"
+        set intruders [cells_within $cells $store_box 5.0]
+        check "[$store getName] halo clear" [expr {$intruders == 0}] "$intruders cells within 5 um"
+    }
+
+    # Pin sides
+    check_ports $block $die pkt_* [expr {$wrong ? "E" : "W"}]
+    check_ports $block $die tlm_* E
+    check_ports $block $die clk_core S
+    check_ports $block $die ana_* S
+
+    # Layers: signals to Metal5, converter supplies on TopMetal2
+    set max_layer [flow_setting rch_top MAX_ROUTING_LAYER]
+    check "MAX_ROUTING_LAYER Metal5" [expr {$max_layer eq "Metal5"}] $max_layer
+    set signal_layers [pin_layers $block {SIGNAL CLOCK ANALOG}]
+    check "signal pins at or below Metal5" [expr {[llength [lsearch -all -inline -regexp $signal_layers {TopMetal}]] == 0}] $signal_layers
+    foreach net_name {VDDA VSSA} {
+        set net [$block findNet $net_name]
+        set layers {}
+        if {$net ne "NULL"} {
+            foreach bterm [$net getBTerms] {
+                foreach bpin [$bterm getBPins] {
+                    foreach pin_box [$bpin getBoxes] {
+                        lappend layers [[$pin_box getTechLayer] getName]
+                    }
+                }
+            }
+        }
+        check "$net_name fed on TopMetal2" [expr {[lsort -unique $layers] eq "TopMetal2"}] $layers
+    }
+}
+
+if {$failures} {
+    puts "floorplan check: $failures failures"
+    exit 1
+}
+puts "floorplan check: pass"
+exit 0

@@ -1,0 +1,105 @@
+include = "signoff/rch_bank.limits.toml"
+design = "designs/rch_bank.json"
+patience = 3
+
+# Kit memories
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# Converter model for the top-level bench that tests the bank in place
+[[macro]]
+name = "rch_conv"
+model = ["tb/rch_conv_model.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rch_bank_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rch_bank_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rch_bank_shift.sdc"]
+
+# Inputs from the top, with the boundary skew as hold debt (floorplan description, bank port budgets)
+[[timing.port]]
+name = "bcast_*"
+modes = ["func", "capture", "shift"]
+input_ns = [-2.1, 1.5]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "rep_*"
+modes = ["func", "capture", "shift"]
+input_ns = [-2.1, 1.5]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["func", "capture", "shift"]
+input_ns = [-2.1, 1.5]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+# Results back to the packet unit, losing the boundary skew for setup
+[[timing.port]]
+name = "res_*"
+modes = ["func", "capture", "shift"]
+input_ns = [-2.1, 1.5]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+# Registered reset copy from the top
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [-2.1, 1.5]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+# Reset from the top's rst_n port through the bypass muxes in the test modes
+[[timing.port]]
+name = "rst_n"
+modes = ["capture"]
+input_ns = [-2.1, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [-2.1, 11.7]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+# Chain ends, which feed the top's own registers
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "shift"]
+input_ns = [-2.1, 1.5]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+# Drive and load of every other port
+[[timing.port]]
+name = "*"
+modes = ["func", "capture"]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+# Every port during scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+driver = "sg13g2_buf_4"
+load_ff = 15
