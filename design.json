@@ -71,6 +71,7 @@
   "spec": "doc/specification.rst",
   "model": "model/rch_model.py",
   "macros": [
+    "rch_bank",
     "rch_conv",
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x16_c2_bm_bist"

@@ -7,3 +7,6 @@ repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -sequence "unbuffer,siz
 # Legalize what the repair moved or added
 detailed_placement
 check_placement
+
+# Connect the supplies of the cells that repair added
+global_connect
