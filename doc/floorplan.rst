@@ -164,6 +164,16 @@ unbuffered. ``clk_core`` enters on Metal4 on the south edge, 30 um west of
 the converter. The packet, reset and scan ports lie on the west edge of the
 band and the telemetry ports on its east edge, on Metal3.
 
+Routing over the banks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's abstract obstructs Metal1 to Metal4 and TopMetal1 over its whole
+area. On Metal5 it obstructs only the bank's own straps and via pads, each
+grown by 0.5 um, because the bank's signals stop at Metal4. The top's
+horizontal Metal5 wires can therefore cross the banks between the bank's
+straps. ``flow/rch_bank/abstract.tcl`` writes the abstract from the placed
+bank and replaces its Metal5 obstruction with these shapes.
+
 Power grid
 ~~~~~~~~~~
 

@@ -63,7 +63,6 @@ module rch_loop_update (
   logic signed [33:0] disc_delay;
   logic signed [31:0] freq_step;
   logic [3:0]         shift_phase;
-  logic [3:0]         shift_freq;
   logic [3:0]         shift_delay;
   logic [31:0]        freq_base;
   logic [31:0]        doppler_base;
@@ -112,7 +111,7 @@ module rch_loop_update (
     end
   end
 
-  // Take the settings and the live frequency one edge after the latch
+  // Take the settings, the live frequency and the scaled frequency step one edge after the latch
   rch_clock_gate u_settings_gate (
     .clk_core    (clk_core),
     .enable      (wait_count == UPDATE_WAIT),
@@ -123,14 +122,14 @@ module rch_loop_update (
   always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_phase <= '0;
-      shift_freq <= '0;
+      freq_step <= '0;
       shift_delay <= '0;
       ratio <= '0;
       freq_base <= '0;
       doppler_base <= '0;
     end else begin
       shift_phase <= k1;
-      shift_freq <= k2;
+      freq_step <= disc_carrier >>> k2;
       shift_delay <= k3;
       ratio <= aid_ratio;
       freq_base <= car_freq_live;
@@ -139,8 +138,6 @@ module rch_loop_update (
   end
 
   // Scale the discriminators
-  assign freq_step = disc_carrier >>> shift_freq;
-
   rch_clock_gate u_scale_gate (
     .clk_core    (clk_core),
     .enable      (wait_count == SCALE_STEP),

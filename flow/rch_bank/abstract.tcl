@@ -17,7 +17,50 @@ estimate_parasitics -placement
 # Write the timing view, and the abstract once
 puts "writing rch_bank_$corner.lib from $stage"
 write_timing_model -library_name rch_bank_$corner $::env(RESULTS_DIR)/rch_bank_$corner.lib
-if {$corner eq "slow"} {
-    puts "writing rch_bank.lef from $stage"
-    write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/rch_bank.lef
+if {$corner ne "slow"} {
+    exit
 }
+puts "writing rch_bank.lef from $stage"
+set lef_file $::env(RESULTS_DIR)/rch_bank.lef
+write_abstract_lef -bloat_occupied_layers $lef_file
+
+# Open Metal5 to the top's routing except over the bank's own straps and
+# via pads, its only Metal5 shapes, since its signals stop at Metal4
+set block [ord::get_db_block]
+set clearance [ord::microns_to_dbu 0.5]
+set strap_rects {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            set x 0
+            set y 0
+            set boxes [list $wire]
+            if {[$wire isVia]} {
+                lassign [$wire getViaXY] x y
+                set via [$wire getBlockVia]
+                set boxes [expr {$via ne "NULL" ? [$via getBoxes] : [[$wire getTechVia] getBoxes]}]
+            }
+            foreach box $boxes {
+                if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "Metal5"} {
+                    continue
+                }
+                lappend strap_rects [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+                    [ord::dbu_to_microns [expr {$x + [$box xMin] - $clearance}]] [ord::dbu_to_microns [expr {$y + [$box yMin] - $clearance}]] \
+                    [ord::dbu_to_microns [expr {$x + [$box xMax] + $clearance}]] [ord::dbu_to_microns [expr {$y + [$box yMax] + $clearance}]]]
+            }
+        }
+    }
+}
+set stream [open $lef_file]
+set lef [read $stream]
+close $stream
+if {![regsub {(\n    LAYER Metal5 ;\n)(     RECT [^\n]*\n)+} $lef "\\1[join $strap_rects \n]\n" lef]} {
+    error "no Metal5 obstruction in $lef_file"
+}
+set stream [open $lef_file w]
+puts -nonewline $stream $lef
+close $stream
+puts "Metal5 obstruction reduced to [llength $strap_rects] strap and via shapes"
