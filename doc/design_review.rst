@@ -7,9 +7,10 @@ worked concrete cases through the plan and reported only faults that it
 could show with a failing case. A second review of the plan later added
 three cases on the search sequence (R1 to R3). The table keeps each finding,
 the fix that went into the specification, and the bench run or flow run that
-covers it. The bench runs are named as in ``design.json``. The column
-"status" says whether that run has passed on the current RTL, as listed in
-the README.
+covers it. The bench runs are named as in ``design.json``, and all of them pass on the
+current RTL (run R02). The floorplan check runs in CI. The other flow runs
+and scripts in the last column belong to the first full pass and have not
+run yet.
 
 .. list-table::
    :header-rows: 1

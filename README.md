@@ -18,22 +18,22 @@ runs of the layout have not been done yet.
 
 ## Targets and results
 
-Figures are from commit `FIGURES_COMMIT`, and each names the run in `runs/` that
-made it.
+The function figures are from commit `5a60570` and the placement figures from
+commit `e2913a5`. Each row names its run in `runs/` (table in `runs/runs.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Bench on RTL (8 runs) | pass | pass, 33 s | R02 |
 | Line and branch coverage | 90% | pass | R02 |
-| Mutants caught | 85% of 30, 70% of 20 in control | pass, 1 survivor | R02 |
-| Dwell length | at most 24,000 cycles | 21,714 cycles | R02 |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass, 1 survivor of 50 | R02 |
+| Dwell length (`bench_dwell_cycles`) | at most 24,000 cycles | 21,714 cycles | R02 |
 | Lanes per bank | 48 to 80 | 48 | R01 |
 | Bank cells (estimate) | about 17,000 | 21,670 after synthesis | R01 |
-| Top cells (estimate) | about 14,000 | TOP_CELLS | R03 |
-| Bank utilization at placement | 53% start | BANK_UTIL | R03 |
-| Placed worst setup slack, slow corner, bank | -0.43 ns or better | BANK_WNS | R03 |
-| Placed worst setup slack, slow corner, top | -0.43 ns or better | TOP_WNS | R03 |
-| Early sign-off (constraints), bank and top | PARTIAL, no failure | BANK_EARLY, TOP_EARLY | R03 |
+| Top cells (estimate) | about 14,000 | 17,100 after synthesis, banks as black boxes | R03 |
+| Bank utilization at placement | 53% start | 55% of a 1,077 x 718 um core, outline 1,112.64 x 756.00 um | R03 |
+| Placed worst setup slack, slow corner, bank | -0.43 ns or better | -0.011 ns (capture), +0.873 ns (func) | R03 |
+| Placed worst setup slack, slow corner, top | -0.43 ns or better | -0.399 ns (capture), -0.020 ns (func) | R03 |
+| Early sign-off (constraints), bank and top | PARTIAL, no failure | PARTIAL on the placed bank and the top's netlist | R03 |
 | Broadcast latency from SRAM read | at most 4 cycles, equal in all banks | 3 cycles by construction, not yet timed flat | - |
 | Code epoch to DAC pins | at most 6 cycles, fixed | 5 cycles in every bench run | R02 |
 | Setup and hold in every mode, both corners, extracted | met | not run | - |
@@ -49,6 +49,10 @@ top-level bench, which passes in sign-off with coverage and mutants; the
 converter views; the constraints for the three modes at both levels; the flow of
 both levels through placement, with the floorplan, pin and memory placement and
 power grid written as scripts; CI.
+
+The bank came out of synthesis at 21,670 cells at 48 lanes, the lowest lane
+count that the architecture accepts, so it stays about 27% above its estimate
+of 17,000 (run R01). No function was cut to meet the estimate.
 
 Open: clock trees, routing, the GDS of both levels, the whole sign-off runs, the
 flat timing, scan shift, four-state reset, insertion delay, channel width and
