@@ -101,7 +101,10 @@ Other figures of the run
      - -0.117 ns
 
 The placed-database check (``scripts/check_placed.tcl``) and the floorplan
-check passed on both levels, and the early sign-off runs passed on the
+check passed on both levels. The placed-database check was seen to fail
+twice before: on the first CI trial, where 3,624 supply pins of repair cells
+had no net (fixed in ``667d1f3``), and on a copy of an earlier placed bank
+with both stores moved onto one another. The early sign-off runs passed on the
 placed bank and on the top's synthesized netlist. Hold is repaired only
 after the clock tree, so the hold figures are not judged here. Global
 routing, clock trees and detailed routing were not run.
