@@ -265,7 +265,7 @@ Register map
      - ``DWELL_CYCLES``
      - RO
      - 0
-     - bits 15:0, cycles of the last dwell, from its swap to the edge at which the sequencer saw every bank idle after the last replay
+     - bits 15:0, cycles of the last dwell, from its swap edge to the edge at which the sequencer saw every bank idle after the last replay, wrapping above 65,535
 
 Register bits outside the fields read as 0 and are ignored on write.
 
@@ -328,12 +328,16 @@ Requests that meet
      - Stays armed, with the register values at the firing edge.
    * - A tracking load register is written while armed
      - The load uses the value that the register holds at the firing edge.
-   * - ``CAR_FREQ`` written at the same edge as a loop update
-     - The write wins, and the loop's carrier phase step still applies.
+   * - ``CAR_FREQ`` written while a loop update is in its pipeline
+     - A write that takes effect from E + 5 to E + 15 is overwritten at E + 16 by the loop's value. A write that takes effect at E + 16 wins, and the aid still uses the loop's new frequency. The carrier phase step applies in both cases.
+   * - ``CTRL.TRACK`` cleared while a loop update is in its pipeline
+     - ``TRACK`` is read at the edge before the update applies. If it is clear there, the whole update is dropped.
    * - ``CTRL.TRACK`` cleared
      - aid and dll return to zero at edge a + 2. The live carrier frequency keeps its value.
    * - ``CTRL.RUN`` written 1 while already 1
      - No effect. Only a change from 0 to 1 starts the front end.
+   * - ``CTRL.RUN`` cleared while the front end runs
+     - Samples up to x[a] are kept, and the half chip in progress is dropped without a dump. Dumps already finished are still processed. A loop update already in its pipeline still changes the frequency, aid and dll, but its phase step is skipped while the NCOs hold.
    * - ``CTRL.RUN`` cleared during a search
      - Fills stop. The sequencer finishes a dwell in progress and then waits for the next swap, which comes after ``RUN`` is set again.
    * - A fill ends during a dwell
