@@ -68,3 +68,13 @@ at the fast corner. A dash marks a figure that the run did not produce.
      - -
      - -
      - 18,574 cells
+   * - R04
+     - ``e2913a5``
+     - rch_top
+     - trial global route
+     - -
+     - -
+     - -
+     - 40,591
+     - -
+     - -

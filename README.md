@@ -54,6 +54,10 @@ The bank came out of synthesis at 21,670 cells at 48 lanes, the lowest lane
 count that the architecture accepts, so it stays about 27% above its estimate
 of 17,000 (run R01). No function was cut to meet the estimate.
 
+A trial global route of the placed top overflows by 40,591 (run R04), while
+the bank routes globally with no overflow, so the top's congestion is the
+first item of the next pass.
+
 Open: clock trees, routing, the GDS of both levels, the whole sign-off runs, the
 flat timing, scan shift, four-state reset, insertion delay, channel width and
 VDDA current density scripts, and the hand-off views. `signoff/pending` lists
