@@ -8,8 +8,8 @@ TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=flow/rch_top/config.mk
 BANK_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rch_bank/$(FLOW_VARIANT)
 TOP_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rch_top/$(FLOW_VARIANT)
 
-.PHONY: conv-views conv-check bank-synth bank-outline bank-floorplan bank-place bank-abstract \
-        top-synth top-outline top-floorplan top-place floorplan-check floorplan-check-bad \
+.PHONY: conv-views conv-check bank-synth bank-outline bank-floorplan bank-place bank-route bank-final bank-abstract \
+        top-synth top-outline top-floorplan top-place top-route top-final floorplan-check floorplan-check-bad \
         bank-report top-report bank-image top-image
 
 # Converter views
@@ -25,10 +25,14 @@ conv-check:
 bank-synth:
 	$(BANK_FLOW) synth
 
+# Replace the outline, and clear the later stages, only when its content changes
 $(BANK_RESULTS)/outline.mk: $(BANK_RESULTS)/1_synth.odb flow/rch_bank/outline.tcl
 	$(BANK_FLOW) run RUN_SCRIPT=flow/rch_bank/outline.tcl
-	test -f $@
-	$(BANK_FLOW) clean_floorplan clean_place
+	if cmp -s $(BANK_RESULTS)/outline.new $@; then \
+	  touch $@; \
+	else \
+	  mv $(BANK_RESULTS)/outline.new $@ && $(BANK_FLOW) clean_floorplan clean_place; \
+	fi
 
 bank-outline: bank-synth
 	$(MAKE) --no-print-directory -f flow.mk $(BANK_RESULTS)/outline.mk
@@ -39,19 +43,31 @@ bank-floorplan: bank-outline
 bank-place: bank-floorplan
 	$(BANK_FLOW) place
 
-# Bank timing views, one corner a session
+bank-route: bank-place
+	$(BANK_FLOW) route
+
+bank-final: bank-route
+	$(BANK_FLOW) finish
+
+# Bank timing views, one corner a session, from the routed block; CI takes
+# them from the placed one with ABSTRACT_STAGE=3_place
+ABSTRACT_STAGE ?= 6_final
 BANK_VIEWS = $(BANK_RESULTS)/rch_bank.lef $(foreach corner,slow typ fast,$(BANK_RESULTS)/rch_bank_$(corner).lib)
 
-$(BANK_VIEWS) &: $(BANK_RESULTS)/3_place.odb flow/rch_bank/abstract.tcl $(wildcard constraints/*.sdc)
+$(BANK_VIEWS) &: $(BANK_RESULTS)/$(ABSTRACT_STAGE).odb flow/rch_bank/abstract.tcl $(wildcard constraints/*.sdc)
 	for corner in slow typ fast; do \
-	  RCH_TIMING_VIEW=1 $(BANK_FLOW) run RUN_SCRIPT=flow/rch_bank/abstract.tcl ABSTRACT_CORNER=$$corner; \
+	  RCH_TIMING_VIEW=1 $(BANK_FLOW) run RUN_SCRIPT=flow/rch_bank/abstract.tcl ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE); \
 	done
 	for view in $(BANK_VIEWS); do \
-	  test $$view -nt $(BANK_RESULTS)/3_place.odb || { echo "stale $$view"; exit 1; }; \
+	  test $$view -nt $(BANK_RESULTS)/$(ABSTRACT_STAGE).odb || { echo "stale $$view"; exit 1; }; \
 	done
 
+ifeq ($(ABSTRACT_STAGE),6_final)
+bank-abstract: bank-final
+else
 bank-abstract: bank-place
-	$(MAKE) --no-print-directory -f flow.mk $(BANK_VIEWS)
+endif
+	$(MAKE) --no-print-directory -f flow.mk $(BANK_VIEWS) ABSTRACT_STAGE=$(ABSTRACT_STAGE)
 
 # Top level on the bank's views
 top-synth: bank-abstract
@@ -59,8 +75,12 @@ top-synth: bank-abstract
 
 $(TOP_RESULTS)/outline.mk: $(BANK_RESULTS)/rch_bank.lef flow/rch_top/outline.tcl
 	mkdir -p $(TOP_RESULTS)
-	BANK_LEF=$(BANK_RESULTS)/rch_bank.lef OUTLINE=$@ tclsh flow/rch_top/outline.tcl
-	$(TOP_FLOW) clean_floorplan clean_place
+	BANK_LEF=$(BANK_RESULTS)/rch_bank.lef OUTLINE=$(TOP_RESULTS)/outline.new tclsh flow/rch_top/outline.tcl
+	if cmp -s $(TOP_RESULTS)/outline.new $@; then \
+	  touch $@; \
+	else \
+	  mv $(TOP_RESULTS)/outline.new $@ && $(TOP_FLOW) clean_floorplan clean_place; \
+	fi
 
 top-outline: bank-abstract
 	$(MAKE) --no-print-directory -f flow.mk $(TOP_RESULTS)/outline.mk
@@ -70,6 +90,12 @@ top-floorplan: top-synth top-outline
 
 top-place: top-floorplan
 	$(TOP_FLOW) place
+
+top-route: top-place
+	$(TOP_FLOW) route
+
+top-final: top-route
+	$(TOP_FLOW) finish
 
 # Floorplan and scan targets on the placed databases
 floorplan-check:

@@ -11,6 +11,9 @@ source constraints/rch_bank_drive.sdc
 source constraints/rch_bank_ports.sdc
 source constraints/rch_bank_scan.sdc
 
-# Reset from the top's rst_n port through the bypass muxes
-set_input_delay {*}$outside -max 6.0 [get_ports rst_n]
-set_input_delay {*}$outside -min -2.1 [get_ports rst_n]
+# Reset from the top's rst_n port through the bypass muxes. It arrives no
+# earlier than 0.5 ns before the bank's clock pin, since the top delays it to
+# that, because recovery and removal at the bank's registers leave no window
+# for the 2.1 ns of hold debt that the registered inputs take.
+set_input_delay {*}$outside -max 5.0 [get_ports rst_n]
+set_input_delay {*}$outside -min -0.5 [get_ports rst_n]

@@ -9,5 +9,5 @@ source constraints/rch_bank_ports.sdc
 source constraints/rch_bank_scan.sdc
 
 # Time reset as in capture
-set_input_delay {*}$outside -max 6.0 [get_ports rst_n]
-set_input_delay {*}$outside -min -2.1 [get_ports rst_n]
+set_input_delay {*}$outside -max 5.0 [get_ports rst_n]
+set_input_delay {*}$outside -min -0.5 [get_ports rst_n]

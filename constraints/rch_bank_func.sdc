@@ -13,4 +13,4 @@ source constraints/rch_bank_scan.sdc
 
 # Reset from the top's registered copy
 set_input_delay {*}$outside -max 1.5 [get_ports rst_n]
-set_input_delay {*}$outside -min -2.1 [get_ports rst_n]
+set_input_delay {*}$outside -min -0.5 [get_ports rst_n]

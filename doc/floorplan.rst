@@ -101,7 +101,7 @@ Outline
 ~~~~~~~
 
 ``flow/rch_top/outline.tcl`` reads the bank's size from its abstract. The
-banks lie in a 2 by 2 array north of the band, with a 40.32 um channel
+banks lie in a 2 by 2 array north of the band, with a 39.84 um channel
 between the columns and between the rows, and a 20.16 um margin on the west,
 east and north edges for the straps. These figures lie on the 0.48 um and
 0.42 um track grids, so that the banks' pins stay on tracks in both
@@ -118,7 +118,7 @@ above and below, rounded up to whole rows, which gives 438.48 um.
      - 2 x 1,112.64 + 2 x 20.16 + 40.32
      - 2,305.92 um
    * - Die height
-     - 438.48 + 2 x 756.00 + 40.32 + 20.16
+     - 438.48 + 2 x 756.00 + 39.84 + 20.16
      - 2,010.96 um
 
 The core fills the die. The floorplan hook puts placement blockages over the
@@ -237,15 +237,15 @@ bank's registers.
      - 0.45 + 0.9, rounded up, with no credit for the skew; 0.2 - 2.3 for hold
    * - ``rst_n`` in func
      - 1.5 ns
-     - -2.1 ns
-     - a registered copy from the top, as the inputs above
+     - -0.5 ns
+     - a registered copy from the top, placed at the channel's mouth
    * - ``rst_n`` in capture
-     - 6.0 ns
-     - -2.1 ns
-     - the top's ``rst_n`` budget of 4.3 ns plus 1.7 ns of wire
+     - 5.0 ns
+     - -0.5 ns
+     - the top's ``rst_n`` budget of 4.3 ns, with the top's delay on the reset set so that it arrives within this window
    * - ``rst_n`` in shift
      - 11.7 ns
-     - -2.1 ns
+     - -0.5 ns
      - the top's shift budget of 10 ns plus 1.7 ns of wire
    * - ``res_busy``, ``res_data``, ``scan_out`` outside shift
      - 4.3 ns
@@ -261,6 +261,14 @@ Inputs take no setup credit, so a bank closes on its own. Their minimum of
 at every corner, which the flow repairs with delay cells at those registers.
 The same figures apply in every mode, and flat timing across both levels
 checks the real skew.
+
+``rst_n`` cannot take that hold debt in the test modes. There it reaches
+every reset pin from the top's port, timed by recovery and removal, and a
+window from -2.1 ns to 5.0 ns leaves the bank's reset tree no delay that
+meets both. The top therefore delays its reset to the banks so that it
+arrives no earlier than 0.5 ns before the bank's clock pin, and the bank
+adds the rest at its reset tree. The first clock tree run of the bank, with
+-2.1 ns, left removal misses of up to 1.96 ns on the reset pins.
 
 Running the flow
 ----------------

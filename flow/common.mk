@@ -35,3 +35,16 @@ export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = flow/repair_placed.tcl
+
+# Scan chains, stitched by location after global placement
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+
+# Clock tree: the fanout limit of 8 binds the leaves, and the repair after
+# the tree runs in the hook on propagated clocks
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/post_cts.tcl
+
+# Fill without decap cells, which break Metal1 spacing beside some cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

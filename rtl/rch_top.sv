@@ -368,7 +368,7 @@ module rch_top (
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[3:0]),
-    .scan_out        ()
+    .scan_out        (scan_out[3:0])
   );
 
   rch_bank u_bank1 (
@@ -391,7 +391,7 @@ module rch_top (
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[7:4]),
-    .scan_out        ()
+    .scan_out        (scan_out[7:4])
   );
 
   rch_bank u_bank2 (
@@ -414,7 +414,7 @@ module rch_top (
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[11:8]),
-    .scan_out        ()
+    .scan_out        (scan_out[11:8])
   );
 
   rch_bank u_bank3 (
@@ -437,7 +437,7 @@ module rch_top (
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[15:12]),
-    .scan_out        ()
+    .scan_out        (scan_out[15:12])
   );
 
   // Register the bank results once at the top
@@ -452,8 +452,5 @@ module rch_top (
   always_ff @(posedge clk_core) begin
     bank_res_data_q <= bank_res_data;
   end
-
-  // Tie the scan outputs low until the flow stitches the chains
-  assign scan_out = '0;
 
 endmodule

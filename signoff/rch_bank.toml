@@ -62,7 +62,7 @@ load_ff = 15
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [-2.1, 1.5]
+input_ns = [-0.5, 1.5]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
@@ -70,14 +70,14 @@ load_ff = 15
 [[timing.port]]
 name = "rst_n"
 modes = ["capture"]
-input_ns = [-2.1, 6.0]
+input_ns = [-0.5, 5.0]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [-2.1, 11.7]
+input_ns = [-0.5, 11.7]
 driver = "sg13g2_buf_4"
 load_ff = 15
 

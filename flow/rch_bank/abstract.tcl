@@ -10,9 +10,17 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Time the placed block without the clock port's driver
-read_sdc $::env(RCH_SDC)
-estimate_parasitics -placement
+# Time the block without the clock port's driver, on extracted parasitics
+# once it is routed and on placement estimates before
+if {$stage eq "6_final"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(RCH_SDC)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+    read_sdc $::env(RCH_SDC)
+    estimate_parasitics -placement
+}
 
 # Write the timing view, and the abstract once
 puts "writing rch_bank_$corner.lib from $stage"

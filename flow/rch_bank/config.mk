@@ -4,7 +4,9 @@ export DESIGN_NAME = rch_bank
 export DESIGN_NICKNAME = rch_bank
 include flow/common.mk
 
-export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv)) views/rch_conv.v
+# The bank's own sources, so that an edit elsewhere leaves its results standing
+BANK_SOURCES = pkg reset_sync clock_gate sram_512x32 sram_256x16 bank_replica bank_lanes bank_dump bank_best bank
+export VERILOG_FILES ?= $(foreach name,$(BANK_SOURCES),rtl/rch_$(name).sv)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = constraints/rch_bank_flow.sdc
 export RCH_SDC = $(SDC_FILE)
@@ -23,3 +25,7 @@ export MACRO_PLACEMENT_TCL = flow/rch_bank/macros.tcl
 export PDN_TCL = flow/rch_bank/pdn.tcl
 
 export PLACE_DENSITY = 0.60
+
+# Four chains from scan_in to scan_out
+export RCH_SCAN_LEVEL = bank
+export RCH_SCAN_CHAINS = 4

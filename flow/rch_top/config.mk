@@ -37,3 +37,7 @@ export PLACE_DENSITY = 0.60
 # Skip the optimizer after legalization, which leaves cells off their sites
 # on this floorplan (DPL-0006, DPL-0033)
 export ENABLE_DPO = 0
+
+# Sixteen chains, each through the top's registers into one bank chain
+export RCH_SCAN_LEVEL = top
+export RCH_SCAN_CHAINS = 16

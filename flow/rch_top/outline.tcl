@@ -11,7 +11,7 @@ if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $lef -> bank_width bank_height]
 # Margins and channels on the track grid (0.48 um across, 0.42 um up)
 set margin_x 20.16
 set margin_north 20.16
-set channel_x 40.32
+set channel_x 39.84
 set channel_y 40.32
 
 # Band under the banks: a turned sample store (416.64 um) with 10 um above
