@@ -11,3 +11,8 @@ source constraints/rch_bank_scan.sdc
 # Time reset as in capture
 set_input_delay {*}$outside -max 5.0 [get_ports rst_n]
 set_input_delay {*}$outside -min -0.5 [get_ports rst_n]
+
+# Skip hold from the test controls. Every sign-off mode holds them constant
+# by case analysis, so they never launch a timed transition there, and hold
+# repair on them would only delay the reset and scan enable trees.
+set_false_path -hold -from [get_ports {scan_en test_mode}]

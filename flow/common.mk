@@ -43,6 +43,11 @@ export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 # the tree runs in the hook on propagated clocks
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+
+# Balance the gated branches against the free ones by level. The stock tree
+# of the bank spread its registers' clock from 0.81 to 2.22 ns.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+    -distance_between_buffers $(CTS_BUF_DISTANCE) -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 

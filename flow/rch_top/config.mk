@@ -41,3 +41,7 @@ export ENABLE_DPO = 0
 # Sixteen chains, each through the top's registers into one bank chain
 export RCH_SCAN_LEVEL = top
 export RCH_SCAN_CHAINS = 16
+
+# Global placement from a seed by unit, not from the die centre
+export PRE_GLOBAL_PLACE_TCL = flow/rch_top/seed_place.tcl
+export GLOBAL_PLACEMENT_ARGS = -skip_initial_place

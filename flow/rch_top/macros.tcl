@@ -67,3 +67,12 @@ foreach store $stores facing {E W} {
     odb::dbBlockage_create $block [expr {[$box xMin] - $west_halo}] [expr {max(0, [$box yMin] - [ord::microns_to_dbu $halo])}] \
         [expr {[$box xMax] + $east_halo}] [expr {[$box yMax] + [ord::microns_to_dbu $halo]}]
 }
+
+# Keep cells out of the channel between the bank rows, but for the bank
+# buses' repeaters near the central channel
+set channel_y0 [ord::microns_to_dbu [expr {$band + $bank_height}]]
+set channel_y1 [ord::microns_to_dbu [expr {$band + $bank_height + $channel_y}]]
+set centre [ord::microns_to_dbu [expr {$margin_x + $bank_width + $channel_x / 2.0}]]
+set reach [ord::microns_to_dbu 150.0]
+odb::dbBlockage_create $block 0 $channel_y0 [expr {$centre - $reach}] $channel_y1
+odb::dbBlockage_create $block [expr {$centre + $reach}] $channel_y0 [$die xMax] $channel_y1
