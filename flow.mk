@@ -126,3 +126,23 @@ bank-image top-image: %-image:
 	  openroad -no_init -exit flow/write_def.tcl
 	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(FLOW_WORK)/images/rch_$*.def IMAGE_PNG=$(FLOW_WORK)/images/rch_$*.png \
 	  klayout -zz -r flow/layout_image.py
+
+# Utilization, channel widths and VDDA current density on the final databases
+LAYOUT_STAGE ?= 6_final
+CHECK_DIR = $(FLOW_WORK)/checks
+
+.PHONY: layout-checks layout-checks-bad
+
+layout-checks:
+	mkdir -p $(CHECK_DIR)
+	CHECK_LEVEL=rch_bank CHECK_ODB=$(BANK_RESULTS)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_utilization.tcl
+	CHECK_LEVEL=rch_top CHECK_ODB=$(TOP_RESULTS)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_utilization.tcl
+	CHECK_ODB=$(TOP_RESULTS)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_channels.tcl
+	CHECK_DIR=$(CHECK_DIR) CHECK_ODB=$(TOP_RESULTS)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_vdda_em.tcl
+
+# Each check against a deliberately wrong database, which must fail
+layout-checks-bad:
+	mkdir -p $(CHECK_DIR)
+	! CHECK_WRONG=1 CHECK_LEVEL=rch_bank CHECK_ODB=$(BANK_RESULTS)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_utilization.tcl
+	! CHECK_WRONG=1 CHECK_ODB=$(TOP_RESULTS)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_channels.tcl
+	! CHECK_WRONG=1 CHECK_DIR=$(CHECK_DIR) CHECK_ODB=$(TOP_RESULTS)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_vdda_em.tcl

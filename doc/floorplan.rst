@@ -105,8 +105,9 @@ banks lie in a 2 by 2 array north of the band, with a 39.84 um channel
 between the columns and between the rows, and a 20.16 um margin on the west,
 east and north edges for the straps. These figures lie on the 0.48 um and
 0.42 um track grids, so that the banks' pins stay on tracks in both
-orientations. The band is one turned sample store (416.64 um) with 10 um
-above and below, rounded up to whole rows, which gives 438.48 um.
+orientations. The band is 438.48 um tall (116 rows). It was first sized to
+hold a turned sample store, and it stays at that height for the top's cells
+and wiring now that the stores lie flat along the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -115,8 +116,8 @@ above and below, rounded up to whole rows, which gives 438.48 um.
      - Derivation
      - First synthesis
    * - Die width
-     - 2 x 1,112.64 + 2 x 20.16 + 40.32
-     - 2,305.92 um
+     - 2 x 1,112.64 + 2 x 20.16 + 39.84
+     - 2,305.44 um
    * - Die height
      - 438.48 + 2 x 756.00 + 39.84 + 20.16
      - 2,010.96 um
@@ -147,15 +148,18 @@ Placement
      - south edge centre, abutting the die edge
      - R0
    * - ``u_frontend/u_store0``
-     - west of the converter, 75 um clear of it, 10 um above the die edge
-     - R90, pins east
+     - west of the converter, 40 um clear of it, 10 um above the die edge
+     - MX, pins north
    * - ``u_frontend/u_store1``
-     - east of the converter, 75 um clear of it
-     - R270, pins west
+     - east of the converter, 40 um clear of it, 10 um above the die edge
+     - MX, pins north
 
-The 75 um between a store and the converter is the converter's 15 um keep-out
-and 60 um for the capture, mixer and replay registers beside the store's
-pins. The converter has a placement blockage that reaches 15 um beyond its
+The stores lie flat along the south edge with their pins facing the band, and
+a placement blockage keeps cells 10 um from their sides and 20 um from their
+pin edge. The first placements turned them with their pins toward the
+converter. Turned, each store walled off 416 um of the band's 438 um on
+Metal1 to Metal4, and its pin wiring crowded the gap beside the converter,
+so a trial global route overflowed by 44,940 (run R05). The converter has a placement blockage that reaches 15 um beyond its
 west, east and north edges, and a routing obstruction on every layer from
 Metal1 to TopMetal2 over its whole area except a clearance around each of its
 pins (1.5 um on Metal2 to Metal4, 3 um on TopMetal2). The analog ports
@@ -185,8 +189,9 @@ supply pins that feed the grid from all four sides. The banks' abstract
 obstructs TopMetal1, so the band's straps stop at the banks, and a macro
 grid joins each bank's TopMetal1 pins to the TopMetal2 straps above them.
 The converter's obstruction keeps every digital strap off it. The sample
-stores' Metal4 bars are reached from the crossing TopMetal1 straps, as in
-the bank.
+stores' Metal4 bars run north and south, as the TopMetal1 straps do, so a
+macro grid crosses them with Metal5 stripes (2.0 um at 25.2 um) that join
+the TopMetal1 straps above.
 
 ``VDDA`` and ``VSSA`` are nets of their own. Each is a TopMetal2 strap and
 pin of 40 by 12 um from the south die edge onto the converter's pin, and
@@ -318,7 +323,7 @@ check and exits with 1 if any fails.
    * - ``rch_bank``
      - utilization within 7 points of 53%, outline 1.4:1 to 1.6:1, every pin on the east edge in the south quarter, each store turned with its pins east, flush with the west core edge and with no cell within 5 um, ``MAX_ROUTING_LAYER`` Metal4, signal pins at or below Metal4, supply pins on TopMetal1
    * - ``rch_top``
-     - die equal to the derivation above, banks R0 in the west column and MY in the east with their pins toward the channel, ``u_conv`` R0 at the south edge centre with no cell within 15 um and routing obstructed on all seven layers, stores with their pins toward the converter and no cell within 5 um, ``pkt_*`` west, ``tlm_*`` east, ``clk_core`` and ``ana_*`` south, ``MAX_ROUTING_LAYER`` Metal5, no signal pin above Metal5, ``VDDA`` and ``VSSA`` pins on TopMetal2
+     - die equal to the derivation above, banks R0 in the west column and MY in the east with their pins toward the channel, ``u_conv`` R0 at the south edge centre with no cell within 15 um and routing obstructed on all seven layers, stores beside the converter with their pins facing north and no cell within 5 um, ``pkt_*`` west, ``tlm_*`` east, ``clk_core`` and ``ana_*`` south, ``MAX_ROUTING_LAYER`` Metal5, no signal pin above Metal5, ``VDDA`` and ``VSSA`` pins on TopMetal2
 
 ``make floorplan-check-bad`` expects the bank's pins on the west edge at 80%
 utilization and the top's packet ports on the east edge with ``u_bank0``

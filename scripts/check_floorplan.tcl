@@ -228,11 +228,11 @@ if {$level eq "rch_bank"} {
     }
     check "u_conv routing blocked" [expr {[dict size $blocked] == 7}] "[dict size $blocked] layers: [dict keys $blocked]"
 
-    # Stores on either side of the front end, pins facing it
+    # Stores on the south edge either side of the converter, pins facing the band
     foreach store [macros_of $macros RM_IHPSG13_1P_512x32_*] {
         set store_box [$store getBBox]
-        set facing [expr {[$store_box xMax] <= [$box xMin] ? "E" : "W"}]
-        check "[$store getName] pins face $facing" [expr {[pin_side $store] eq $facing}] \
+        set beside [expr {[$store_box xMax] <= [$box xMin] || [$store_box xMin] >= [$box xMax]}]
+        check "[$store getName] beside the converter, pins face N" [expr {$beside && [pin_side $store] eq "N"}] \
             "[$store getOrient], pins on [pin_side $store]"
         set intruders [cells_within $cells $store_box 5.0]
         check "[$store getName] halo clear" [expr {$intruders == 0}] "$intruders cells within 5 um"

@@ -44,6 +44,10 @@ step cases ${PYTHON:-python3} model/gen_cases.py --check
 # Check the top's sources, bench, coverage and mutants
 step top_function signoff_step signoff/rch_top.toml --only lock,design,bench,coverage,mutants --out $out/signoff_top
 
+# Simulate reset in four states, and see the simulation fail with no reset
+step reset_sim make reset-sim
+step reset_sim_fails_without_reset make reset-sim-bad
+
 # Check the bank's sources and its bench in place
 step bank_function signoff_step signoff/rch_bank.toml --only lock,design,bench --out $out/signoff_bank
 

@@ -2,6 +2,21 @@ include = "signoff/rch_bank.limits.toml"
 design = "designs/rch_bank.json"
 patience = 3
 
+[vars]
+flow = "build/flow"
+
+[files]
+synth = "$flow/results/ihp-sg13g2/rch_bank/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/rch_bank/base/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/rch_bank/base/6_final.gds"
+
+# Scan flops and chains come in at the floorplan and after global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains after synthesis"
+
 # Kit memories
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

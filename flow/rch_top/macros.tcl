@@ -36,24 +36,27 @@ foreach bank $banks {
     incr index
 }
 
-# Place the sample stores on either side of the front end, 60 um clear of
-# the converter's keep-out, turned so that their pins face it
+# Place the sample stores along the south edge on either side of the
+# converter, pins facing north into the band. Turned with their pins toward
+# the converter, they walled off the band's height on Metal1 to Metal4, and
+# their pin wiring crowded the 60 um gap beside the converter.
 set converter [$block findInst u_conv]
 set conv_box [$converter getBBox]
 set conv_west [ord::dbu_to_microns [$conv_box xMin]]
 set conv_east [ord::dbu_to_microns [$conv_box xMax]]
 set stores [find_macros $block RM_IHPSG13_1P_512x32_*]
 set store_y 10.0
+set store_gap 40.0
 set halo 10.0
 set pin_halo 20.0
-foreach store $stores facing {E W} {
-    set store_width [ord::dbu_to_microns [[$store getMaster] getHeight]]
-    set x [expr {$facing eq "E" ? $conv_west - 75.0 - $store_width : $conv_east + 75.0}]
+foreach store $stores side {W E} {
+    set store_width [ord::dbu_to_microns [[$store getMaster] getWidth]]
+    set x [expr {$side eq "W" ? $conv_west - $store_gap - $store_width : $conv_east + $store_gap}]
     set x [expr {round($x / 0.48) * 0.48}]
-    foreach orient {R90 R270} {
+    foreach orient {R0 MX} {
         $store setOrient $orient
         $store setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $store_y]
-        if {[pin_side $store] eq $facing} {
+        if {[pin_side $store] eq "N"} {
             break
         }
     }
@@ -62,14 +65,13 @@ foreach store $stores facing {E W} {
 
     # Keep cells off the store, with room for its pin wiring on the pin side
     set box [$store getBBox]
-    set west_halo [ord::microns_to_dbu [expr {$facing eq "W" ? $pin_halo : $halo}]]
-    set east_halo [ord::microns_to_dbu [expr {$facing eq "E" ? $pin_halo : $halo}]]
-    odb::dbBlockage_create $block [expr {[$box xMin] - $west_halo}] [expr {max(0, [$box yMin] - [ord::microns_to_dbu $halo])}] \
-        [expr {[$box xMax] + $east_halo}] [expr {[$box yMax] + [ord::microns_to_dbu $halo]}]
+    odb::dbBlockage_create $block [expr {[$box xMin] - [ord::microns_to_dbu $halo]}] 0 \
+        [expr {[$box xMax] + [ord::microns_to_dbu $halo]}] [expr {[$box yMax] + [ord::microns_to_dbu $pin_halo]}]
 }
 
 # Keep cells out of the channel between the bank rows, but for the bank
 # buses' repeaters near the central channel
+set die [$block getDieArea]
 set channel_y0 [ord::microns_to_dbu [expr {$band + $bank_height}]]
 set channel_y1 [ord::microns_to_dbu [expr {$band + $bank_height + $channel_y}]]
 set centre [ord::microns_to_dbu [expr {$margin_x + $bank_width + $channel_x / 2.0}]]

@@ -14,10 +14,10 @@ set margin_north 20.16
 set channel_x 39.84
 set channel_y 40.32
 
-# Band under the banks: a turned sample store (416.64 um) with 10 um above
-# and below, in whole rows
+# Band under the banks, 116 rows, first sized for a turned sample store and
+# kept for the top's cells and wiring
 set row_height 3.78
-set band [expr {ceil((416.64 + 20.0) / $row_height) * $row_height}]
+set band [expr {116 * $row_height}]
 
 set die_width [expr {2 * $margin_x + 2 * $bank_width + $channel_x}]
 set die_height [expr {$band + 2 * $bank_height + $channel_y + $margin_north}]

@@ -39,9 +39,12 @@ foreach offset [list 5.0 [expr {$margin_x + $bank_width + 15.0}] [expr {$die_wid
 define_pdn_grid -name banks -macro -cells rch_bank -grid_over_boundary -voltage_domains CORE
 add_pdn_connect -grid banks -layers {TopMetal1 TopMetal2}
 
-# Reach the stores' Metal4 supply bars from the TopMetal1 straps that cross them
+# Cross the stores' upright Metal4 supply bars with Metal5 stripes, joined
+# to the TopMetal1 straps above
 define_pdn_grid -name stores -macro -cells RM_IHPSG13_1P_512x32_c2_bm_bist -grid_over_boundary -voltage_domains CORE
-add_pdn_connect -grid stores -layers {Metal4 TopMetal1}
+add_pdn_stripe -grid stores -layer Metal5 -width 2.0 -pitch 25.2 -offset 6.0
+add_pdn_connect -grid stores -layers {Metal4 Metal5}
+add_pdn_connect -grid stores -layers {Metal5 TopMetal1}
 
 # Feed VDDA and VSSA on TopMetal2 from the south edge to the converter's pins
 set tech [[ord::get_db] getTech]

@@ -7,23 +7,14 @@
 # converter (trial global route: 44,940 overflow).
 set block [ord::get_db_block]
 set band $::env(RCH_BAND)
-set stores {}
-foreach inst [$block getInsts] {
-    if {[string match RM_IHPSG13_1P_512x32_* [[$inst getMaster] getName]]} {
-        lappend stores [list [ord::dbu_to_microns [[$inst getBBox] xMin]] [ord::dbu_to_microns [[$inst getBBox] xMax]]]
-    }
-}
-set stores [lsort -real -index 0 $stores]
-lassign [lindex $stores 0] west_store_x0 west_store_x1
-lassign [lindex $stores 1] east_store_x0 east_store_x1
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 
 # Set the parts: the packet unit and code generator west, the sample path
-# over the converter, and tracking east with the mixer that feeds it
+# over the converter and stores, and tracking east with the mixer that feeds it
 set parts [dict create \
-    west [list 20.0 [expr {$west_store_x0 - 20.0}] 10.0 [expr {$band - 10.0}]] \
-    middle [list [expr {$west_store_x1 + 20.0}] [expr {$east_store_x0 - 20.0}] 280.0 [expr {$band - 10.0}]] \
-    east [list [expr {$east_store_x1 + 20.0}] [expr {$die_width - 20.0}] 10.0 [expr {$band - 10.0}]]]
+    west [list 20.0 700.0 10.0 [expr {$band - 10.0}]] \
+    middle [list 700.0 [expr {$die_width - 700.0}] 280.0 [expr {$band - 10.0}]] \
+    east [list [expr {$die_width - 700.0}] [expr {$die_width - 20.0}] 10.0 [expr {$band - 10.0}]]]
 set units {
     u_packet/* west
     u_codegen/* west
