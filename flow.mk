@@ -146,3 +146,16 @@ layout-checks-bad:
 	! CHECK_WRONG=1 CHECK_LEVEL=rch_bank CHECK_ODB=$(BANK_RESULTS)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_utilization.tcl
 	! CHECK_WRONG=1 CHECK_ODB=$(TOP_RESULTS)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_channels.tcl
 	! CHECK_WRONG=1 CHECK_DIR=$(CHECK_DIR) CHECK_ODB=$(TOP_RESULTS)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_vdda_em.tcl
+
+# Trial global route of a placed level, with overflow allowed, for reading
+# the congestion before the clock tree
+.PHONY: bank-trial-route top-trial-route
+bank-trial-route top-trial-route: %-trial-route:
+	mkdir -p $(FLOW_WORK)/trial/rch_$*
+	TRIAL_ODB=$(FLOW_WORK)/results/ihp-sg13g2/rch_$*/$(FLOW_VARIANT)/3_place.odb TRIAL_OUT=$(FLOW_WORK)/trial/rch_$* \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(if $(filter top,$*),Metal5,Metal4) NUM_CORES=$(NUM_CORES) \
+	  openroad -no_init -exit flow/trial_route.tcl | tee $(FLOW_WORK)/trial/rch_$*/trial_route.log
+
+# Sign-off's feed points for the top's supplies, from its floorplan
+top-power-sources:
+	POWER_ODB=$(TOP_RESULTS)/2_floorplan.odb POWER_TOML=signoff/rch_top_power.toml openroad -no_init -exit flow/rch_top/power_sources.tcl

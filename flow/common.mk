@@ -32,7 +32,7 @@ export FASTROUTE_TCL = flow/fastroute.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN ?= 0.05
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = flow/repair_placed.tcl
 

@@ -112,6 +112,24 @@ proc scan_connect {iterm net} {
     $iterm connect $net
 }
 
+# Put a buffer between a chain end and its port, as on every other port
+proc scan_port_buffer {block name input_net location} {
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    set buffer [odb::dbInst_create $block $master $name]
+    lassign $location x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output_net [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm X] connect $output_net
+    return $output_net
+}
+
+proc scan_port_location {bterm} {
+    lassign [$bterm getFirstPinLocation] found x y
+    return [list $x $y]
+}
+
 set enable_net [[$block findBTerm scan_en] getNet]
 set stitched 0
 foreach entry $sinks segment $segments {
@@ -124,8 +142,15 @@ foreach entry $sinks segment $segments {
         set segment [linsert [lrange $segment 0 end-1] 0 $moved]
     }
 
-    # Feed the first flop from the chain's input port
-    set source_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # Feed the first flop from the chain's input port, or at the top from the
+    # net that the port's input buffer drives to the bank
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set source_net [$in_port getNet]
+    if {$sink_kind eq "pin" && [$sink_term getNet] ne "NULL"} {
+        set source_net [$sink_term getNet]
+    } elseif {$sink_kind eq "port"} {
+        set source_net [scan_port_buffer $block "scan_in_buffer_$chain" $source_net [scan_port_location $in_port]]
+    }
     foreach inst $segment {
         scan_connect [$inst findITerm SCD] $source_net
         scan_connect [$inst findITerm SCE] $enable_net
@@ -136,6 +161,7 @@ foreach entry $sinks segment $segments {
     # Join the last flop to the chain's end, and drop a tie cell left without loads
     set old_net [$sink_term getNet]
     if {$sink_kind eq "port"} {
+        set source_net [scan_port_buffer $block "scan_out_buffer_$chain" $source_net [scan_port_location $sink_term]]
         $sink_term disconnect
         $sink_term connect $source_net
     } else {

@@ -30,6 +30,7 @@ module rch_bank
   localparam int BANK_PHASES = LANES * REPLAYS;
 
   logic        reset_n;
+  logic        in_reset;
 
   logic        in_valid;
   logic        in_last;
@@ -199,6 +200,16 @@ module rch_bank
     end
   end
 
+  // Mark reset from a register, so that the gate enables below see no path
+  // from the reset pin, which in the test modes arrives late in the cycle
+  always_ff @(posedge clk_core or negedge reset_n) begin
+    if (!reset_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
   // Gate the replica taps, the accumulators and the dump path.
   // The lane and dump gates also open during reset, because a simulator sees no reset edge at
   // time zero and would otherwise leave the registers behind a closed gate uncleared.
@@ -211,14 +222,14 @@ module rch_bank
 
   rch_clock_gate u_gate_lanes (
     .clk_core    (clk_core),
-    .enable      (sample_valid | (dumping & dump_odd) | ~reset_n),
+    .enable      (sample_valid | (dumping & dump_odd) | in_reset),
     .test_enable (scan_en),
     .gated_clk   (clk_lanes)
   );
 
   rch_clock_gate u_gate_dump (
     .clk_core    (clk_core),
-    .enable      (dump_busy | (in_start & in_last_dwell) | ~reset_n),
+    .enable      (dump_busy | (in_start & in_last_dwell) | in_reset),
     .test_enable (scan_en),
     .gated_clk   (clk_dump)
   );

@@ -95,10 +95,12 @@ module rch_correlators (
     assign sum_next[2*lag+1] = correlate(sum[2*lag+1], dump_q, chips[lag]);
   end
 
-  // Clock the sums only on a dump or a restart
+  // Clock the sums only on a dump or a restart. This gate and the latch's
+  // also open during reset, so that a simulation whose reset starts low at
+  // time zero, with no falling edge, still clears their registers.
   rch_clock_gate u_sum_gate (
     .clk_core    (clk_core),
-    .enable      (dump_valid || run_start),
+    .enable      (dump_valid || run_start || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
@@ -120,7 +122,7 @@ module rch_correlators (
 
   rch_clock_gate u_latch_gate (
     .clk_core    (clk_core),
-    .enable      (latch_enable),
+    .enable      (latch_enable || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (latch_clk)
   );

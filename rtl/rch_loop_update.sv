@@ -90,12 +90,13 @@ module rch_loop_update (
     end
   end
 
-  // Form both discriminators from the latched sums
+  // Form both discriminators from the latched sums. The loop's gates also
+  // open during reset, as the correlators' do.
   assign ones = 3'(latch_ie[31]) + 3'(latch_qe[31]) + 3'(!latch_il[31]) + 3'(!latch_ql[31]);
 
   rch_clock_gate u_input_gate (
     .clk_core    (clk_core),
-    .enable      (latch_valid),
+    .enable      (latch_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
   );
@@ -114,7 +115,7 @@ module rch_loop_update (
   // Take the settings, the live frequency and the scaled frequency step one edge after the latch
   rch_clock_gate u_settings_gate (
     .clk_core    (clk_core),
-    .enable      (wait_count == UPDATE_WAIT),
+    .enable      (wait_count == UPDATE_WAIT || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (settings_clk)
   );
@@ -140,7 +141,7 @@ module rch_loop_update (
   // Scale the discriminators
   rch_clock_gate u_scale_gate (
     .clk_core    (clk_core),
-    .enable      (wait_count == SCALE_STEP),
+    .enable      (wait_count == SCALE_STEP || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (scale_clk)
   );
@@ -172,7 +173,7 @@ module rch_loop_update (
 
   rch_clock_gate u_multiply_gate (
     .clk_core    (clk_core),
-    .enable      (wait_count >= MULTIPLY_LAST && wait_count <= MULTIPLY_FIRST),
+    .enable      ((wait_count >= MULTIPLY_LAST && wait_count <= MULTIPLY_FIRST) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (multiply_clk)
   );

@@ -46,13 +46,14 @@ module rch_store_fill (
   assign block_end = dump_valid && dump_index == 11'd2047;
   assign overrun = block_end && dwell_active;
 
-  // Gate each byte of the packing register on its own dump
+  // Gate each byte of the packing register on its own dump, and open the
+  // gates during reset, as the correlators do
   for (genvar lane = 0; lane < 4; lane++) begin : g_byte
     logic [7:0] byte_value;
 
     rch_clock_gate u_gate (
       .clk_core    (clk_core),
-      .enable      (dump_valid && dump_index[1:0] == 2'(lane)),
+      .enable      ((dump_valid && dump_index[1:0] == 2'(lane)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (byte_clk[lane])
     );

@@ -1,4 +1,4 @@
-include = "signoff/rch_top.limits.toml"
+include = ["signoff/rch_top.limits.toml", "signoff/rch_top_power.toml"]
 design = "design.json"
 patience = 3
 
@@ -23,7 +23,27 @@ model = ["tb/rch_conv_model.sv"]
 [[macro]]
 name = "rch_bank"
 lef = "$flow/results/ihp-sg13g2/rch_bank/base/rch_bank.lef"
+gds = "$flow/results/ihp-sg13g2/rch_bank/base/6_final.gds"
 lib = { slow = "$flow/results/ihp-sg13g2/rch_bank/base/rch_bank_slow.lib", typical = "$flow/results/ihp-sg13g2/rch_bank/base/rch_bank_typ.lib", fast = "$flow/results/ihp-sg13g2/rch_bank/base/rch_bank_fast.lib" }
+
+[files]
+synth = "$flow/results/ihp-sg13g2/rch_top/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/rch_top/base/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/rch_top/base/6_final.gds"
+
+# Scan flops and chains come in at the floorplan and after global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains after synthesis"
+
+# The reset is asynchronous in functional mode only; the test modes time it
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "an outside pin, asserted at once and released through rch_reset_sync"
 
 # Modes
 [[mode]]

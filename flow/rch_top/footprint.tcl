@@ -81,13 +81,20 @@ foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
 }
 puts "routing blocked over u_conv by $obstructions obstructions"
 
-# Put the analog ports on the converter's pins at the die edge
+# Put the analog ports on the converter's pins at the die edge, and draw
+# each net as a special wire over the pin, since the pin and the port
+# overlap and the router would leave the net without a wire
+set metal4 [$tech findLayer Metal4]
 foreach {port pin} {ana_if_p if_p ana_if_n if_n ana_dac_p dac_p ana_dac_n dac_n} {
     set pin_box [[$converter findITerm $pin] getBBox]
     set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
     set width [ord::dbu_to_microns [expr {[$pin_box xMax] - [$pin_box xMin]}]]
-    set depth [ord::dbu_to_microns [expr {[$pin_box yMax] - [$pin_box yMin]}]]
-    place_pin -pin_name $port -layer Metal4 -location [list $x 0.0] -pin_size [list $width [expr {2 * $depth}]]
+    set depth [ord::dbu_to_microns [$pin_box yMax]]
+    place_pin -pin_name $port -layer Metal4 -location [list $x [expr {$depth / 2.0}]] -pin_size [list $width $depth]
+    set net [$block findNet $port]
+    $net setSpecial
+    set wire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $wire $metal4 [$pin_box xMin] 0 [$pin_box xMax] [$pin_box yMax] NONE
 }
 
 # Bring the clock in on Metal4 beside the converter's west side
