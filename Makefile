@@ -18,6 +18,8 @@ help:
 	@echo "make reset-sim    four-state reset simulation of the RTL in Icarus"
 	@echo "make layout-checks utilization, channel widths and VDDA current density"
 	@echo "make scan-sim     shift patterns through every scan chain of both final netlists"
+	@echo "make signoff      both levels from the sources to GDS, then every sign-off check and script"
+	@echo "make handoff      GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 
 # Function
 bench:
@@ -59,3 +61,37 @@ scan-sim-bad:
 	  echo "scan-sim-bad: a wrong chain length passed"; exit 1; \
 	fi
 	grep "^chain  0: .*FAIL" build/scan-sim/bad.log
+
+# Full sign-off: both levels from the sources to GDS, the sign-off command
+# at each level, and the project's own scripts. Each step runs even when an
+# earlier one fails, and the target fails if any did.
+.PHONY: signoff handoff
+SIGNOFF_OUT = build/signoff
+signoff:
+	$(MAKE) -f flow.mk bank-abstract
+	$(MAKE) -f flow.mk top-final
+	@failed=0; \
+	for step in "signoff run signoff/rch_bank.toml --record" \
+	            "signoff run signoff/rch_top.toml --record" \
+	            "$(MAKE) reset-sim" "$(MAKE) reset-sim-gate" "$(MAKE) scan-sim" \
+	            "$(MAKE) -f flow.mk layout-checks" "$(MAKE) -f flow.mk flat-timing" "$(MAKE) -f flow.mk clock-report"; do \
+	  echo "signoff: $$step"; \
+	  $$step || { echo "signoff: FAILED $$step"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "signoff: $$failed steps failed"; \
+	test $$failed -eq 0
+
+# Hand-off views of both levels, copied from the flow's results
+HANDOFF = build/handoff
+handoff:
+	mkdir -p $(HANDOFF)/rch_bank $(HANDOFF)/rch_top $(HANDOFF)/constraints
+	cp constraints/*.sdc $(HANDOFF)/constraints/
+	for level in rch_bank rch_top; do \
+	  results=build/flow/results/ihp-sg13g2/$$level/base; \
+	  for file in 6_final.gds 6_final.v 6_final.spef 6_final.sdc 6_final.def; do \
+	    cp $$results/$$file $(HANDOFF)/$$level/$$level.$${file#6_final.} || exit 1; \
+	  done; \
+	done
+	cp build/flow/results/ihp-sg13g2/rch_bank/base/rch_bank.lef build/flow/results/ihp-sg13g2/rch_bank/base/rch_bank_*.lib $(HANDOFF)/rch_bank/
+	cp views/rch_conv.lef views/rch_conv_*.lib views/rch_conv.v $(HANDOFF)/rch_top/
+	ls -l $(HANDOFF)/*

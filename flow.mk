@@ -159,3 +159,21 @@ bank-trial-route top-trial-route: %-trial-route:
 # Sign-off's feed points for the top's supplies, from its floorplan
 top-power-sources:
 	POWER_ODB=$(TOP_RESULTS)/2_floorplan.odb POWER_TOML=signoff/rch_top_power.toml openroad -no_init -exit flow/rch_top/power_sources.tcl
+
+# Flat timing and clock report across the hierarchy on extracted parasitics
+FLAT_INPUTS = FLAT_BANK_NETLIST=$(BANK_RESULTS)/6_final.v FLAT_BANK_SPEF=$(BANK_RESULTS)/6_final.spef \
+              FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef
+.PHONY: flat-timing clock-report flat-timing-bad clock-report-bad
+
+flat-timing:
+	$(FLAT_INPUTS) scripts/flat_timing.sh timing
+
+clock-report:
+	$(FLAT_INPUTS) scripts/flat_timing.sh clock
+
+# Wrong expectations and a left-out bank SPEF, which must fail
+flat-timing-bad:
+	$(FLAT_INPUTS) scripts/flat_timing.sh timing-bad
+
+clock-report-bad:
+	$(FLAT_INPUTS) scripts/flat_timing.sh clock-bad

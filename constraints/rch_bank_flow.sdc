@@ -8,9 +8,12 @@ source constraints/rch_bank_drive.sdc
 source constraints/rch_bank_ports.sdc
 source constraints/rch_bank_scan.sdc
 
-# Time reset as in capture
+# Time reset as in capture, with 0.2 ns more hold debt than sign-off takes.
+# The first routed bank, repaired to the sign-off budget, missed removal by
+# up to 0.17 ns at the fast corner, and a hold margin of 0.2 ns on every
+# path cost the inputs 0.28 ns of setup.
 set_input_delay {*}$outside -max 5.0 [get_ports rst_n]
-set_input_delay {*}$outside -min -0.5 [get_ports rst_n]
+set_input_delay {*}$outside -min -0.7 [get_ports rst_n]
 
 # Skip hold from the test controls. Every sign-off mode holds them constant
 # by case analysis, so they never launch a timed transition there, and hold

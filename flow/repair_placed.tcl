@@ -1,5 +1,13 @@
 # Setup repair after detailed placement
 
+# Buffer long nets by length too, where a level sets a limit. The top's bank
+# buses left placement below the capacitance limit and came out of routing
+# at up to 1.2 pF.
+if {[info exists ::env(RCH_MAX_WIRE_LENGTH)]} {
+    estimate_parasitics -placement
+    repair_design -max_wire_length $::env(RCH_MAX_WIRE_LENGTH) -slew_margin 20 -cap_margin 20
+}
+
 # Repair setup only, since hold waits for the built clock tree
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -sequence "unbuffer,sizeup,swap,buffer"

@@ -34,7 +34,7 @@ gds = "$flow/results/ihp-sg13g2/rch_top/base/6_final.gds"
 # Scan flops and chains come in at the floorplan and after global placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains after synthesis"
 
@@ -63,12 +63,19 @@ sdc = ["constraints/rch_top_shift.sdc"]
 name = ["ana_if_p", "ana_if_n", "ana_dac_p", "ana_dac_n"]
 reason = "analog IF input and DAC output, wired straight to the converter's own pins"
 
-# Chain ends outside shift, at the west edge's budget
+# Chain ends outside shift: scan_in at the west edge's budget, scan_out with
+# the whole period, since it is sampled only in shift
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["func", "capture"]
 input_ns = [0.0, 4.3]
-output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.0]
 driver = "sg13g2_buf_4"
 load_ff = 15
 

@@ -2,9 +2,6 @@
 
 export DESIGN_NAME = rch_bank
 export DESIGN_NICKNAME = rch_bank
-# Hold margin for the fast corner, where the first routed bank missed
-# removal at its reset stage by 0.17 ns after a repair to 0.05 ns
-export HOLD_SLACK_MARGIN = 0.2
 include flow/common.mk
 
 # The bank's own sources, so that an edit elsewhere leaves its results standing

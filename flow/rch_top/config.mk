@@ -45,3 +45,12 @@ export RCH_SCAN_CHAINS = 16
 # Global placement from a seed by unit, not from the die centre
 export PRE_GLOBAL_PLACE_TCL = flow/rch_top/seed_place.tcl
 export GLOBAL_PLACEMENT_ARGS = -skip_initial_place
+
+# Stream the routed bank into the GDS, and leave the converter, whose layout
+# comes from its own team, as an empty cell
+export ADDITIONAL_GDS += $(BANK_VIEWS)/6_final.gds
+override GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|rch_conv
+export GDS_ALLOW_EMPTY
+
+# Repeaters on the long nets across the band and up the central channel
+export RCH_MAX_WIRE_LENGTH = 800

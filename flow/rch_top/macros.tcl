@@ -69,12 +69,10 @@ foreach store $stores side {W E} {
         [expr {[$box xMax] + [ord::microns_to_dbu $halo]}] [expr {[$box yMax] + [ord::microns_to_dbu $pin_halo]}]
 }
 
-# Keep cells out of the channel between the bank rows, but for the bank
-# buses' repeaters near the central channel
+# Keep cells out of the channel between the bank rows. Registers placed
+# there, near the north banks' pins, hung on clock leaves with up to 0.97 ns
+# of slew, since the tree reaches the channel only through the central one.
 set die [$block getDieArea]
 set channel_y0 [ord::microns_to_dbu [expr {$band + $bank_height}]]
 set channel_y1 [ord::microns_to_dbu [expr {$band + $bank_height + $channel_y}]]
-set centre [ord::microns_to_dbu [expr {$margin_x + $bank_width + $channel_x / 2.0}]]
-set reach [ord::microns_to_dbu 150.0]
-odb::dbBlockage_create $block 0 $channel_y0 [expr {$centre - $reach}] $channel_y1
-odb::dbBlockage_create $block [expr {$centre + $reach}] $channel_y0 [$die xMax] $channel_y1
+odb::dbBlockage_create $block 0 $channel_y0 [$die xMax] $channel_y1
