@@ -127,7 +127,9 @@ strap margins beside and above the banks, and the row cutting drops every
 piece of row narrower than 41 um. The central channel and the side margins
 then hold no cells, rails or rail via stacks, which leaves their tracks to the
 bank buses and the straps. Repeaters for the bank buses sit in the band at
-the channel's mouth and in the channel between the two rows of banks.
+the channel's mouth. The channel between the two rows of banks holds no
+cells, because registers placed there, near the north banks' pins, hung on
+clock leaves with up to 0.97 ns of slew in the first routed top.
 
 Placement
 ~~~~~~~~~
@@ -280,7 +282,8 @@ Running the flow
 
 The flow targets are in ``flow.mk``. Each runs the flow's stages up to its
 name and keeps every stage's database, so you can rerun one stage with the
-flow's own ``do-STAGE`` target.
+flow's own ``do-STAGE`` target. ``FLOW_WORK`` sets the flow's folder
+(``build/flow`` by default).
 
 .. list-table::
    :header-rows: 1
@@ -289,22 +292,51 @@ flow's own ``do-STAGE`` target.
      - Result
    * - ``bank-synth``, ``bank-floorplan``, ``bank-place``
      - the bank up to detailed placement
+   * - ``bank-route``, ``bank-final``
+     - the bank through the clock tree and routing, then fill, the final netlist, SPEF and GDS
    * - ``bank-abstract``
-     - the bank's LEF and its Liberty view at each corner, one corner a session
-   * - ``top-synth``, ``top-floorplan``, ``top-place``
-     - the top level on the bank's views
+     - the bank's LEF and its Liberty view at each corner, one corner a session, from the routed bank on extracted parasitics (``ABSTRACT_STAGE=3_place`` takes the placed bank)
+   * - ``top-synth``, ``top-floorplan``, ``top-place``, ``top-route``, ``top-final``
+     - the top level on the bank's views, up to the same stages
+   * - ``bank-trial-route``, ``top-trial-route``
+     - a global route of the placed level with overflow allowed, and its congestion report
+   * - ``top-power-sources``
+     - ``signoff/rch_top_power.toml``, sign-off's feed points at the four die edges
    * - ``bank-report``, ``top-report``
      - utilization, cell counts, and setup and hold slack at each corner
-   * - ``floorplan-check``
-     - the floorplan and scan check on both placed databases
-   * - ``floorplan-check-bad``
-     - the same check against deliberately wrong targets, which must fail
+   * - ``floorplan-check``, ``floorplan-check-bad``
+     - the floorplan and scan check on both placed databases, and the same check against deliberately wrong targets, which must fail
+   * - ``layout-checks``, ``layout-checks-bad``
+     - utilization, channel widths and VDDA current density on the final databases, and each against a wrong database
+   * - ``flat-timing``, ``clock-report``
+     - flat timing of the whole chip on extracted parasitics, and insertion delay and boundary skew
 
 The flow uses 8 threads (``NUM_CORES``). Synthesis maps with the area script
-of ABC and removes its buffers. After detailed placement,
-``flow/repair_placed.tcl`` repairs setup at both corners and legalizes again.
-Hold is left to the stages after the clock tree, since before it the clocks
-are ideal and the bank's inputs carry the whole boundary skew as hold debt.
+of ABC and removes its buffers.
+
+Scan is inserted in two steps. The floorplan hook swaps every flip-flop for
+its scan twin, and ``flow/scan_stitch.tcl`` stitches the chains after global
+placement. It keeps the flip-flops of each clock branch together, orders
+them along columns 40 um wide that snake up and down, and cuts the path into
+equal chains. A bank has four chains of 567 or 568 flip-flops, each with a
+buffer at its ports. The top has sixteen chains of 162 or 163 of its own
+flip-flops, each of which feeds one bank chain, about 730 flip-flops in all.
+No chain ends on a reset stage.
+
+After detailed placement, ``flow/repair_placed.tcl`` repairs setup at both
+corners and legalizes again. At the top it first buffers every net longer
+than 800 um, since the bank buses left placement below the capacitance limit
+and came out of routing at up to 1.2 pF. Hold is left to the stages after
+the clock tree, since before it the clocks are ideal.
+
+The clock tree takes clusters of at most eight sinks, because the cells'
+fanout limit is eight, and balances the gated branches by level. At the top
+it balances the registers with the banks' clock pins, not with the latency
+inside the banks. ``flow/post_cts.tcl`` then moves each memory's clock pin
+two buffers toward the root, so that every memory is clocked before the
+registers that capture its read data. It repairs setup and hold on the
+propagated clocks, and puts a delay cell ahead of each data endpoint that the
+repair leaves short of hold, round by round.
 
 Floorplan check
 ---------------

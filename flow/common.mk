@@ -45,14 +45,10 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 
 # Balance the gated branches against the free ones by level. The stock tree
-# of the bank spread its registers' clock from 0.81 to 2.22 ns. Balance the
-# registers with the macros' clock pins, not with the latency inside them,
-# so that the top delivers each bank's clock pin at about its registers'
-# latency and the memories are clocked no later than their registers. With
-# that latency counted, the tree put 1.3 ns of delay buffers ahead of the
-# top's registers and 0.6 ns ahead of the bank's.
+# of the bank spread its registers' clock from 0.81 to 2.22 ns. A level
+# may add its own flags in CTS_EXTRA_ARGS.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-    -distance_between_buffers $(CTS_BUF_DISTANCE) -balance_levels -no_insertion_delay
+    -distance_between_buffers $(CTS_BUF_DISTANCE) -balance_levels $(CTS_EXTRA_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 

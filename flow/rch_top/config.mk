@@ -2,6 +2,11 @@
 
 export DESIGN_NAME = rch_top
 export DESIGN_NICKNAME = rch_top
+# Balance the top's registers with the banks' clock pins, not with the
+# latency inside the banks, so that each bank's clock pin comes at about the
+# top registers' latency. Counting that latency, the tree put 1.3 ns of
+# delay buffers ahead of the top's registers (latest 3.46 ns against 3.0).
+export CTS_EXTRA_ARGS = -no_insertion_delay
 include flow/common.mk
 
 # The bank comes in through its views, so its own module is left out
