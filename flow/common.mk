@@ -42,7 +42,7 @@ export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 # Clock tree: the fanout limit of 8 binds the leaves, and the repair after
 # the tree runs in the hook on propagated clocks
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE ?= 100
 
 # Balance the gated branches against the free ones by level. The stock tree
 # of the bank spread its registers' clock from 0.81 to 2.22 ns. A level

@@ -64,14 +64,15 @@ input_ns = [-2.1, 1.5]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
-# Results back to the packet unit, losing the boundary skew for setup
+# Results back to the packet unit, losing the boundary skew for setup, each
+# output loaded with the wire down the central channel
 [[timing.port]]
 name = "res_*"
 modes = ["func", "capture", "shift"]
 input_ns = [-2.1, 1.5]
 output_ns = [0.0, 4.3]
 driver = "sg13g2_buf_4"
-load_ff = 15
+load_ff = 200
 
 # Registered reset copy from the top
 [[timing.port]]
@@ -103,7 +104,7 @@ modes = ["func", "capture", "shift"]
 input_ns = [-2.1, 1.5]
 output_ns = [0.0, 4.3]
 driver = "sg13g2_buf_4"
-load_ff = 15
+load_ff = 200
 
 # Drive and load of every other port
 [[timing.port]]

@@ -64,7 +64,7 @@ name = ["ana_if_p", "ana_if_n", "ana_dac_p", "ana_dac_n"]
 reason = "analog IF input and DAC output, wired straight to the converter's own pins"
 
 # Chain ends outside shift: scan_in at the west edge's budget, scan_out with
-# the whole period, since it is sampled only in shift
+# all but 1 ns of the period, since it is sampled only in shift
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "capture"]
@@ -75,7 +75,7 @@ load_ff = 15
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "capture"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 1.0]
 driver = "sg13g2_buf_4"
 load_ff = 15
 

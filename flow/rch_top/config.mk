@@ -7,6 +7,10 @@ export DESIGN_NICKNAME = rch_top
 # top registers' latency. Counting that latency, the tree put 1.3 ns of
 # delay buffers ahead of the top's registers (latest 3.46 ns against 3.0).
 export CTS_EXTRA_ARGS = -no_insertion_delay
+# Space the root's buffers 200 um apart. At 100 um the trunk from the south
+# edge to the east end of the band took 16 buffers, and the latest top
+# register came at 3.52 ns.
+export CTS_BUF_DISTANCE = 200
 include flow/common.mk
 
 # The bank comes in through its views, so its own module is left out
