@@ -114,15 +114,16 @@ bank-report:
 top-report:
 	$(TOP_FLOW) run RUN_SCRIPT=flow/report_placed.tcl RUN_LOG_NAME_STEM=placed_summary
 
-# Layout pictures of the placed levels
+# Layout pictures of the routed levels (IMAGE_STAGE=3_place for the placed ones)
 IMAGE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
              $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
              $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
              views/rch_conv.lef $(BANK_RESULTS)/rch_bank.lef
 
+IMAGE_STAGE ?= 6_final
 bank-image top-image: %-image:
 	mkdir -p $(FLOW_WORK)/images
-	IMAGE_ODB=$(FLOW_WORK)/results/ihp-sg13g2/rch_$*/$(FLOW_VARIANT)/3_place.odb IMAGE_DEF=$(FLOW_WORK)/images/rch_$*.def \
+	IMAGE_ODB=$(FLOW_WORK)/results/ihp-sg13g2/rch_$*/$(FLOW_VARIANT)/$(IMAGE_STAGE).odb IMAGE_DEF=$(FLOW_WORK)/images/rch_$*.def \
 	  openroad -no_init -exit flow/write_def.tcl
 	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(FLOW_WORK)/images/rch_$*.def IMAGE_PNG=$(FLOW_WORK)/images/rch_$*.png \
 	  klayout -zz -r flow/layout_image.py

@@ -84,5 +84,63 @@ eleven or more full-scale dwells and is reached only by the bank author's
 unit bench, which is not part of the project. Clearing and setting ``RUN``
 again during a search is not in any case. The order rule for a read response
 and a result that become ready in the same cycle is not reached by a case.
-The gate-level runs, the scan shift simulation and the four-state reset
-simulation belong to the first full pass of the flow and have not run yet.
+Gate level, scan and reset
+--------------------------
+
+Sign-off runs the bench on the bank's synthesized and final netlists, each
+in place of ``dut.u_bank0`` inside the RTL of the top, and on the top's own
+netlists. The project adds two short simulations of its own.
+
+``make reset-sim`` (``scripts/reset_sim.py``) turns the RTL into plain
+Verilog with Yosys, starts every register unknown in Icarus Verilog, holds
+``rst_n`` low for the specification's four edges, and checks that 97 control
+signals are 0 or 1 in each of the 400 cycles after the release: the top's
+``pkt_in_ready``, ``pkt_out_valid`` and ``tlm_epoch``, the converter's
+``dac_data``, every bank's control inputs and ``res_busy``, each memory's
+enables and each clock gate's enable. ``make reset-sim-bad`` runs it with no
+reset, which must fail, and CI runs both. ``make reset-sim-gate`` runs the
+same test on the final netlists of both levels.
+
+``make scan-sim`` (``scripts/scan_shift.py``) traces every chain in a
+level's final netlist from ``scan_in`` through the flip-flops' scan inputs to
+``scan_out``, counts its flip-flops, and shifts 128 alternating bits and 128
+pseudo-random bits through it in Icarus at 25 MHz with ``test_mode`` and
+``scan_en`` high. Each ``scan_out`` must show the pattern delayed by exactly
+its chain's length. At the top the trace steps through each bank's chain.
+CI runs it on the placed bank, and with a wrong chain length, which must
+fail. The simulation has no delays, so it checks the chains' connection,
+scan enables and reset bypass, not their hold timing.
+
+Limits of the reset and scan simulations: a reset shorter than four edges
+also passes at RTL, since every control register resets asynchronously, so
+the test shows that four edges suffice, not that fewer fail. The cell models
+for the scan simulation are made from the kit's Liberty with Yosys, because
+the kit's Verilog models lost bits behind a clock tree in Icarus.
+
+Flat timing
+-----------
+
+``make -f flow.mk flat-timing`` times the whole chip in OpenSTA, one session
+for each mode and corner (func, capture and shift at the slow and fast
+corners). Each session reads the top's and the bank's final netlists, the
+top's SPEF, and the bank's SPEF once for each of ``u_bank0`` to ``u_bank3``,
+and fails if more than 20 drivers lack parasitics. It reports setup and hold
+with the failing endpoints, the worst paths into and out of each bank, the
+slack at every ``adc_data`` and ``dac_data`` pin of the converter, and the
+two fixed latencies counted register by register in the netlist. The
+broadcast latency counts edges from a sample store's read to each bank's
+input register and must be equal in the four banks and at most 4. The code
+epoch counts edges from the code NCO to the converter's ``dac_data`` pins and
+must be one count on every path, at most 6, and the same as ``tlm_epoch``'s.
+
+``make -f flow.mk clock-report`` reads the same session in func mode at both
+corners and checks the insertion delay (at most 3.0 ns at the top's
+registers and 5.1 ns at the banks'), that every memory is clocked no later
+than the registers that capture its read data, the converter's clock against
+its interface registers, and the skew across each bank boundary against the
+0 to 2.3 ns of the partition budgets. ``flat-timing-bad`` and
+``clock-report-bad`` run both with wrong expectations and with a bank's SPEF
+left out, and pass only if each of those fails with its own message.
+
+The flow writes the final netlist without the antenna diodes that its SPEF
+keeps, so a few nets per bank are partly annotated, and each run lists them.
