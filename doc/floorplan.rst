@@ -29,16 +29,22 @@ rows (18.90 um) on the south and north.
 
    * - Item
      - First synthesis
+     - Synthesis of run R07
    * - Cells without synthesis buffers
      - 268,949 um2
-   * - Scan growth over 2,270 flip-flops
-     - 32,950 um2
+     - 269,462 um2
+   * - Scan growth over the flip-flops
+     - 32,950 um2 (2,270)
+     - 32,964 um2 (2,271)
    * - Memories (512x32 and 256x16)
+     - 107,847 um2
      - 107,847 um2
    * - Core at 53%
      - 1,077.12 x 718.20 um
+     - 1,077.60 x 721.98 um
    * - Outline
      - 1,112.64 x 756.00 um
+     - 1,113.12 x 759.78 um
 
 The figures are rewritten at every synthesis into ``outline.mk`` beside the
 flow's results, which the bank's configuration reads.
@@ -102,7 +108,8 @@ Outline
 
 ``flow/rch_top/outline.tcl`` reads the bank's size from its abstract. The
 banks lie in a 2 by 2 array north of the band, with a 39.84 um channel
-between the columns and between the rows, and a 20.16 um margin on the west,
+between the columns and a 39.90 um channel between the rows, both within
+the specification's 40 um, and a 20.16 um margin on the west,
 east and north edges for the straps. These figures lie on the 0.48 um and
 0.42 um track grids, so that the banks' pins stay on tracks in both
 orientations. The band is 438.48 um tall (116 rows). It was first sized to
@@ -114,13 +121,13 @@ and wiring now that the stores lie flat along the south edge.
 
    * - Dimension
      - Derivation
-     - First synthesis
+     - Run R07
    * - Die width
-     - 2 x 1,112.64 + 2 x 20.16 + 39.84
-     - 2,305.44 um
+     - 2 x 1,113.12 + 2 x 20.16 + 39.84
+     - 2,306.40 um
    * - Die height
-     - 438.48 + 2 x 756.00 + 39.84 + 20.16
-     - 2,010.96 um
+     - 438.48 + 2 x 759.78 + 39.90 + 20.16
+     - 2,018.10 um
 
 The core fills the die. The floorplan hook puts placement blockages over the
 strap margins beside and above the banks, and the row cutting drops every

@@ -12,7 +12,7 @@ if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $lef -> bank_width bank_height]
 set margin_x 20.16
 set margin_north 20.16
 set channel_x 39.84
-set channel_y 40.32
+set channel_y 39.90
 
 # Band under the banks, 116 rows, first sized for a turned sample store and
 # kept for the top's cells and wiring
