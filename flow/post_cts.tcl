@@ -36,22 +36,24 @@ read_sdc $::env(RCH_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 
-# Put a delay cell ahead of each endpoint that hold repair leaves short,
-# round by round. repair_timing stopped at -0.75 ns on the bank's chain
-# inputs (RSZ-0064), whose ports take 2.1 ns of hold debt.
+# Put a delay cell ahead of each endpoint that hold repair leaves within
+# 0.15 ns of a miss, round by round, where setup has 1 ns to spare.
+# repair_timing stopped at -0.75 ns on the bank's chain inputs (RSZ-0064),
+# whose ports take 2.1 ns of hold debt, and the routed bank read up to
+# 0.17 ns worse at sign-off than the estimate here.
 set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd3_1] 0]
 set inserted 0
 for {set round 0} {$round < 8} {incr round} {
     with_output_to_variable report {
-        report_checks -path_delay min -group_path_count 200 -slack_max 0.0 -format end
+        report_checks -path_delay min -group_path_count 200 -slack_max 0.15 -format end
     }
     set endpoints {}
     foreach line [split $report "\n"] {
-        if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> name]} {
             continue
         }
         set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        if {[llength $pin] && ![string match */RESET_B $name] && [get_property $pin slack_max] > 1.0} {
+        if {[llength $pin] && [get_property $pin slack_max] > 1.0} {
             lappend endpoints [get_full_name $pin]
         }
     }

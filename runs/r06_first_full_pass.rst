@@ -52,6 +52,11 @@ router violation. Sign-off then found:
    recovery/capture/slow  -0.22939 ns  rst_n to u_tracking/u_correlators/prompt[17]/RESET_B
    clock slew       968 ps (at most 150) at bank_res_data_q[20]$_DFF_P_/CLK; 27 pins over
    parasitics       ana_dac_n, ana_dac_p, ana_if_n, ana_if_p have no parasitics
+   drc              3072 of '3.1 metal1_pin_Offgrid' at (2182.34, 1919.46) in rch_top and 3071 more
+
+The DRC run alone took 4,711 s. The three markers it names lie inside ``u_bank3``, which is
+mirrored, and have not been explained yet. The bank's own GDS passes the
+same rules.
 
 The flat timing and clock scripts on the same databases gave:
 

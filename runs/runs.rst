@@ -78,3 +78,53 @@ at the fast corner. A dash marks a figure that the run did not produce.
      - 40,591
      - -
      - -
+   * - R05
+     - ``31d11d2``, ``63fe894``, ``cc1c3a2``
+     - rch_top
+     - trial global route
+     - -
+     - -
+     - -
+     - 44,940, 20,723, 0
+     - -
+     - 2.08 m of wire in the last trial
+   * - R06
+     - ``c5552fc``
+     - rch_bank
+     - sign-off, whole
+     - -0.284
+     - -0.880
+     - -0.116
+     - 0
+     - 0
+     - 25,621 cells, 62.7%
+   * - R06
+     - ``c5552fc``
+     - rch_top
+     - sign-off, whole
+     - -2.983
+     - -53.68
+     - -0.277
+     - 0
+     - 3,072
+     - 1.73 m of wire
+   * - R07
+     - ``ec12808``
+     - rch_bank
+     - sign-off, whole
+     - -0.058 (recovery)
+     - -1.045
+     - -0.478 (removal)
+     - 0
+     - 0
+     - 24,398 cells, 59.7%
+   * - R07
+     - ``e19070b``
+     - rch_top
+     - sign-off
+     - -1.168
+     - -29.87
+     - -0.023
+     - 0
+     - see record
+     - -

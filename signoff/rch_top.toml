@@ -34,7 +34,7 @@ gds = "$flow/results/ihp-sg13g2/rch_top/base/6_final.gds"
 # Scan flops and chains come in at the floorplan and after global placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains after synthesis"
 

@@ -46,7 +46,7 @@ set conv_west [ord::dbu_to_microns [$conv_box xMin]]
 set conv_east [ord::dbu_to_microns [$conv_box xMax]]
 set stores [find_macros $block RM_IHPSG13_1P_512x32_*]
 set store_y 10.0
-set store_gap 40.0
+set store_gap 39.0
 set halo 10.0
 set pin_halo 20.0
 foreach store $stores side {W E} {
