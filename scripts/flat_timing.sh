@@ -1,0 +1,106 @@
+#!/usr/bin/env bash
+# Flat timing and clock report sessions
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+check=${1:-timing}
+export FLAT_REPORT_DIR=${FLAT_REPORT_DIR:-build/flat-timing}
+mkdir -p "$FLAT_REPORT_DIR"
+failed=0
+unannotated=0
+count=0
+
+# Run one session and show its figures; the status tells PASS (0), FAIL (1) or NO PASS (2)
+run_session() {
+    local script=$1 mode=$2 corner=$3 log=$4
+    echo "flat-timing: $script, mode $mode, corner $corner, log $log"
+    FLAT_MODE=$mode FLAT_CORNER=$corner sta -no_init -exit "$script" > "$log" 2>&1
+    local status=$?
+    grep -E '^(FAIL|PASS|NO PASS|parasitics: NOT|annotation:|setup |hold |u_bank[0-9] +(into|out of)|u_conv +(adc|dac)_data|broadcast:|code epoch:|top +[0-9]+ registers|u_bank[0-9] +[0-9]+ registers|ADC|DAC)' "$log" \
+        | sed 's/^/    /'
+    local verdict
+    verdict=$(grep -E '^(PASS|NO PASS|FAIL) (flat timing|clock report)|^FAIL cannot run' "$log" | tail -n 1)
+    if [ -z "$verdict" ]; then
+        echo "    FAIL: no verdict (exit status $status), last lines of $log:"
+        tail -n 5 "$log" | sed 's/^/        /'
+        return 1
+    fi
+    case "$status:$verdict" in
+        "0:PASS"*) return 0 ;;
+        "2:NO PASS"*) return 2 ;;
+        *) return 1 ;;
+    esac
+}
+
+# Run a session on a wrong expectation or input, which must fail with the given line
+expect_failure() {
+    local name=$1 script=$2 pattern=$3
+    shift 3
+    local log=$FLAT_REPORT_DIR/bad_$name.log
+    count=$((count + 1))
+    echo "flat-timing: bad input '$name' ($*), must fail with '$pattern'"
+    env "$@" FLAT_MODE=func FLAT_CORNER=slow FLAT_REPORT_DIR="$FLAT_REPORT_DIR/bad_$name" \
+        sta -no_init -exit "$script" > "$log" 2>&1
+    local status=$?
+    if [ "$status" -eq 1 ] && grep -Eq "$pattern" "$log"; then
+        grep -E "$pattern" "$log" | sed 's/^/    /'
+        echo "    failed as it must"
+    else
+        echo "    NOT SEEN: exit status $status, no line '$pattern' in $log"
+        failed=$((failed + 1))
+    fi
+}
+
+case $check in
+    timing)
+        for mode in func capture shift; do
+            for corner in slow fast; do
+                count=$((count + 1))
+                run_session scripts/flat_timing.tcl $mode $corner "$FLAT_REPORT_DIR/timing_${mode}_$corner.log"
+                case $? in
+                    1) failed=$((failed + 1)) ;;
+                    2) unannotated=$((unannotated + 1)) ;;
+                esac
+            done
+        done
+        ;;
+    clock)
+        for corner in slow fast; do
+            count=$((count + 1))
+            run_session scripts/clock_report.tcl func $corner "$FLAT_REPORT_DIR/clock_func_$corner.log"
+            case $? in
+                1) failed=$((failed + 1)) ;;
+                2) unannotated=$((unannotated + 1)) ;;
+            esac
+        done
+        ;;
+    timing-bad)
+        expect_failure broadcast scripts/flat_timing.tcl '^FAIL broadcast: [0-9]+ cycles after the read, more than 2' FLAT_BROADCAST_MAX=2
+        expect_failure epoch scripts/flat_timing.tcl '^FAIL code epoch: [0-9]+ cycles to the DAC pins, more than 4' FLAT_EPOCH_MAX=4
+        if [ "${FLAT_NO_SPEF:-0}" = 1 ]; then
+            echo "flat-timing: bad input 'bank_spef' left out, because FLAT_NO_SPEF=1 reads no parasitics"
+        else
+            expect_failure bank_spef scripts/flat_timing.tcl '^FAIL cannot run: [0-9]+ drivers lack parasitics' \
+                FLAT_SPEF_BANKS="u_bank0 u_bank1 u_bank2"
+        fi
+        ;;
+    clock-bad)
+        expect_failure insertion scripts/clock_report.tcl '^FAIL top: latest clock arrival' CLOCK_TOP_MAX=0.2
+        expect_failure skew scripts/clock_report.tcl '^FAIL u_bank0: skew into the bank' CLOCK_SKEW_MIN=5.0 CLOCK_SKEW_MAX=6.0
+        ;;
+    *)
+        echo "usage: scripts/flat_timing.sh timing|clock|timing-bad|clock-bad"
+        exit 2
+        ;;
+esac
+
+# Pass only when every session passed on annotated parasitics
+if [ "$failed" -gt 0 ]; then
+    echo "flat-timing: FAIL $check, $failed of $count sessions failed"
+    exit 1
+fi
+if [ "$unannotated" -gt 0 ]; then
+    echo "flat-timing: NO PASS $check, $unannotated of $count sessions ran without parasitics"
+    exit 2
+fi
+echo "flat-timing: PASS $check, $count sessions"
