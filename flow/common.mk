@@ -27,7 +27,6 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 # Tracks on the cells' grid and routing headroom
 export MAKE_TRACKS = flow/make_tracks.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = flow/fastroute.tcl
 
 # Placement
 export GPL_TIMING_DRIVEN = 0

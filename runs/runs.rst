@@ -128,3 +128,23 @@ at the fast corner. A dash marks a figure that the run did not produce.
      - 0
      - see record
      - -
+   * - R08
+     - ``497155c``
+     - rch_bank
+     - sign-off, whole
+     - 0.050
+     - 0
+     - -0.167
+     - 0
+     - 0
+     - 24,461 cells, 59.9%
+   * - R08
+     - ``70c1e1e``
+     - rch_top
+     - sign-off without DRC
+     - -0.812
+     - -19.25
+     - 0.050
+     - 0
+     - not finished
+     - 4 shorts with the banks' wiring

@@ -68,22 +68,7 @@ close $stream
 if {![regsub {(\n    LAYER Metal5 ;\n)(     RECT [^\n]*\n)+} $lef "\\1[join $strap_rects \n]\n" lef]} {
     error "no Metal5 obstruction in $lef_file"
 }
-
-# Obstruct the outline on Metal1 to Metal4 but for the margin along the pin
-# edge. The abstract covers only the core and the pin edge, and the top's
-# router took bank buses through the open margins all round the banks (1.4 mm
-# of Metal2 on one net in run R07). With the whole outline closed, the
-# central channel overflowed by 319 even with more of its tracks, so the
-# margin that faces the channel stays open to the top's wiring there.
-set die [$block getDieArea]
-set core [$block getCoreArea]
-set outline [format "     RECT  0 0 %.3f %.3f ;" [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$die yMax]]]
-foreach layer {Metal1 Metal2 Metal3 Metal4} {
-    if {![regsub "(\n    LAYER $layer ;\n)(     RECT \[^\n\]*\n)+" $lef "\\1$outline\n" lef]} {
-        error "no $layer obstruction in $lef_file"
-    }
-}
 set stream [open $lef_file w]
 puts -nonewline $stream $lef
 close $stream
-puts "Metal5 obstruction reduced to [llength $strap_rects] strap and via shapes, Metal1 to Metal4 over the outline but the pin-edge margin"
+puts "Metal5 obstruction reduced to [llength $strap_rects] strap and via shapes"

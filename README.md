@@ -15,8 +15,10 @@ replica store and a 512x32 energy store) is hardened once and placed four times.
 The design is **not signed off**. Both levels have been taken from their
 sources through scan insertion, clock trees, routing, fill and GDS, and
 `signoff run` has run on each in every mode at every corner. The figures
-below are from run R07 (bank at commit `ec12808`, top at commit `e19070b`)
-unless a row names another run. Every miss stands in `signoff/pending` with
+below are from runs R07 (top at commit `e19070b`) and R08 (bank, from commit
+`497155c`) as each row names. Run R08's top, built on changed bank abstracts,
+is recorded but not used: it had 4 shorts with the banks' wiring, and the
+flow stands again as it built R07's top. Every miss stands in `signoff/pending` with
 its figure.
 
 **RTL freeze** is declared at commit `c5552fc`. From then on a change to
@@ -35,12 +37,12 @@ Each row names its run in `runs/` (table in `runs/runs.rst`).
 | Mutants caught | 85% of 30, 70% of 20 in control | 100%, 95% in control | R07 |
 | Dwell length (`bench_dwell_cycles`) | at most 24,000 cycles | 21,714 cycles | R07 |
 | Lanes per bank | 48 to 80 | 48 | R01 |
-| Bank cells (estimate) | about 17,000 | 21,723 after synthesis, 24,398 placed | R07 |
+| Bank cells (estimate) | about 17,000 | 21,723 after synthesis, 24,461 placed | R08 |
 | Top cells (estimate) | about 14,000 | 16,944 after synthesis, banks as black boxes | R06 |
-| Bank outline | about 1.5:1, 53% start | 1,113.12 x 759.78 um, 59.7% at the end | R07 |
+| Bank outline | about 1.5:1, 53% start | 1,113.12 x 759.78 um, 59.9% at the end | R08 |
 | Die | from the bank outlines | 2,306.40 x 2,018.10 um | R07 |
 | Plain channels | at most 40 um | 39.84 and 39.90 um between banks; 40.16 um beside the converter | R07 |
-| Setup, hold, recovery and removal, bank, every mode and corner | met | setup met; removal -0.478 ns, hold -0.173 ns (fast), recovery -0.058 ns | R07 |
+| Setup, hold, recovery and removal, bank, every mode and corner | met | setup +0.050 ns; hold -0.167 ns at the fast corner on 15 inputs; every other sign-off check of the bank passes | R08 |
 | Setup and hold, top, every mode and corner | met | setup -1.168 ns, hold -0.023 ns | R07 |
 | Flat timing on extracted parasitics | met | setup -1.747 ns (func), -1.993 ns (capture), hold -0.806 ns | R07 |
 | Converter interface in flat timing | met | `adc_data` setup +1.595 ns, `dac_data` setup +0.956 ns, hold +0.155 ns or more | R07 |
@@ -49,7 +51,7 @@ Each row names its run in `runs/` (table in `runs/runs.rst`).
 | Insertion delay | 3.0 ns at top registers, 5.1 ns in banks | 2.943 ns and 3.821 ns (slow) | R07 |
 | Memories clocked before their capture registers | every memory | all ten | R07 |
 | Boundary skew | 0 to 2.3 ns (budgets) | 0.50 to 2.17 ns (slow) | R07 |
-| Static IR drop | 1.0% per level | bank 0.034% from its pins (R07), top 0.117% from the die edges (R06) | R06, R07 |
+| Static IR drop | 1.0% per level | bank 0.034% from its pins (R08), top 0.117% from the die edges (R06) | R06, R08 |
 | VDDA and VSSA current density | within the technology LEF's DC limits | 1.167 mA/um against 16 mA/um on TopMetal2, by the bound of 14 mA through the narrowest strap, since the drop analysis carries no current on this short feed | R07 |
 | DRC and LVS | clean | bank clean; top 3,072 markers in R06, R07 not finished | R06, R07 |
 | Scan shift, every chain | pass | 4 bank chains of 567 to 568 and 16 top chains of 729 to 731 flops | R07 |
@@ -77,9 +79,11 @@ Open, each listed in `signoff/pending`:
 
 - Timing at both levels and in flat timing. The largest misses come from
   bank buses that the router took around the banks' edges, inside their
-  outlines but outside their obstructed cores (run R07); the bank's
-  abstract must obstruct its whole outline. The reset's recovery and removal
-  windows are narrow at both levels.
+  outlines but outside their obstructed cores (run R07). Closing those
+  margins overflowed the central channel, and opening only the pin-edge
+  margin shorted top wires to the banks' own wiring (run R08), so the
+  channel needs fewer bank pins or another route for the north banks'
+  buses. The top's reset windows are narrow in capture mode.
 - No ECO stage on the routed databases yet.
 - The top's DRC (3,072 off-grid pin markers inside a mirrored bank in R06),
   and its LVS, which waits for the bank's own sign-off to pass.
