@@ -4,11 +4,9 @@ set bank_inputs [get_ports {rst_n bcast_* rep_* ctl_* res_sel* scan_en test_mode
 set bank_outputs [get_ports {res_busy res_data* scan_out*}]
 
 # Drive every input as the top's repeaters do, and load every output with
-# the wire down the central channel, since the top has no room for a
-# repeater there. With 15 fF, the north banks' result outputs reached the
-# band with 7.4 ns of slew.
+# the wire to the top's capture registers under the bank's pins
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $bank_inputs
-set_load 0.2 $bank_outputs
+set_load 0.05 $bank_outputs
 
 # Drive the clock port too, except when a timing view is written
 if {![info exists ::env(RCH_TIMING_VIEW)]} {

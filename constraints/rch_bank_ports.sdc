@@ -1,12 +1,13 @@
 # Bank port budgets from the top floorplan
 
-# Take top-to-bank inputs with no setup credit and with the whole boundary
-# skew as hold debt, because the bank's registers are clocked up to 2.3 ns
-# after the top's registers that launch them. The test controls take the
-# same budget, though case analysis holds them in every mode.
-set_input_delay {*}$outside -max 1.5 [get_ports {bcast_* rep_* ctl_* res_sel* scan_in* scan_en test_mode}]
-set_input_delay {*}$outside -min -2.1 [get_ports {bcast_* rep_* ctl_* res_sel* scan_in* scan_en test_mode}]
+# Take top-to-bank inputs with the boundary skew of at most 0.5 ns and a
+# margin of 0.2 ns as hold debt, and up to 3.0 ns for the top's register and
+# the wire along the band. The test controls take the same budget, though
+# case analysis holds them in every mode.
+set_input_delay {*}$outside -max 3.0 [get_ports {bcast_* rep_* ctl_* res_sel* scan_in* scan_en test_mode}]
+set_input_delay {*}$outside -min -0.7 [get_ports {bcast_* rep_* ctl_* res_sel* scan_in* scan_en test_mode}]
 
-# Give the results the skew, the wire to the packet unit and its setup
+# Give the results the same skew and margin as hold debt at the top's
+# capture registers, and leave the wire and their setup 4.3 ns
 set_output_delay {*}$outside -max 4.3 [get_ports {res_busy res_data*}]
-set_output_delay {*}$outside -min 0.0 [get_ports {res_busy res_data*}]
+set_output_delay {*}$outside -min -0.7 [get_ports {res_busy res_data*}]

@@ -42,37 +42,39 @@ sdc = ["constraints/rch_bank_capture.sdc"]
 name = "shift"
 sdc = ["constraints/rch_bank_shift.sdc"]
 
-# Inputs from the top, with the boundary skew as hold debt (floorplan description, bank port budgets)
+# Inputs from the top. The boundary skew of at most 0.5 ns and a margin of
+# 0.2 ns are hold debt, and the wire along the band takes up to 3.0 ns
+# (floorplan description, bank port budgets).
 [[timing.port]]
 name = "bcast_*"
 modes = ["func", "capture", "shift"]
-input_ns = [-2.1, 1.5]
+input_ns = [-0.7, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
 [[timing.port]]
 name = "rep_*"
 modes = ["func", "capture", "shift"]
-input_ns = [-2.1, 1.5]
+input_ns = [-0.7, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
 [[timing.port]]
 name = "ctl_*"
 modes = ["func", "capture", "shift"]
-input_ns = [-2.1, 1.5]
+input_ns = [-0.7, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
-# Results back to the packet unit, losing the boundary skew for setup, each
-# output loaded with the wire down the central channel
+# Results to the top's capture registers under the bank's pins, with the
+# same skew and margin as hold debt at the top
 [[timing.port]]
 name = "res_*"
 modes = ["func", "capture", "shift"]
-input_ns = [-2.1, 1.5]
-output_ns = [0.0, 4.3]
+input_ns = [-0.7, 3.0]
+output_ns = [-0.7, 4.3]
 driver = "sg13g2_buf_4"
-load_ff = 200
+load_ff = 50
 
 # Registered reset copy from the top
 [[timing.port]]
@@ -101,10 +103,10 @@ load_ff = 15
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "capture", "shift"]
-input_ns = [-2.1, 1.5]
-output_ns = [0.0, 4.3]
+input_ns = [-0.7, 3.0]
+output_ns = [-0.7, 4.3]
 driver = "sg13g2_buf_4"
-load_ff = 200
+load_ff = 50
 
 # Drive and load of every other port
 [[timing.port]]

@@ -68,7 +68,17 @@ close $stream
 if {![regsub {(\n    LAYER Metal5 ;\n)(     RECT [^\n]*\n)+} $lef "\\1[join $strap_rects \n]\n" lef]} {
     error "no Metal5 obstruction in $lef_file"
 }
+
+# Obstruct the whole outline on Metal1 to Metal4 and TopMetal1, so that no
+# top wire enters the bank's margins
+set die [$block getDieArea]
+set outline [format "     RECT  0 0 %.3f %.3f ;" [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+foreach layer {Metal1 Metal2 Metal3 Metal4 TopMetal1} {
+    if {![regsub "(\n    LAYER $layer ;\n)(     RECT \[^\n\]*\n)+" $lef "\\1$outline\n" lef]} {
+        error "no $layer obstruction in $lef_file"
+    }
+}
 set stream [open $lef_file w]
 puts -nonewline $stream $lef
 close $stream
-puts "Metal5 obstruction reduced to [llength $strap_rects] strap and via shapes"
+puts "Metal5 obstruction reduced to [llength $strap_rects] strap and via shapes, the rest over the whole outline"

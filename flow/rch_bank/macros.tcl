@@ -19,25 +19,32 @@ proc find_macro {block pattern} {
 set energy [find_macro $block RM_IHPSG13_1P_512x32_*]
 set replica [find_macro $block RM_IHPSG13_1P_256x16_*]
 
-# Stack both on the west core edge, energy store at the south, with their
-# pin edges turned east toward the lanes
+# Put both stores along the north core edge, energy store west and replica
+# store east, with their pin edges facing south toward the dump and the
+# replica shift register, and the input registers behind the south pins
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
 set halo 10.0
 set pin_halo 20.0
-set y $core_y
-foreach inst [list $energy $replica] {
-    $inst setOrient R90
-    $inst setLocation [ord::microns_to_dbu $core_x] [ord::microns_to_dbu $y]
-    if {[pin_side $inst] ne "E"} {
-        $inst setOrient R270
-        $inst setLocation [ord::microns_to_dbu $core_x] [ord::microns_to_dbu $y]
+foreach inst [list $energy $replica] side {W E} {
+    set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+    set x [expr {$side eq "W" ? $core_x : floor(($core_x1 - $width) / 0.48) * 0.48}]
+    set y [expr {floor(($core_y1 - $height - $core_y) / 3.78) * 3.78 + $core_y}]
+    foreach orient {R0 MX} {
+        $inst setOrient $orient
+        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        if {[pin_side $inst] eq "S"} {
+            break
+        }
     }
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     puts [format "%s (%s) at %.2f %.2f, %s, pins facing %s" [$inst getName] [[$inst getMaster] getName] \
-        $core_x $y [$inst getOrient] [pin_side $inst]]
+        $x $y [$inst getOrient] [pin_side $inst]]
 
-    # Keep cells off the store, with room for its pin wiring on the east
-    odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - [ord::microns_to_dbu $halo]}] \
-        [expr {[$box xMax] + [ord::microns_to_dbu $pin_halo]}] [expr {[$box yMax] + [ord::microns_to_dbu $halo]}]
-    set y [expr {[ord::dbu_to_microns [$box yMax]] + 2 * $halo}]
+    # Keep cells off the store, with room for its pin wiring on the south
+    odb::dbBlockage_create $block [expr {[$box xMin] - [ord::microns_to_dbu $halo]}] \
+        [expr {[$box yMin] - [ord::microns_to_dbu $pin_halo]}] \
+        [expr {[$box xMax] + [ord::microns_to_dbu $halo]}] [$box yMax]
 }

@@ -32,14 +32,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# Size the core for the target, and snap it and its margins of about
-# 17.5 um to sites and rows, so that pins and rows lie on the grid
+# Size the core for the target, long side north-south, and snap it and its
+# margins of about 17.5 um to sites and rows, so that pins and rows lie on
+# the grid
 set core_area [expr {($cell_area + $scan_area + $macro_area) / $target_utilization}]
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {37 * $site_width}]
 set margin_y [expr {5 * $row_height}]
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
+set core_width [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]

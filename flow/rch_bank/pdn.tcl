@@ -18,8 +18,10 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.16 -offset 12.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
-# Reach the stores' Metal4 supply bars, which run east-west once the
-# stores are turned, from the TopMetal1 straps that cross them
+# Cross the stores' upright Metal4 supply bars with Metal5 straps, joined
+# to the TopMetal1 straps above
 define_pdn_grid -name stores -macro -cells {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} \
     -grid_over_boundary -voltage_domains CORE
-add_pdn_connect -grid stores -layers {Metal4 TopMetal1}
+add_pdn_stripe -grid stores -layer Metal5 -width 1.0 -pitch 37.8 -offset 1.39
+add_pdn_connect -grid stores -layers {Metal4 Metal5}
+add_pdn_connect -grid stores -layers {Metal5 TopMetal1}

@@ -1,7 +1,8 @@
-# Bank pins on the east edge
+# Bank pins on the south edge
 
-# Order the pins from the south corner up, grouped by interface
-set groups {clk_core rst_n bcast_* ctl_* rep_* res_* scan_en test_mode scan_in* scan_out*}
+# Order the pins west to east, grouped by interface, with the clock in the
+# middle of the group so that the bank's tree starts at the centre
+set groups {scan_in* scan_out* scan_en test_mode res_* clk_core rst_n ctl_* bcast_* rep_*}
 set ordered {}
 foreach pattern $groups {
     set names {}
@@ -11,19 +12,21 @@ foreach pattern $groups {
     lappend ordered {*}[lsort -dictionary $names]
 }
 
-# Place them on Metal3 tracks, four tracks apart, from 20 um above the core
+# Centre the group on the edge, one pin every four Metal2 tracks, taking
+# Metal2 and Metal4 in turn so that each layer's pins lie eight tracks apart
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set core [$block getCoreArea]
-set east_x [ord::dbu_to_microns [$die xMax]]
-set track 0.42
+set die_width [ord::dbu_to_microns [$die xMax]]
+set track 0.48
 set pin_step [expr {4 * $track}]
-set first_y [expr {ceil(([ord::dbu_to_microns [$core yMin]] + 20.0) / $track) * $track}]
+set group_width [expr {([llength $ordered] - 1) * $pin_step}]
+set first_x [expr {round(($die_width - $group_width) / 2.0 / $track) * $track}]
 set index 0
 foreach name $ordered {
-    set y [expr {$first_y + $index * $pin_step}]
-    place_pin -pin_name $name -layer Metal3 -location [list $east_x $y] -pin_size {1.2 0.2} -force_to_die_boundary
+    set x [expr {$first_x + $index * $pin_step}]
+    set layer [expr {$index % 2 ? "Metal4" : "Metal2"}]
+    place_pin -pin_name $name -layer $layer -location [list $x 0.0] -pin_size {0.2 1.2} -force_to_die_boundary
     incr index
 }
-puts [format "placed %d pins on the east edge from y = %.2f to %.2f um" \
-    $index $first_y [expr {$first_y + ($index - 1) * $pin_step}]]
+puts [format "placed %d pins on the south edge from x = %.2f to %.2f um" \
+    $index $first_x [expr {$first_x + ($index - 1) * $pin_step}]]
