@@ -4,8 +4,8 @@ set session clock
 source scripts/flat_session.tcl
 set top_max [setting CLOCK_TOP_MAX 3.0]
 set bank_max [setting CLOCK_BANK_MAX 5.1]
-set skew_min [setting CLOCK_SKEW_MIN 0.0]
-set skew_max [setting CLOCK_SKEW_MAX 2.3]
+set skew_limit [setting CLOCK_SKEW_LIMIT 0.5]
+set skew_corners [setting CLOCK_SKEW_CORNERS slow]
 
 # Take out the OCV derate, because the limits are figures of the tree itself
 unset_timing_derate
@@ -110,6 +110,27 @@ foreach group [concat top $banks] {
     dict set bank_mean $group $mean
 }
 
+# Show where the top's tree delivers each bank's clock pin
+note ""
+note "== Bank clock pins, at the first cells inside each bank"
+foreach bank $banks {
+    set loads [lmap pin [get_pins -quiet -of_objects [get_nets -quiet $bank/clk_core]] {
+        expr {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input" ? [continue] : $pin}
+    }]
+    if {![llength $loads]} {
+        fail "$bank: no cell on the net of its clock pin"
+        continue
+    }
+    set times [lmap pin $loads {expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}}]
+    set pin_time [tcl::mathfunc::min {*}$times]
+    set line [format "%-8s clock pin %6.3f ns (%d cells on its net)" $bank $pin_time [llength $loads]]
+    if {[dict exists $bank_mean $bank]} {
+        append line [format ", register mean %6.3f ns, bank tree %6.3f ns" \
+            [dict get $bank_mean $bank] [expr {[dict get $bank_mean $bank] - $pin_time}]]
+    }
+    note $line
+}
+
 # Check that each memory's clock comes no later than its capture registers'
 note ""
 note "== Memory clocks against the registers that capture their read data"
@@ -158,13 +179,14 @@ foreach {label registers} [list "ADC capture" [owners [get_pins u_conv/adc_data*
 }
 note "The converter interface slack in flat timing judges these offsets, so no limit applies here."
 
-# Check the skew across each bank boundary against the port budgets
+# Check the skew across each bank boundary
+set judged [expr {$corner in $skew_corners}]
 note ""
 note "== Boundary skew"
-note "The bank's port budgets count from the mean clock arrival at its registers, so the skew"
-note "is that mean less the arrival at each top register that launches into a bank input or"
-note "captures a bank output. It must lie within $skew_min to $skew_max ns. The pairwise range"
-note "(bank register less top register, over the pairs that meet at one port) is shown too."
+note "The skew is the mean clock arrival at the bank's registers less the arrival at each top"
+note "register that launches into a bank input or captures a bank output. Its size must be at"
+note "most $skew_limit ns at the $skew_corners corner, and it is reported at the others. The pairwise"
+note "range (bank register less top register, over the pairs that meet at one port) is shown too."
 foreach bank $banks {
     if {![dict exists $bank_mean $bank]} {
         continue
@@ -202,10 +224,12 @@ foreach bank $banks {
         set skews [lmap name $top_registers {expr {$mean - [middle $name]}}]
         set skew_low [tcl::mathfunc::min {*}$skews]
         set skew_high [tcl::mathfunc::max {*}$skews]
-        note [format "%-7s %-6s %4d top registers: skew %6.3f to %6.3f ns, pairwise %6.3f to %6.3f ns" \
-            $bank $direction [llength $top_registers] $skew_low $skew_high $low $high]
-        if {$skew_low < $skew_min || $skew_high > $skew_max} {
-            fail "$bank: skew $direction the bank spans [format %.3f $skew_low] to [format %.3f $skew_high] ns, outside $skew_min to $skew_max ns"
+        note [format "%-7s %-6s %4d top registers: skew %6.3f to %6.3f ns, pairwise %6.3f to %6.3f ns, %s" \
+            $bank $direction [llength $top_registers] $skew_low $skew_high $low $high \
+            [expr {$judged ? "limit $skew_limit ns" : "not judged at $corner"}]]
+        if {$judged && max(-$skew_low, $skew_high) > $skew_limit} {
+            fail [format "%s: skew %s the bank spans %.3f to %.3f ns, beyond %s ns either way" \
+                $bank $direction $skew_low $skew_high $skew_limit]
         }
     }
 }

@@ -168,6 +168,31 @@ if {!$no_spef} {
     }
 }
 
+# Sort the clock pins into the top's own registers and those of the banks and macros
+set top_pins {}
+set held {}
+foreach pin [all_registers -clock_pins] {
+    set cell [get_property [$pin instance] ref_name]
+    if {[lindex [split [name_of $pin] /] 0] in $banks || [string match RM_IHPSG13_* $cell] || $cell eq "rch_conv"} {
+        lappend held $pin
+    } else {
+        lappend top_pins $pin
+    }
+}
+
+# Hold the clock off the banks and macros while the SDC picks its port reference. Sign-off
+# times the top with the banks and macros as cells, so its port budgets count from the mean
+# over the top's own registers. FLAT_PORT_REFERENCE=chip holds nothing and =banks holds the
+# top's registers instead, as wrong inputs that must fail.
+set reference_scope [setting FLAT_PORT_REFERENCE top]
+if {$reference_scope ni {top chip banks}} {
+    give_up "FLAT_PORT_REFERENCE must be top, chip or banks, not '$reference_scope'"
+}
+set scope_held [dict get [list top $held chip {} banks $top_pins] $reference_scope]
+if {[llength $scope_held]} {
+    set_case_analysis 0 $scope_held
+}
+
 # Constrain the mode on the built clock tree
 set ::clock_tree_built 1
 read_sdc constraints/rch_top_$mode.sdc
@@ -176,3 +201,33 @@ if {![get_property $clock is_propagated]} {
     give_up "clk_core is not propagated after constraints/rch_top_$mode.sdc"
 }
 note [format "clock: clk_core, period %.3f ns, propagated through the tree" [get_property $clock period]]
+
+# Measure the top's mean and the chip's, then release the held pins
+if {$reference_scope ne "top"} {
+    if {[llength $scope_held]} {
+        unset_case_analysis $scope_held
+    }
+    set_case_analysis 0 $held
+}
+set top_mean [mean_clock_arrival clk_core]
+unset_case_analysis $held
+set chip_mean [mean_clock_arrival clk_core]
+
+# Check that the port budgets count from a top register near the top's mean
+set reference_window [setting FLAT_REFERENCE_WINDOW 0.3]
+if {![info exists ::outside] || [llength $::outside] != 4 || [lindex $::outside 2] ne "-reference_pin"} {
+    give_up "constraints/rch_top_$mode.sdc gave no reference pin for the port budgets"
+}
+set reference_pin [lindex $::outside 3]
+set reference [name_of $reference_pin]
+set reference_time [expr {([get_property $reference_pin arrival_min_rise] + [get_property $reference_pin arrival_max_rise]) / 2.0}]
+note [format "port reference: %s at %.3f ns, the top's mean %.3f ns over its own registers, the chip's %.3f ns" \
+    $reference $reference_time $top_mean $chip_mean]
+set reference_cell [get_property [$reference_pin instance] ref_name]
+if {[lindex [split $reference /] 0] in $banks || [string match RM_IHPSG13_* $reference_cell] || $reference_cell eq "rch_conv"} {
+    fail "port reference: $reference lies in a bank or a macro, not among the top's registers"
+}
+if {abs($reference_time - $top_mean) > $reference_window} {
+    fail [format "port reference: %s is %.3f ns from the top's mean, more than %.1f ns" \
+        $reference [expr {$reference_time - $top_mean}] $reference_window]
+}

@@ -16,8 +16,8 @@ run_session() {
     echo "flat-timing: $script, mode $mode, corner $corner, log $log"
     FLAT_MODE=$mode FLAT_CORNER=$corner sta -no_init -exit "$script" > "$log" 2>&1
     local status=$?
-    grep -E '^(FAIL|PASS|NO PASS|parasitics: NOT|annotation:|setup |hold |u_bank[0-9] +(into|out of)|u_conv +(adc|dac)_data|broadcast:|code epoch:|top +[0-9]+ registers|u_bank[0-9] +[0-9]+ registers|ADC|DAC)' "$log" \
-        | sed 's/^/    /'
+    grep -E '^(FAIL|PASS|NO PASS|parasitics: NOT|annotation:|port reference:|setup |hold |top port|u_bank[0-9] +(into|out of|clock pin)|u_conv +(adc|dac)_data|broadcast:|code epoch:|top +[0-9]+ registers|u_bank[0-9] +[0-9]+ registers|ADC|DAC)' "$log" \
+        | grep -Ev ' pins, setup ' | sed 's/^/    /'
     local verdict
     verdict=$(grep -E '^(PASS|NO PASS|FAIL) (flat timing|clock report)|^FAIL cannot run' "$log" | tail -n 1)
     if [ -z "$verdict" ]; then
@@ -75,6 +75,10 @@ case $check in
         done
         ;;
     timing-bad)
+        expect_failure port_reference scripts/flat_timing.tcl '^FAIL port reference: .* lies in a bank or a macro' FLAT_PORT_REFERENCE=banks
+        expect_failure reference_window scripts/flat_timing.tcl "^FAIL port reference: .* from the top's mean, more than 0.0 ns" FLAT_REFERENCE_WINDOW=0.0
+        expect_failure port_groups scripts/flat_timing.tcl '^FAIL u_bank0: the port groups hold [0-9]+ pins, not its [0-9]+ signal ports' \
+            FLAT_PORT_GROUPS="bcast_ bcast_* rep_ rep_* ctl_ ctl_* res_ res_* rst_n rst_n"
         expect_failure broadcast scripts/flat_timing.tcl '^FAIL broadcast: [0-9]+ cycles after the read, more than 2' FLAT_BROADCAST_MAX=2
         expect_failure epoch scripts/flat_timing.tcl '^FAIL code epoch: [0-9]+ cycles to the DAC pins, more than 4' FLAT_EPOCH_MAX=4
         if [ "${FLAT_NO_SPEF:-0}" = 1 ]; then
@@ -83,10 +87,30 @@ case $check in
             expect_failure bank_spef scripts/flat_timing.tcl '^FAIL cannot run: [0-9]+ drivers lack parasitics' \
                 FLAT_SPEF_BANKS="u_bank0 u_bank1 u_bank2"
         fi
+
+        # Mix two sessions on different parasitics in one folder, which the excerpts must refuse
+        count=$((count + 1))
+        mixed=$FLAT_REPORT_DIR/bad_excerpts
+        echo "flat-timing: bad input 'excerpts' (two sessions on different parasitics), must fail with 'run on other inputs'"
+        rm -rf "$mixed"
+        mkdir -p "$mixed"
+        if [ -f "$FLAT_REPORT_DIR/bad_broadcast/flat_func_slow.rpt" ]; then
+            cp "$FLAT_REPORT_DIR/bad_broadcast/flat_func_slow.rpt" "$mixed/"
+            sed 's/^top parasitics: .*/top parasitics: other.spef/' "$mixed/flat_func_slow.rpt" > "$mixed/flat_func_fast.rpt"
+        fi
+        "${PYTHON_EXE:-python3}" scripts/flat_excerpts.py "$mixed" > "$mixed.log" 2>&1
+        status=$?
+        if [ "$status" -eq 1 ] && grep -q 'run on other inputs' "$mixed.log"; then
+            grep 'run on other inputs' "$mixed.log" | sed 's/^/    /'
+            echo "    failed as it must"
+        else
+            echo "    NOT SEEN: exit status $status, no line 'run on other inputs' in $mixed.log"
+            failed=$((failed + 1))
+        fi
         ;;
     clock-bad)
         expect_failure insertion scripts/clock_report.tcl '^FAIL top: latest clock arrival' CLOCK_TOP_MAX=0.2
-        expect_failure skew scripts/clock_report.tcl '^FAIL u_bank0: skew into the bank' CLOCK_SKEW_MIN=5.0 CLOCK_SKEW_MAX=6.0
+        expect_failure skew scripts/clock_report.tcl '^FAIL u_bank0: skew into the bank' CLOCK_SKEW_LIMIT=0.01
         ;;
     *)
         echo "usage: scripts/flat_timing.sh timing|clock|timing-bad|clock-bad"
@@ -94,13 +118,25 @@ case $check in
         ;;
 esac
 
-# Pass only when every session passed on annotated parasitics
+# Write the boundary table and the excerpts from every session in the folder
+case $check in
+    timing|clock)
+        echo "flat-timing: excerpts of $FLAT_REPORT_DIR"
+        count=$((count + 1))
+        if ! "${PYTHON_EXE:-python3}" scripts/flat_excerpts.py "$FLAT_REPORT_DIR"; then
+            echo "    FAIL: scripts/flat_excerpts.py could not write the excerpts"
+            failed=$((failed + 1))
+        fi
+        ;;
+esac
+
+# Pass only when every step passed on annotated parasitics
 if [ "$failed" -gt 0 ]; then
-    echo "flat-timing: FAIL $check, $failed of $count sessions failed"
+    echo "flat-timing: FAIL $check, $failed of $count steps failed"
     exit 1
 fi
 if [ "$unannotated" -gt 0 ]; then
-    echo "flat-timing: NO PASS $check, $unannotated of $count sessions ran without parasitics"
+    echo "flat-timing: NO PASS $check, $unannotated of $count steps ran without parasitics"
     exit 2
 fi
-echo "flat-timing: PASS $check, $count sessions"
+echo "flat-timing: PASS $check, $count steps"

@@ -23,6 +23,7 @@ proc describe {path} {
 }
 
 # Summarize setup and hold over the whole design
+set worst_count [setting FLAT_WORST_COUNT 5]
 note ""
 note "== Setup and hold, $mode, $corner"
 foreach {side check} {max setup min hold} {
@@ -36,38 +37,152 @@ foreach {side check} {max setup min hold} {
     if {$worst < 0} {
         fail "$check slack [ns $worst] ns, $count failing endpoints"
     }
+    set paths [lsort -command {apply {{a b} {expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} \
+        [find_timing_paths -path_delay $side -group_path_count $worst_count -endpoint_path_count 1]]
+    foreach path [lrange $paths 0 [expr {$worst_count - 1}]] {
+        note [format "%-5s path  %s" $check [describe $path]]
+    }
     report_checks -path_delay $side -group_path_count 20 -format end >> $report
     report_checks -path_delay $side -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 >> $report
 }
 
-# Time the paths across each bank boundary
+# Time the top's own ports, whose budgets count from the top's mean clock arrival
 note ""
-note "== Bank boundaries, worst path each way"
-foreach bank $banks {
-    set inputs {}
-    set outputs {}
-    foreach pin [get_pins $bank/*] {
-        if {[get_property $pin direction] eq "output"} {
-            lappend outputs $pin
-        } elseif {[name_of $pin] ne "$bank/clk_core"} {
-            lappend inputs $pin
-        }
-    }
-    foreach {direction pins} [list into $inputs "out of" $outputs] {
-        foreach {side check} {max setup min hold} {
-            set path [worst_path -through $pins -path_delay $side]
-            if {$path eq ""} {
-                fail "$bank: no $check path $direction the bank"
-                continue
-            }
-            note [format "%-7s %-6s %-5s %s" $bank $direction $check [describe $path]]
-            if {[get_property $path slack] < 0} {
-                fail "$bank: $check path $direction the bank has negative slack"
-            }
-            report_checks -through $pins -path_delay $side -format full_clock_expanded -digits 3 >> $report
+note "== Top ports, worst path of each group"
+foreach {group direction patterns} {
+    pkt_in   input  {pkt_in_valid pkt_in_data* pkt_out_ready}
+    rst_n    input  {rst_n}
+    scan_in  input  {scan_in*}
+    pkt_out  output {pkt_in_ready pkt_out_valid pkt_out_data*}
+    tlm      output {tlm_phase* tlm_epoch}
+    scan_out output {scan_out*}
+} {
+    set ports [get_ports $patterns]
+    set ends [expr {$direction eq "input" ? "-from" : "-to"}]
+    foreach {side check} {max setup min hold} {
+        set path [worst_path $ends $ports -path_delay $side]
+        if {$path eq ""} {
+            note [format "top port %-8s %-5s no timed path" $group $check]
+        } else {
+            note [format "top port %-8s %-5s %s" $group $check [describe $path]]
         }
     }
 }
+
+# Give the delay of a path's part outside the bank, from its launch to the first cell inside,
+# or from the bank's output driver to its capture
+proc outside_delay {path bank direction} {
+    set names {}
+    set times {}
+    foreach point [get_property $path points] {
+        lappend names [name_of [get_property $point pin]]
+        lappend times [get_property $point arrival]
+    }
+    set inside [lsearch -all -glob $names $bank/*]
+    if {![llength $inside]} {
+        return ""
+    }
+    if {$direction eq "into"} {
+        return [expr {[lindex $times [lindex $inside 0]] - [lindex $times 0]}]
+    }
+    return [expr {[lindex $times end] - [lindex $times [lindex $inside end]]}]
+}
+
+# Time the paths across each bank boundary, one row for each group of ports
+note ""
+note "== Bank boundaries, by port group"
+note "Wire is the delay from the launching register's output (or the top's port) to the first"
+note "cell inside the bank, or from the bank's output driver to the top's capture register,"
+note "as the longest over the setup paths and the shortest over the hold paths."
+set port_groups [setting FLAT_PORT_GROUPS {bcast_ bcast_* rep_ rep_* ctl_ ctl_* res_ res_* rst_n rst_n scan {scan_* test_mode}}]
+set boundary $report_dir/${session}_${mode}_${corner}_boundary.tsv
+set table [open $boundary w]
+puts $table [join {mode corner bank group direction pins endpoints setup_ns setup_path wire_max_ns hold_ns hold_path wire_min_ns} \t]
+foreach bank $banks {
+    set sides {}
+    set grouped 0
+    foreach {group patterns} $port_groups {
+        set pins {}
+        foreach pattern $patterns {
+            foreach pin [get_pins -quiet $bank/$pattern] {
+                set direction [expr {[get_property $pin direction] eq "output" ? "out of" : "into"}]
+                dict lappend pins $direction $pin
+                incr grouped
+            }
+        }
+        if {![dict size $pins]} {
+            fail "$bank: no port matches the group $group"
+            continue
+        }
+        dict for {direction members} $pins {
+            set row [list $mode $corner $bank $group [dict get {into in "out of" out} $direction] [llength $members]]
+            set endpoints 0
+            foreach {side check} {max setup min hold} {
+                set paths [find_timing_paths -through $members -path_delay $side -group_path_count 5000 -endpoint_path_count 1]
+                set endpoints [expr {max($endpoints, [llength $paths])}]
+                set worst ""
+                set wires {}
+                foreach path $paths {
+                    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+                        set worst $path
+                    }
+                    set wire [outside_delay $path $bank $direction]
+                    if {$wire ne ""} {
+                        lappend wires $wire
+                    }
+                }
+                if {$worst eq ""} {
+                    lappend cells($check) none - -
+                    continue
+                }
+                set slack [get_property $worst slack]
+                set ends "[name_of [get_property $worst startpoint]] -> [name_of [get_property $worst endpoint]]"
+                dict lappend sides "$direction $check" [list $slack [describe $worst]]
+                if {![llength $wires]} {
+                    set wire -
+                } elseif {$side eq "max"} {
+                    set wire [format %.3f [tcl::mathfunc::max {*}$wires]]
+                } else {
+                    set wire [format %.3f [tcl::mathfunc::min {*}$wires]]
+                }
+                lappend cells($check) [format %.3f $slack] $ends $wire
+            }
+            puts $table [join [concat [linsert $row end $endpoints] $cells(setup) $cells(hold)] \t]
+            note [format "%-7s %-6s %-6s %3d pins, setup %8s ns, wire %6s ns, hold %8s ns, wire %6s ns" \
+                $bank $direction $group [llength $members] [lindex $cells(setup) 0] [lindex $cells(setup) 2] \
+                [lindex $cells(hold) 0] [lindex $cells(hold) 2]]
+            unset cells
+        }
+    }
+
+    set ports [llength [get_pins $bank/*]]
+    if {$grouped != $ports - 1} {
+        fail "$bank: the port groups hold $grouped pins, not its [expr {$ports - 1}] signal ports"
+    }
+
+    # Give the worst path each way and check its slack
+    foreach direction {into "out of"} {
+        foreach check {setup hold} {
+            if {![dict exists $sides "$direction $check"]} {
+                fail "$bank: no $check path $direction the bank"
+                continue
+            }
+            lassign [lindex [lsort -real -index 0 [dict get $sides "$direction $check"]] 0] slack text
+            note [format "%-7s %-6s %-5s %s" $bank $direction $check $text]
+            if {$slack < 0} {
+                fail "$bank: $check path $direction the bank has negative slack"
+            }
+        }
+    }
+    set inputs [lmap pin [get_pins -filter "direction == input" $bank/*] {
+        expr {[name_of $pin] eq "$bank/clk_core" ? [continue] : $pin}
+    }]
+    set outputs [get_pins -filter "direction == output" $bank/*]
+    report_checks -through $inputs -path_delay min_max -format full_clock_expanded -digits 3 >> $report
+    report_checks -through $outputs -path_delay min_max -format full_clock_expanded -digits 3 >> $report
+}
+close $table
+note "boundary table: $boundary"
 
 # Time the converter interface at each pin
 note ""
