@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := help
 
 include flow.mk
+include flow/handoff.mk
 
 .PHONY: help bench cases check-cases ci lock design-check reset-sim reset-sim-bad reset-sim-gate scan-sim scan-sim-bad
 
@@ -19,7 +20,8 @@ help:
 	@echo "make layout-checks utilization, channel widths and VDDA current density"
 	@echo "make scan-sim     shift patterns through every scan chain of both final netlists"
 	@echo "make signoff      both levels from the sources to GDS, then every sign-off check and script"
-	@echo "make handoff      GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "make handoff      views of both levels and the converter, checked, with a manifest, in build/handoff"
+	@echo "make handoff-bad  the hand-off check on a copy with one view removed, which must fail"
 
 # Function
 bench:
@@ -61,11 +63,15 @@ scan-sim-bad:
 	  echo "scan-sim-bad: a wrong chain length passed"; exit 1; \
 	fi
 	grep "^chain  0: .*FAIL" build/scan-sim/bad.log
+	if SCAN_SIM_WRONG=order LEVEL=rch_top /usr/bin/python3 scripts/scan_shift.py > build/scan-sim/bad_order.log 2>&1; then \
+	  echo "scan-sim-bad: a wrong chain order passed"; exit 1; \
+	fi
+	grep "where the wrong order wants" build/scan-sim/bad_order.log
 
 # Full sign-off: both levels from the sources to GDS, the sign-off command
 # at each level, and the project's own scripts. Each step runs even when an
 # earlier one fails, and the target fails if any did.
-.PHONY: signoff handoff
+.PHONY: signoff
 SIGNOFF_OUT = build/signoff
 signoff:
 	$(MAKE) -f flow.mk bank-abstract
@@ -81,17 +87,3 @@ signoff:
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 
-# Hand-off views of both levels, copied from the flow's results
-HANDOFF = build/handoff
-handoff:
-	mkdir -p $(HANDOFF)/rch_bank $(HANDOFF)/rch_top $(HANDOFF)/constraints
-	cp constraints/*.sdc $(HANDOFF)/constraints/
-	for level in rch_bank rch_top; do \
-	  results=build/flow/results/ihp-sg13g2/$$level/base; \
-	  for file in 6_final.gds 6_final.v 6_final.spef 6_final.sdc 6_final.def; do \
-	    cp $$results/$$file $(HANDOFF)/$$level/$$level.$${file#6_final.} || exit 1; \
-	  done; \
-	done
-	cp build/flow/results/ihp-sg13g2/rch_bank/base/rch_bank.lef build/flow/results/ihp-sg13g2/rch_bank/base/rch_bank_*.lib $(HANDOFF)/rch_bank/
-	cp views/rch_conv.lef views/rch_conv_*.lib views/rch_conv.v $(HANDOFF)/rch_top/
-	ls -l $(HANDOFF)/*

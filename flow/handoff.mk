@@ -1,0 +1,185 @@
+# Hand-off views
+
+HANDOFF_MK := $(lastword $(MAKEFILE_LIST))
+FLOW_WORK ?= build/flow
+FLOW_VARIANT ?= base
+HANDOFF ?= build/handoff
+HANDOFF_VARIANT ?= $(FLOW_VARIANT)
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func capture shift
+HANDOFF_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2
+HANDOFF_TOP_RESULTS = $(HANDOFF_RESULTS)/rch_top/$(HANDOFF_VARIANT)
+HANDOFF_BANK_RESULTS = $(HANDOFF_RESULTS)/rch_bank/$(HANDOFF_VARIANT)
+HANDOFF_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(HANDOFF_VARIANT)
+
+.PHONY: handoff handoff-check handoff-bad handoff-inputs port-table
+
+# Folder content
+handoff_level_files = $(1)/$(1).gds $(1)/$(1).def $(1)/$(1).v $(1)/$(1).lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib $(1)/$(1)_$(corner).spef)
+HANDOFF_FILES = $(call handoff_level_files,rch_top) $(call handoff_level_files,rch_bank) \
+    rch_conv/rch_conv.lef rch_conv/rch_conv.v $(foreach corner,$(HANDOFF_CORNERS),rch_conv/rch_conv_$(corner).lib) \
+    $(foreach level,rch_top rch_bank,$(foreach mode,$(HANDOFF_MODES),constraints/$(level)_$(mode).sdc))
+
+# Kit files that the views are written from
+HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+HANDOFF_KIT_INPUTS = $(HANDOFF_PLATFORM)/rcx_patterns.rules \
+    $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist, \
+        $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_$(corner).lib))
+
+# Fingerprint the inputs of each level's views by content, and replace the
+# fingerprint only when it changes. A flow rerun that rewrites a database
+# with the same content then leaves the views as they are.
+HANDOFF_TOP_INPUTS = $(HANDOFF_TOP_RESULTS)/6_final.odb flow/rch_top/views.tcl flow/rch_top/config.mk flow/common.mk \
+    $(wildcard constraints/clk_core.sdc constraints/rch_top_*.sdc) views/rch_conv_slow.lib views/rch_conv_typ.lib views/rch_conv_fast.lib \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK_RESULTS)/rch_bank_$(corner).lib) $(HANDOFF_KIT_INPUTS)
+HANDOFF_BANK_INPUTS = $(HANDOFF_BANK_RESULTS)/6_final.odb flow/rch_top/views.tcl $(HANDOFF_PLATFORM)/rcx_patterns.rules
+
+handoff-inputs:
+
+$(HANDOFF_TOP_RESULTS)/views.sha256: handoff-inputs
+	@test -f $(HANDOFF_TOP_RESULTS)/6_final.odb || { echo "handoff: no routed top in $(HANDOFF_TOP_RESULTS), run make signoff first"; exit 1; }
+	@sha256sum $(HANDOFF_TOP_INPUTS) > $@.new
+	@sed -i 's| .*/| |' $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: inputs of the top's views changed"; fi
+
+$(HANDOFF_BANK_RESULTS)/views.sha256: handoff-inputs
+	@test -f $(HANDOFF_BANK_RESULTS)/6_final.odb || { echo "handoff: no routed bank in $(HANDOFF_BANK_RESULTS), run make signoff first"; exit 1; }
+	@sha256sum $(HANDOFF_BANK_INPUTS) > $@.new
+	@sed -i 's| .*/| |' $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: inputs of the bank's parasitics changed"; fi
+
+# Top views at every corner, one corner a session
+HANDOFF_TOP_VIEWS = $(HANDOFF_TOP_RESULTS)/rch_top.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_RESULTS)/rch_top_$(corner).lib $(HANDOFF_TOP_RESULTS)/rch_top_$(corner).spef)
+
+$(HANDOFF_TOP_VIEWS) &: $(HANDOFF_TOP_RESULTS)/views.sha256
+	rm -f $(HANDOFF_TOP_VIEWS)
+	for corner in $(HANDOFF_CORNERS); do \
+	  RCH_TIMING_VIEW=1 $(HANDOFF_FLOW) DESIGN_CONFIG=flow/rch_top/config.mk run \
+	    RUN_SCRIPT=flow/rch_top/views.tcl VIEWS_CORNER=$$corner RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	@for view in $(HANDOFF_TOP_VIEWS); do \
+	  test -s $$view || { echo "handoff: $$view was not written"; exit 1; }; \
+	done
+
+# Bank parasitics at every corner. Its abstract and timing views are the
+# ones that the top was built on, from the bank-abstract stage.
+HANDOFF_BANK_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK_RESULTS)/rch_bank_$(corner).spef)
+
+$(HANDOFF_BANK_SPEFS) &: $(HANDOFF_BANK_RESULTS)/views.sha256
+	rm -f $(HANDOFF_BANK_SPEFS)
+	for corner in $(HANDOFF_CORNERS); do \
+	  VIEWS=spef $(HANDOFF_FLOW) DESIGN_CONFIG=flow/rch_bank/config.mk run \
+	    RUN_SCRIPT=flow/rch_top/views.tcl VIEWS_CORNER=$$corner RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	@for view in $(HANDOFF_BANK_SPEFS); do \
+	  test -s $$view || { echo "handoff: $$view was not written"; exit 1; }; \
+	done
+
+# Copy every view whose content differs, check the folder, and list it
+handoff: $(HANDOFF_TOP_VIEWS) $(HANDOFF_BANK_SPEFS)
+	@echo "handoff: $(HANDOFF) from $(HANDOFF_RESULTS), variant $(HANDOFF_VARIANT)"
+	@rm -f $(HANDOFF)/manifest.txt
+	@for view in $(HANDOFF_BANK_RESULTS)/rch_bank.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK_RESULTS)/rch_bank_$(corner).lib); do \
+	  test $$view -nt $(HANDOFF_BANK_RESULTS)/6_final.odb || { echo "handoff: $$view is missing or older than the routed bank (make -f flow.mk bank-abstract)"; exit 1; }; \
+	done
+	@mkdir -p $(HANDOFF)/rch_top $(HANDOFF)/rch_bank $(HANDOFF)/rch_conv $(HANDOFF)/constraints
+	@for level in rch_top rch_bank; do \
+	  for file in 6_final.gds 6_final.def 6_final.v $$level.lef $(foreach corner,$(HANDOFF_CORNERS),$${level}_$(corner).lib $${level}_$(corner).spef); do \
+	    case $$file in 6_final.*) name=$$level.$${file#6_final.} ;; *) name=$$file ;; esac; \
+	    source=$(HANDOFF_RESULTS)/$$level/$(HANDOFF_VARIANT)/$$file; \
+	    cmp -s $$source $(HANDOFF)/$$level/$$name || { echo "copy $$source"; cp $$source $(HANDOFF)/$$level/$$name; } || exit 1; \
+	  done; \
+	done
+	@for file in rch_conv.lef rch_conv.v $(foreach corner,$(HANDOFF_CORNERS),rch_conv_$(corner).lib); do \
+	  cmp -s views/$$file $(HANDOFF)/rch_conv/$$file || { echo "copy views/$$file"; cp views/$$file $(HANDOFF)/rch_conv/$$file; } || exit 1; \
+	done
+	@for sdc in $(foreach level,rch_top rch_bank,$(foreach mode,$(HANDOFF_MODES),constraints/$(level)_$(mode).sdc)); do \
+	  for file in $$sdc $$(sed -n 's|^source \(constraints/[^ ]*\)$$|\1|p' $$sdc); do \
+	    cmp -s $$file $(HANDOFF)/$$file || { echo "copy $$file"; cp $$file $(HANDOFF)/$$file; } || exit 1; \
+	  done; \
+	done
+	@$(MAKE) --no-print-directory -f $(HANDOFF_MK) handoff-check HANDOFF_CHECK_DIR=$(HANDOFF)
+	@cd $(HANDOFF) && { \
+	  echo "# Hand-off of Charlock-RCH from $(HANDOFF_RESULTS), variant $(HANDOFF_VARIANT), written by make handoff"; \
+	  echo "# file, size in bytes, sha256"; \
+	  find . -type f ! -name 'manifest.txt*' | sed 's|^\./||' | LC_ALL=C sort | while read file; do \
+	    echo "$$file $$(stat -c %s $$file) $$(sha256sum < $$file | cut -c1-64)"; \
+	  done; \
+	} > manifest.txt.new && mv manifest.txt.new manifest.txt
+	@cat $(HANDOFF)/manifest.txt
+
+# Completeness: every view there and not empty, each naming its cell, and
+# every file that an SDC sources there too
+HANDOFF_CHECK_DIR ?= $(HANDOFF)
+
+handoff-check:
+	@echo "handoff-check: $(HANDOFF_CHECK_DIR)"
+	@failed=0; \
+	for file in $(HANDOFF_FILES); do \
+	  path=$(HANDOFF_CHECK_DIR)/$$file; \
+	  cell=$$(basename $$file | sed 's/_\(slow\|typ\|fast\)\././; s/\..*//'); \
+	  if [ ! -e $$path ]; then \
+	    echo "handoff-check: missing $$file"; failed=$$((failed + 1)); continue; \
+	  elif [ ! -s $$path ]; then \
+	    echo "handoff-check: empty $$file"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  case $$file in \
+	    *.gds) pattern=$$cell; found=$$(grep -c -a "$$cell" $$path) ;; \
+	    *.lef) pattern="MACRO $$cell"; found=$$(grep -c "^MACRO $$cell\$$" $$path) ;; \
+	    *.lib) pattern="cell ($$cell)"; found=$$(grep -c -E "^ *cell *\(\"?$$cell\"?\)" $$path) ;; \
+	    *.spef) pattern="*DESIGN \"$$cell\""; found=$$(head -5 $$path | grep -c -F "*DESIGN \"$$cell\"") ;; \
+	    *.v) pattern="module $$cell"; found=$$(grep -c -E "^module $$cell( |\()" $$path) ;; \
+	    *.def) pattern="DESIGN $$cell"; found=$$(head -10 $$path | grep -c "^DESIGN $$cell ;") ;; \
+	    *.sdc) pattern="create_clock or source"; found=$$(grep -c -E "^(create_clock|source) " $$path) ;; \
+	  esac; \
+	  if [ "$$found" -eq 0 ]; then \
+	    echo "handoff-check: $$file has no $$pattern"; failed=$$((failed + 1)); \
+	  else \
+	    echo "handoff-check: ok $$file"; \
+	  fi; \
+	done; \
+	for sdc in $(HANDOFF_CHECK_DIR)/constraints/*.sdc; do \
+	  for include in $$(sed -n 's/^source  *\([^ ]*\)$$/\1/p' $$sdc); do \
+	    case $$include in /*) path=$$include ;; *) path=$(HANDOFF_CHECK_DIR)/$$include ;; esac; \
+	    if [ ! -s $$path ]; then \
+	      echo "handoff-check: $${sdc##*/} sources $$include, which is missing"; failed=$$((failed + 1)); \
+	    elif [ $$path = $$include ]; then \
+	      echo "handoff-check: note: $${sdc##*/} sources $$include from outside the folder"; \
+	    fi; \
+	  done; \
+	done; \
+	echo "handoff-check: $$failed problems"; \
+	test $$failed -eq 0
+
+# Run the check on a copy with one view removed and one emptied, which must
+# fail on exactly those two. The copy is hard-linked, so each bad file is a
+# new one and the hand-off stays whole.
+HANDOFF_BAD = $(HANDOFF)-bad
+
+handoff-bad: handoff
+	rm -rf $(HANDOFF_BAD)
+	cp -al $(HANDOFF) $(HANDOFF_BAD)
+	$(MAKE) --no-print-directory -f $(HANDOFF_MK) handoff-check HANDOFF_CHECK_DIR=$(HANDOFF_BAD) > $(HANDOFF_BAD).log 2>&1 || \
+	  { cat $(HANDOFF_BAD).log; echo "handoff-bad: the copy fails before any view is removed"; exit 1; }
+	rm $(HANDOFF_BAD)/rch_top/rch_top_typ.lib $(HANDOFF_BAD)/rch_bank/rch_bank_fast.spef
+	touch $(HANDOFF_BAD)/rch_bank/rch_bank_fast.spef
+	if $(MAKE) --no-print-directory -f $(HANDOFF_MK) handoff-check HANDOFF_CHECK_DIR=$(HANDOFF_BAD) > $(HANDOFF_BAD).log 2>&1; then \
+	  cat $(HANDOFF_BAD).log; echo "handoff-bad: a folder without rch_top_typ.lib passed"; exit 1; \
+	fi
+	grep -v ': ok ' $(HANDOFF_BAD).log
+	grep -q '^handoff-check: missing rch_top/rch_top_typ.lib$$' $(HANDOFF_BAD).log
+	grep -q '^handoff-check: empty rch_bank/rch_bank_fast.spef$$' $(HANDOFF_BAD).log
+	grep -q '^handoff-check: 2 problems$$' $(HANDOFF_BAD).log
+	@echo "handoff-bad: the check failed on the removed and the emptied view, as it must"
+
+# Port table of the integration notes, from the top's final DEF
+PORT_TABLE_DEF ?= $(HANDOFF_TOP_RESULTS)/6_final.def
+PORT_TABLE_RUN ?=
+
+port-table:
+	/usr/bin/python3 scripts/pin_table.py $(PORT_TABLE_DEF) $(if $(PORT_TABLE_RUN),--run $(PORT_TABLE_RUN)) --output doc/integration_ports.rst

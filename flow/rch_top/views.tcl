@@ -1,0 +1,38 @@
+# Routed block views for hand-off
+
+# Read one corner only, since with several loaded the fast view takes the
+# slow corner's delays
+set corner $::env(VIEWS_CORNER)
+set design $::env(DESIGN_NAME)
+set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "lef lib spef"}]
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    puts "reading [file tail $lib]"
+    read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# Extract the routed wiring with the kit's rules, which hold one process
+# corner, so every corner's session extracts the same parasitics
+puts "extracting $design at $corner with [file tail $::env(RCX_RULES)]"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# Write the parasitics
+if {"spef" in $views} {
+    puts "writing ${design}_$corner.spef"
+    write_spef $::env(RESULTS_DIR)/${design}_$corner.spef
+}
+
+# Time the block on its built tree
+if {"lib" in $views} {
+    set ::clock_tree_built 1
+    read_sdc $::env(RCH_SDC)
+    puts "writing ${design}_$corner.lib"
+    write_timing_model -library_name ${design}_$corner $::env(RESULTS_DIR)/${design}_$corner.lib
+}
+
+# Write the abstract once, with every layer that the block uses obstructed
+if {"lef" in $views && $corner eq "slow"} {
+    puts "writing $design.lef"
+    write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
+}
