@@ -63,32 +63,35 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend segments $insts
 }
 
-# Find the chain ends: an output port in a bank, a bank's chain input at the top
-proc scan_chain_sink {block chain} {
+# Find where each chain enters the level's own registers: its input port in
+# a bank, and at the top the output of the bank chain that it runs through
+# first, so that stitching never rewires a bank's scan_in pin
+proc scan_chain_source {block chain} {
     if {$::env(RCH_SCAN_LEVEL) eq "bank"} {
-        return [list port [$block findBTerm "scan_out\[$chain\]"]]
+        return [list port [$block findBTerm "scan_in\[$chain\]"]]
     }
     set bank [expr {$chain / 4}]
     set bank_chain [expr {$chain % 4}]
     set inst [$block findInst "u_bank$bank"]
-    return [list pin [$inst findITerm "scan_in\[$bank_chain\]"]]
+    return [list pin [$inst findITerm "scan_out\[$bank_chain\]"]]
 }
 
-proc scan_sink_x {sink} {
-    lassign $sink kind term
+proc scan_source_x {source} {
+    lassign $source kind term
     if {$kind eq "port"} {
         return [lindex [$term getFirstPinLocation] 1]
     }
-    return [lindex [[$term getInst] getLocation] 0]
+    lassign [$term getAvgXY] found x y
+    return $x
 }
 
-# Give the west segments to the chains whose ends lie furthest west
-set sinks {}
+# Give the west segments to the chains whose sources lie furthest west
+set sources {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set sink [scan_chain_sink $block $chain]
-    lappend sinks [list $chain [scan_sink_x $sink] $sink]
+    set source [scan_chain_source $block $chain]
+    lappend sources [list $chain [scan_source_x $source] $source]
 }
-set sinks [lsort -integer -index 1 $sinks]
+set sources [lsort -integer -index 1 $sources]
 
 # Keep a synchronizer's first stage off the end of a segment
 proc scan_is_sync_stage {inst} {
@@ -130,11 +133,26 @@ proc scan_port_location {bterm} {
     return [list $x $y]
 }
 
+# Find the port's own output buffer, if the flow has put one on it
+proc scan_port_driver {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [$master getName]]} {
+            return [[$iterm getInst] findITerm A]
+        }
+    }
+    return ""
+}
+
 set enable_net [[$block findBTerm scan_en] getNet]
 set stitched 0
-foreach entry $sinks segment $segments {
-    lassign $entry chain sink_x sink
-    lassign $sink sink_kind sink_term
+foreach entry $sources segment $segments {
+    lassign $entry chain source_x source
+    lassign $source source_kind source_term
 
     # Move a synchronizer stage away from the chain's last place
     if {[scan_is_sync_stage [lindex $segment end]]} {
@@ -142,14 +160,16 @@ foreach entry $sinks segment $segments {
         set segment [linsert [lrange $segment 0 end-1] 0 $moved]
     }
 
-    # Feed the first flop from the chain's input port, or at the top from the
-    # net that the port's input buffer drives to the bank
-    set in_port [$block findBTerm "scan_in\[$chain\]"]
-    set source_net [$in_port getNet]
-    if {$sink_kind eq "pin" && [$sink_term getNet] ne "NULL"} {
-        set source_net [$sink_term getNet]
-    } elseif {$sink_kind eq "port"} {
-        set source_net [scan_port_buffer $block "scan_in_buffer_$chain" $source_net [scan_port_location $in_port]]
+    # Feed the first flop from the chain's input port through a buffer, or
+    # at the top from the bank chain's output
+    if {$source_kind eq "port"} {
+        set source_net [scan_port_buffer $block "scan_in_buffer_$chain" [$source_term getNet] \
+            [scan_port_location $source_term]]
+    } else {
+        set source_net [$source_term getNet]
+        if {$source_net eq "NULL"} {
+            error "scan_stitch: [[$source_term getInst] getName]/[[$source_term getMTerm] getName] drives no net"
+        }
     }
     foreach inst $segment {
         scan_connect [$inst findITerm SCD] $source_net
@@ -158,14 +178,18 @@ foreach entry $sinks segment $segments {
         incr stitched
     }
 
-    # Join the last flop to the chain's end, and drop a tie cell left without loads
-    set old_net [$sink_term getNet]
-    if {$sink_kind eq "port"} {
-        set source_net [scan_port_buffer $block "scan_out_buffer_$chain" $source_net [scan_port_location $sink_term]]
-        $sink_term disconnect
-        $sink_term connect $source_net
+    # Join the last flop to the output port, through the port's own buffer
+    # where it has one, and drop a tie cell left without loads
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set port_buffer [scan_port_driver $out_port]
+    if {$port_buffer ne ""} {
+        set old_net [$port_buffer getNet]
+        scan_connect $port_buffer $source_net
     } else {
-        scan_connect $sink_term $source_net
+        set old_net [$out_port getNet]
+        set source_net [scan_port_buffer $block "scan_out_buffer_$chain" $source_net [scan_port_location $out_port]]
+        $out_port disconnect
+        $out_port connect $source_net
     }
     if {$old_net ne "NULL" && $old_net ne $source_net} {
         set loads 0

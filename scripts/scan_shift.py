@@ -15,6 +15,7 @@ WORK = ROOT / "build/scan-sim"
 PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
 
 CHAINS = {"rch_bank": 4, "rch_top": 16}
+WRONG_ORDER = os.environ.get("SCAN_SIM_WRONG") == "order"
 FLOP_PREFIX = "sg13g2_sdf"
 BUFFER_PREFIXES = ("sg13g2_buf_", "sg13g2_dlygate")
 INVERTER_PREFIX = "sg13g2_inv_"
@@ -382,6 +383,10 @@ def trace_chain(netlist, chain, bank_chains, used):
                 raise ScanError(f"chain {chain} ends at {target}, whose output is unconnected")
             continue
         inst, pin = target
+        if own:
+            raise ScanError(f"chain {chain} enters {inst} after {own} flops of its own, not straight from scan_in[{chain}]")
+        if WRONG_ORDER:
+            raise ScanError(f"chain {chain} enters {inst} straight from scan_in[{chain}], where the wrong order wants the top's flops first")
         bank_chain = int(pin[len("scan_in["):-1])
         if bank_chains is None:
             raise ScanError(f"chain {chain} enters {inst} but no bank netlist was read")
