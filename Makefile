@@ -42,7 +42,8 @@ reset-sim:
 	/usr/bin/python3 scripts/reset_sim.py
 
 reset-sim-gate:
-	RESET_SIM_LEVEL=gate /usr/bin/python3 scripts/reset_sim.py
+	RESET_SIM_LEVEL=gate RESET_SIM_BANK_NETLIST=$(FINAL_BANK)/6_final.v RESET_SIM_TOP_NETLIST=$(FINAL_TOP)/6_final.v \
+	  /usr/bin/python3 scripts/reset_sim.py
 
 # Run it with no reset at all, which must fail on unknown controls
 reset-sim-bad:
@@ -53,32 +54,33 @@ reset-sim-bad:
 
 # Scan shift through every chain of both final netlists
 scan-sim:
-	LEVEL=rch_bank /usr/bin/python3 scripts/scan_shift.py
-	LEVEL=rch_top /usr/bin/python3 scripts/scan_shift.py
+	LEVEL=rch_bank NETLIST=$(FINAL_BANK)/6_final.v /usr/bin/python3 scripts/scan_shift.py
+	LEVEL=rch_top NETLIST=$(FINAL_TOP)/6_final.v BANK_NETLIST=$(FINAL_BANK)/6_final.v /usr/bin/python3 scripts/scan_shift.py
 
 # Expect chain 0 one flop longer than traced, which must fail
 scan-sim-bad:
 	mkdir -p build/scan-sim
-	if SCAN_SIM_WRONG=1 LEVEL=rch_bank /usr/bin/python3 scripts/scan_shift.py > build/scan-sim/bad.log 2>&1; then \
+	if SCAN_SIM_WRONG=1 LEVEL=rch_bank NETLIST=$(FINAL_BANK)/6_final.v /usr/bin/python3 scripts/scan_shift.py > build/scan-sim/bad.log 2>&1; then \
 	  echo "scan-sim-bad: a wrong chain length passed"; exit 1; \
 	fi
 	grep "^chain  0: .*FAIL" build/scan-sim/bad.log
-	if SCAN_SIM_WRONG=order LEVEL=rch_top /usr/bin/python3 scripts/scan_shift.py > build/scan-sim/bad_order.log 2>&1; then \
+	if SCAN_SIM_WRONG=order LEVEL=rch_top NETLIST=$(FINAL_TOP)/6_final.v BANK_NETLIST=$(FINAL_BANK)/6_final.v /usr/bin/python3 scripts/scan_shift.py > build/scan-sim/bad_order.log 2>&1; then \
 	  echo "scan-sim-bad: a wrong chain order passed"; exit 1; \
 	fi
 	grep "where the wrong order wants" build/scan-sim/bad_order.log
 
-# Full sign-off: both levels from the sources to GDS, the sign-off command
-# at each level, and the project's own scripts. Each step runs even when an
-# earlier one fails, and the target fails if any did.
+# Full sign-off: both levels from the sources to GDS and through the ECO
+# stage, the sign-off command at each level, and the project's own scripts.
+# Each step runs even when an earlier one fails, and the target fails if any
+# did.
 .PHONY: signoff
-SIGNOFF_OUT = build/signoff
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS = -D flow=$(FLOW_WORK) -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) --record
 signoff:
-	$(MAKE) -f flow.mk bank-abstract
-	$(MAKE) -f flow.mk top-final
+	$(MAKE) -f flow.mk top-eco
 	@failed=0; \
-	for step in "signoff run signoff/rch_bank.toml --record" \
-	            "signoff run signoff/rch_top.toml --record" \
+	for step in "signoff run signoff/rch_bank.toml $(SIGNOFF_ARGS)" \
+	            "signoff run signoff/rch_top.toml $(SIGNOFF_ARGS)" \
 	            "$(MAKE) reset-sim" "$(MAKE) reset-sim-gate" "$(MAKE) scan-sim" \
 	            "$(MAKE) -f flow.mk layout-checks" "$(MAKE) -f flow.mk flat-timing" "$(MAKE) -f flow.mk clock-report"; do \
 	  echo "signoff: $$step"; \

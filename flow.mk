@@ -8,6 +8,14 @@ TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=flow/rch_top/config.mk
 BANK_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rch_bank/$(FLOW_VARIANT)
 TOP_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rch_top/$(FLOW_VARIANT)
 
+# Sign-off, the project's checks and the hand-off read the databases after
+# the ECO stage
+ECO_VARIANT ?= eco
+SIGNOFF_VARIANT ?= $(ECO_VARIANT)
+FINAL_BANK = $(FLOW_WORK)/results/ihp-sg13g2/rch_bank/$(SIGNOFF_VARIANT)
+FINAL_TOP = $(FLOW_WORK)/results/ihp-sg13g2/rch_top/$(SIGNOFF_VARIANT)
+HANDOFF_VARIANT ?= $(SIGNOFF_VARIANT)
+
 .PHONY: conv-views conv-check bank-synth bank-outline bank-floorplan bank-place bank-route bank-final bank-abstract \
         top-synth top-outline top-floorplan top-place top-route top-final floorplan-check floorplan-check-bad \
         bank-report top-report bank-image top-image
@@ -136,17 +144,17 @@ CHECK_DIR = $(FLOW_WORK)/checks
 
 layout-checks:
 	mkdir -p $(CHECK_DIR)
-	CHECK_LEVEL=rch_bank CHECK_ODB=$(BANK_RESULTS)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_utilization.tcl
-	CHECK_LEVEL=rch_top CHECK_ODB=$(TOP_RESULTS)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_utilization.tcl
-	CHECK_ODB=$(TOP_RESULTS)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_channels.tcl
-	CHECK_DIR=$(CHECK_DIR) CHECK_ODB=$(TOP_RESULTS)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_vdda_em.tcl
+	CHECK_LEVEL=rch_bank CHECK_ODB=$(FINAL_BANK)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_utilization.tcl
+	CHECK_LEVEL=rch_top CHECK_ODB=$(FINAL_TOP)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_utilization.tcl
+	CHECK_ODB=$(FINAL_TOP)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_channels.tcl
+	CHECK_DIR=$(CHECK_DIR) CHECK_ODB=$(FINAL_TOP)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_vdda_em.tcl
 
 # Each check against a deliberately wrong database, which must fail
 layout-checks-bad:
 	mkdir -p $(CHECK_DIR)
-	! CHECK_WRONG=1 CHECK_LEVEL=rch_bank CHECK_ODB=$(BANK_RESULTS)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_utilization.tcl
-	! CHECK_WRONG=1 CHECK_ODB=$(TOP_RESULTS)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_channels.tcl
-	! CHECK_WRONG=1 CHECK_DIR=$(CHECK_DIR) CHECK_ODB=$(TOP_RESULTS)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_vdda_em.tcl
+	! CHECK_WRONG=1 CHECK_LEVEL=rch_bank CHECK_ODB=$(FINAL_BANK)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_utilization.tcl
+	! CHECK_WRONG=1 CHECK_ODB=$(FINAL_TOP)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_channels.tcl
+	! CHECK_WRONG=1 CHECK_DIR=$(CHECK_DIR) CHECK_ODB=$(FINAL_TOP)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_vdda_em.tcl
 
 # Trial global route of a placed level, with overflow allowed, for reading
 # the congestion before the clock tree
@@ -162,8 +170,8 @@ top-power-sources:
 	POWER_ODB=$(TOP_RESULTS)/2_floorplan.odb POWER_TOML=signoff/rch_top_power.toml openroad -no_init -exit flow/rch_top/power_sources.tcl
 
 # Flat timing and clock report across the hierarchy on extracted parasitics
-FLAT_INPUTS = FLAT_BANK_NETLIST=$(BANK_RESULTS)/6_final.v FLAT_BANK_SPEF=$(BANK_RESULTS)/6_final.spef \
-              FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef
+FLAT_INPUTS = FLAT_BANK_NETLIST=$(FINAL_BANK)/6_final.v FLAT_BANK_SPEF=$(FINAL_BANK)/6_final.spef \
+              FLAT_TOP_NETLIST=$(FINAL_TOP)/6_final.v FLAT_TOP_SPEF=$(FINAL_TOP)/6_final.spef
 .PHONY: flat-timing clock-report flat-timing-bad clock-report-bad
 
 flat-timing:
@@ -178,3 +186,6 @@ flat-timing-bad:
 
 clock-report-bad:
 	$(FLAT_INPUTS) scripts/flat_timing.sh clock-bad
+
+# ECO stage on the routed databases of both levels
+include flow/eco.mk

@@ -4,11 +4,12 @@ patience = 3
 
 [vars]
 flow = "build/flow"
+variant = "eco"
 
 [files]
 synth = "$flow/results/ihp-sg13g2/rch_bank/base/1_2_yosys.v"
-odb = "$flow/results/ihp-sg13g2/rch_bank/base/6_final.odb"
-gds = "$flow/results/ihp-sg13g2/rch_bank/base/6_final.gds"
+odb = "$flow/results/ihp-sg13g2/rch_bank/$variant/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/rch_bank/$variant/6_final.gds"
 
 # Scan flops and chains come in at the floorplan and after global placement
 [[inserted]]

@@ -4,6 +4,7 @@ patience = 3
 
 [vars]
 flow = "build/flow"
+variant = "eco"
 
 # Kit memories
 [[macro]]
@@ -22,14 +23,14 @@ model = ["tb/rch_conv_model.sv"]
 # Hardened search bank, placed four times
 [[macro]]
 name = "rch_bank"
-lef = "$flow/results/ihp-sg13g2/rch_bank/base/rch_bank.lef"
-gds = "$flow/results/ihp-sg13g2/rch_bank/base/6_final.gds"
-lib = { slow = "$flow/results/ihp-sg13g2/rch_bank/base/rch_bank_slow.lib", typical = "$flow/results/ihp-sg13g2/rch_bank/base/rch_bank_typ.lib", fast = "$flow/results/ihp-sg13g2/rch_bank/base/rch_bank_fast.lib" }
+lef = "$flow/results/ihp-sg13g2/rch_bank/$variant/rch_bank.lef"
+gds = "$flow/results/ihp-sg13g2/rch_bank/$variant/6_final.gds"
+lib = { slow = "$flow/results/ihp-sg13g2/rch_bank/$variant/rch_bank_slow.lib", typical = "$flow/results/ihp-sg13g2/rch_bank/$variant/rch_bank_typ.lib", fast = "$flow/results/ihp-sg13g2/rch_bank/$variant/rch_bank_fast.lib" }
 
 [files]
 synth = "$flow/results/ihp-sg13g2/rch_top/base/1_2_yosys.v"
-odb = "$flow/results/ihp-sg13g2/rch_top/base/6_final.odb"
-gds = "$flow/results/ihp-sg13g2/rch_top/base/6_final.gds"
+odb = "$flow/results/ihp-sg13g2/rch_top/$variant/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/rch_top/$variant/6_final.gds"
 
 # Scan flops and chains come in at the floorplan and after global placement
 [[inserted]]

@@ -17,6 +17,12 @@ if {$stage eq "6_final"} {
     read_sdc $::env(RCH_SDC)
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+    # Read the extracted wiring back, since extraction alone leaves the
+    # timer's nets unannotated
+    set spef_file $::env(OBJECTS_DIR)/rch_bank_abstract_$corner.spef
+    write_spef $spef_file
+    read_spef $spef_file
 } else {
     read_sdc $::env(RCH_SDC)
     estimate_parasitics -placement

@@ -17,11 +17,12 @@ puts "extracting $design at $corner with [file tail $::env(RCX_RULES)]"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
-# Write the parasitics
-if {"spef" in $views} {
-    puts "writing ${design}_$corner.spef"
-    write_spef $::env(RESULTS_DIR)/${design}_$corner.spef
-}
+# Write the parasitics, and read them back, since extraction alone leaves
+# the timer's nets unannotated
+set spef_file [expr {"spef" in $views ? "$::env(RESULTS_DIR)/${design}_$corner.spef" : "$::env(OBJECTS_DIR)/${design}_views_$corner.spef"}]
+puts "writing [file tail $spef_file]"
+write_spef $spef_file
+read_spef $spef_file
 
 # Time the block on its built tree
 if {"lib" in $views} {
