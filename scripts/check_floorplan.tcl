@@ -139,32 +139,37 @@ check "scan flops" [expr {$scan_flops > 0 && ![llength $plain_flops]}] \
     "$scan_flops scan flops, [llength $plain_flops] plain [lrange $plain_flops 0 2]"
 
 if {$level eq "rch_bank"} {
-    # Utilization and outline
+    # Utilization and outline, long side north-south
     set target [expr {$wrong ? 80.0 : 53.0}]
     check "utilization near $target%" [expr {abs($utilization - $target) <= 7.0}] \
         [format "%.1f%% of a %.0f x %.0f um core" $utilization [microns [$core dx]] [microns [$core dy]]]
-    set aspect [expr {double([$core dx]) / [$core dy]}]
-    check "outline about 1.5:1" [expr {$aspect > 1.4 && $aspect < 1.6}] [format "%.2f:1" $aspect]
+    set aspect [expr {double([$core dy]) / [$core dx]}]
+    check "outline about 1:1.5, tall" [expr {$aspect > 1.4 && $aspect < 1.6}] [format "1:%.2f" $aspect]
 
-    # Pins on the east edge near the south corner
-    set edge [expr {$wrong ? "W" : "E"}]
+    # Pins on the south edge, in the middle, on Metal2 and Metal4
+    set edge [expr {$wrong ? "W" : "S"}]
     check_ports $block $die * $edge
-    set highest 0
+    set west [$die xMax]
+    set east [$die xMin]
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] ni {POWER GROUND}} {
-            set highest [expr {max($highest, [[$bterm getBBox] yMax])}]
+            set west [expr {min($west, [[$bterm getBBox] xMin])}]
+            set east [expr {max($east, [[$bterm getBBox] xMax])}]
         }
     }
-    check "pins in the south quarter" [expr {$highest < [$die yMin] + [$die dy] / 4}] \
-        [format "highest pin at %.1f um" [microns $highest]]
+    set offset [expr {abs(($west + $east) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0)}]
+    check "pins in the middle of the edge" [expr {$offset < [$die dx] / 10.0}] \
+        [format "from %.1f to %.1f um, centre %.1f um off" [microns $west] [microns $east] [microns [expr {int($offset)}]]]
+    set signal_layers [lsort [pin_layers $block {SIGNAL CLOCK}]]
+    check "signal pins on Metal2 and Metal4" [expr {$signal_layers eq {Metal2 Metal4}}] $signal_layers
 
-    # Stores on the west edge, turned toward the lanes, with their halo
+    # Stores along the north core edge, pins facing the lanes, with their halo
     foreach inst $macros {
         set box [$inst getBBox]
-        check "[$inst getName] pins face E" [expr {[pin_side $inst] eq "E"}] \
+        check "[$inst getName] pins face S" [expr {[pin_side $inst] eq "S"}] \
             "[$inst getOrient], pins on [pin_side $inst]"
-        check "[$inst getName] flush west" [expr {[$box xMin] == [$core xMin]}] \
-            [format "x %.2f, core %.2f" [microns [$box xMin]] [microns [$core xMin]]]
+        check "[$inst getName] at the north edge" [expr {[$core yMax] - [$box yMax] < [ord::microns_to_dbu 4.0]}] \
+            [format "top %.2f, core %.2f" [microns [$box yMax]] [microns [$core yMax]]]
         set intruders [cells_within $cells $box 5.0]
         check "[$inst getName] halo clear" [expr {$intruders == 0}] "$intruders cells within 5 um"
     }
@@ -172,8 +177,6 @@ if {$level eq "rch_bank"} {
     # Layers: signals to Metal4, supplies on TopMetal1
     set max_layer [flow_setting rch_bank MAX_ROUTING_LAYER]
     check "MAX_ROUTING_LAYER Metal4" [expr {$max_layer eq "Metal4"}] $max_layer
-    set signal_layers [pin_layers $block {SIGNAL CLOCK}]
-    check "signal pins at or below Metal4" [expr {[llength [lsearch -all -inline -regexp $signal_layers {Metal5|TopMetal}]] == 0}] $signal_layers
     set supply_layers [pin_layers $block {POWER GROUND}]
     check "supply pins on TopMetal1" [expr {$supply_layers eq "TopMetal1"}] $supply_layers
 } else {
@@ -184,36 +187,42 @@ if {$level eq "rch_bank"} {
     close $stream
     regexp -line {^export RCH_BAND = (.*)$} $outline -> band
     regexp -line {^export RCH_MARGIN = (\S+) (\S+)$} $outline -> margin_x margin_north
-    regexp -line {^export RCH_CHANNEL = (\S+) (\S+)$} $outline -> channel_x channel_y
+    regexp -line {^export RCH_CHANNEL = (\S+)$} $outline -> channel_x
     set banks [macros_of $macros rch_bank]
     set bank_master [[lindex $banks 0] getMaster]
-    set expected_width [expr {2 * [microns [$bank_master getWidth]] + 2 * $margin_x + $channel_x}]
-    set expected_height [expr {$band + 2 * [microns [$bank_master getHeight]] + $channel_y + $margin_north}]
+    set expected_width [expr {4 * [microns [$bank_master getWidth]] + 2 * $margin_x + 3 * $channel_x}]
+    set expected_height [expr {$band + [microns [$bank_master getHeight]] + $margin_north}]
     check "die from the bank outlines" [expr {abs([microns [$die dx]] - $expected_width) < 0.01 &&
         abs([microns [$die dy]] - $expected_height) < 0.01}] \
         [format "%.2f x %.2f um" [microns [$die dx]] [microns [$die dy]]]
+    set die_area [expr {[microns [$die dx]] * [microns [$die dy]] * 1e-6}]
+    set area_goal [expr {$wrong ? 4.5 : 4.9}]
+    check "die at most $area_goal mm2" [expr {$die_area <= $area_goal}] [format "%.3f mm2" $die_area]
     check "utilization" [expr {$utilization < 100.0}] [format "%.1f%% with the banks" $utilization]
 
-    # Banks in a 2 by 2 array, west column R0, east column MY, pins to the channel
-    set index 0
+    # Banks R0 in one row on the band, pins facing it, channels of at most 40 um
+    set previous ""
     foreach bank $banks {
-        set column [expr {$index % 2}]
-        set orient [expr {$column == 0 ? "R0" : "MY"}]
-        set facing [expr {$column == 0 ? "E" : "W"}]
-        if {$wrong && $index == 0} {
-            set orient MY
+        set orient [expr {$wrong && $bank eq [lindex $banks 0] ? "MY" : "R0"}]
+        set bank_box [$bank getBBox]
+        check "[$bank getName] $orient on the band, pins S" \
+            [expr {[$bank getOrient] eq $orient && [pin_side $bank] eq "S" &&
+                   abs([microns [$bank_box yMin]] - $band) < 0.01}] \
+            [format "%s at %.2f %.2f, pins on %s" [$bank getOrient] [microns [$bank_box xMin]] \
+                [microns [$bank_box yMin]] [pin_side $bank]]
+        if {$previous ne ""} {
+            set gap [microns [expr {[$bank_box xMin] - [[$previous getBBox] xMax]}]]
+            check "channel west of [$bank getName]" [expr {$gap > 0 && $gap <= 40.0}] [format "%.2f um" $gap]
         }
-        check "[$bank getName] $orient, pins $facing" \
-            [expr {[$bank getOrient] eq $orient && [pin_side $bank] eq $facing}] \
-            "[$bank getOrient], pins on [pin_side $bank]"
-        incr index
+        set previous $bank
     }
 
     # Converter at the south edge centre, with its keep-out and blockages
     set converter [$block findInst u_conv]
     set box [$converter getBBox]
     set centre_offset [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0)}]
-    check "u_conv R0 on the south edge" [expr {[$converter getOrient] eq "R0" && [$box yMin] == [$die yMin] &&
+    check "u_conv R0 on the south edge" [expr {[$converter getOrient] eq "R0" &&
+        [$box yMin] - [$die yMin] <= [ord::microns_to_dbu 5.0] &&
         $centre_offset < [ord::microns_to_dbu 1.0]}] \
         [format "%s at %.2f %.2f" [$converter getOrient] [microns [$box xMin]] [microns [$box yMin]]]
     set intruders [cells_within $cells $box 15.0]
@@ -237,6 +246,22 @@ if {$level eq "rch_bank"} {
         set intruders [cells_within $cells $store_box 5.0]
         check "[$store getName] halo clear" [expr {$intruders == 0}] "$intruders cells within 5 um"
     }
+
+    # Neck over the converter, and a placeable gap for the clock's root
+    # buffers between its keep-out and the nearer store
+    set neck [expr {$band - [microns [$box yMax]]}]
+    check "neck over the converter" [expr {$neck >= 80.0}] [format "%.1f um" $neck]
+    set gaps {}
+    foreach store [macros_of $macros RM_IHPSG13_1P_512x32_*] {
+        set store_box [$store getBBox]
+        if {[$store_box xMax] <= [$box xMin]} {
+            lappend gaps [expr {[microns [$box xMin]] - 15.0 - [microns [$store_box xMax]] - 10.0}]
+        } else {
+            lappend gaps [expr {[microns [$store_box xMin]] - 10.0 - [microns [$box xMax]] - 15.0}]
+        }
+    }
+    check "root buffer gap beside the keep-out" [expr {[tcl::mathfunc::max {*}$gaps] >= 10.0}] \
+        "[lmap gap $gaps {format %.2f $gap}] um, keep-out and store halo aside"
 
     # Pin sides
     check_ports $block $die pkt_* [expr {$wrong ? "E" : "W"}]

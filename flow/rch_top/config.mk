@@ -2,20 +2,21 @@
 
 export DESIGN_NAME = rch_top
 export DESIGN_NICKNAME = rch_top
-# Balance the top's registers with the banks' clock pins, not with the
-# latency inside the banks, so that each bank's clock pin comes at about the
-# top registers' latency. Counting that latency, the tree put 1.3 ns of
-# delay buffers ahead of the top's registers (latest 3.46 ns against 3.0).
-export CTS_EXTRA_ARGS = -no_insertion_delay
+# Balance each bank's clock pin by the latency inside the bank, which the
+# tree builder reads from the bank's Liberty view, so that the pin is fed
+# early and the bank's registers are clocked with the top's
+export CTS_EXTRA_ARGS =
 # Space the root's buffers 200 um apart. At 100 um the trunk from the south
 # edge to the east end of the band took 16 buffers, and the latest top
 # register came at 3.52 ns.
 export CTS_BUF_DISTANCE = 200
 include flow/common.mk
+export FASTROUTE_TCL = flow/rch_top/fastroute.tcl
 
 # The bank comes in through its views, so its own module is left out
 export VERILOG_FILES ?= $(filter-out rtl/rch_bank.sv,$(sort $(wildcard rtl/*.sv))) views/rch_conv.v
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = flow/rch_top/canonicalize.tcl
 export SDC_FILE = constraints/rch_top_flow.sdc
 export RCH_SDC = $(SDC_FILE)
 
@@ -51,9 +52,10 @@ export ENABLE_DPO = 0
 export RCH_SCAN_LEVEL = top
 export RCH_SCAN_CHAINS = 16
 
-# Global placement from a seed by unit, not from the die centre
-export PRE_GLOBAL_PLACE_TCL = flow/rch_top/seed_place.tcl
-export GLOBAL_PLACEMENT_ARGS = -skip_initial_place
+# Global placement from a seed by unit, in the hook after the flow's own
+# placement, which is left without iterations
+export GLOBAL_PLACEMENT_ARGS = -skip_initial_place -skip_nesterov_place
+export POST_GLOBAL_PLACE_TCL = flow/rch_top/seed_place.tcl
 
 # Stream the routed bank into the GDS, and leave the converter, whose layout
 # comes from its own team, as an empty cell
@@ -63,3 +65,9 @@ export GDS_ALLOW_EMPTY
 
 # Repeaters on the long nets across the band and up the central channel
 export RCH_MAX_WIRE_LENGTH = 800
+
+# Report the bank buses' detours and the nets across the neck at global route
+export POST_GLOBAL_ROUTE_TCL = flow/route_figures.tcl
+
+# Leave the last few overflows of global route to the detailed router
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose

@@ -6,18 +6,21 @@ set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 
-# Place the converter at the centre of the south edge, abutting it
+# Place the converter at the centre of the south edge, 4.2 um up so that
+# the router draws, and extraction sees, the analog nets from the ports at
+# the die edge to the converter's pins
 set converter [$block findInst u_conv]
 set conv_x [expr {round(($die_width - 400.0) / 2 / 0.48) * 0.48}]
-place_macro -macro_name u_conv -location [list $conv_x 0.0] -orientation R0 -exact
+set conv_y 4.2
+place_macro -macro_name u_conv -location [list $conv_x $conv_y] -orientation R0 -exact
 $converter setPlacementStatus FIRM
 set box [$converter getBBox]
-puts [format "u_conv at %.2f 0.00, box to %.2f %.2f" $conv_x \
+puts [format "u_conv at %.2f %.2f, box to %.2f %.2f" $conv_x $conv_y \
     [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
 
 # Keep cells 15 um away from the converter
 set keep_out [ord::microns_to_dbu 15.0]
-odb::dbBlockage_create $block [expr {[$box xMin] - $keep_out}] [$box yMin] \
+odb::dbBlockage_create $block [expr {[$box xMin] - $keep_out}] 0 \
     [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]
 
 # Collect the converter's pin shapes by layer, each with its clearance
@@ -81,20 +84,12 @@ foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
 }
 puts "routing blocked over u_conv by $obstructions obstructions"
 
-# Put the analog ports on the converter's pins at the die edge, and draw
-# each net as a special wire over the pin, since the pin and the port
-# overlap and the router would leave the net without a wire
-set metal4 [$tech findLayer Metal4]
+# Put the analog ports at the die edge under the converter's pins
 foreach {port pin} {ana_if_p if_p ana_if_n if_n ana_dac_p dac_p ana_dac_n dac_n} {
     set pin_box [[$converter findITerm $pin] getBBox]
     set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
     set width [ord::dbu_to_microns [expr {[$pin_box xMax] - [$pin_box xMin]}]]
-    set depth [ord::dbu_to_microns [$pin_box yMax]]
-    place_pin -pin_name $port -layer Metal4 -location [list $x [expr {$depth / 2.0}]] -pin_size [list $width $depth]
-    set net [$block findNet $port]
-    $net setSpecial
-    set wire [odb::dbSWire_create $net ROUTED]
-    odb::dbSBox_create $wire $metal4 [$pin_box xMin] 0 [$pin_box xMax] [$pin_box yMax] NONE
+    place_pin -pin_name $port -layer Metal4 -location [list $x 0.6] -pin_size [list $width 1.2]
 }
 
 # Bring the clock in on Metal4 beside the converter's west side

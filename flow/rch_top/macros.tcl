@@ -4,7 +4,7 @@ source flow/pin_side.tcl
 
 set block [ord::get_db_block]
 set band $::env(RCH_BAND)
-lassign $::env(RCH_CHANNEL) channel_x channel_y
+set channel_x $::env(RCH_CHANNEL)
 set margin_x [lindex $::env(RCH_MARGIN) 0]
 
 # Find the instances of a master by pattern, in name order
@@ -18,23 +18,61 @@ proc find_macros {block pattern} {
     return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
 }
 
-# Place the banks in a 2 by 2 array over the band, west column R0 and east
-# column MY, so that every bank's pins face the central channel
+# Place the banks R0 in one row along the north side of the band, pins on
+# their south edges facing the band, with channels that carry only straps
 set banks [find_macros $block rch_bank]
 set bank_width [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getHeight]]
+set die [$block getDieArea]
 set index 0
 foreach bank $banks {
-    set column [expr {$index % 2}]
-    set row [expr {$index / 2}]
-    set x [expr {$margin_x + $column * ($bank_width + $channel_x)}]
-    set y [expr {$band + $row * ($bank_height + $channel_y)}]
-    set orient [expr {$column == 0 ? "R0" : "MY"}]
-    place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orient -exact
+    set x [expr {$margin_x + $index * ($bank_width + $channel_x)}]
+    place_macro -macro_name [$bank getName] -location [list $x $band] -orientation R0 -exact
     $bank setPlacementStatus FIRM
-    puts [format "%s at %.2f %.2f, %s, pins facing %s" [$bank getName] $x $y $orient [pin_side $bank]]
+    puts [format "%s at %.2f %.2f, R0, pins facing %s" [$bank getName] $x $band [pin_side $bank]]
+
+    # Keep cells out of the channel east of the bank
+    if {$index < [llength $banks] - 1} {
+        set box [$bank getBBox]
+        odb::dbBlockage_create $block [$box xMax] [$box yMin] \
+            [expr {[$box xMax] + [ord::microns_to_dbu $channel_x]}] [$die yMax]
+    }
     incr index
 }
+
+# Keep the top's signal wiring in the band. The channels and margins beside
+# and above the banks carry only straps; left open, the router took bank
+# buses up a channel, across the north margin and down another (5.1 mm for
+# pins 650 um apart).
+set tech [[ord::get_db] getTech]
+set band_dbu [ord::microns_to_dbu $band]
+set strip_top [expr {$band_dbu + [ord::microns_to_dbu 2.0]}]
+set notches {}
+foreach bank $banks {
+    set x0 [$die xMax]
+    set x1 0
+    foreach iterm [$bank getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+    }
+    lappend notches [list [expr {$x0 - [ord::microns_to_dbu 2.0]}] [expr {$x1 + [ord::microns_to_dbu 2.0]}]]
+}
+foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set layer [$tech findLayer $layer_name]
+    odb::dbObstruction_create $block $layer 0 $strip_top [$die xMax] [$die yMax]
+    set x 0
+    foreach notch $notches {
+        lassign $notch x0 x1
+        odb::dbObstruction_create $block $layer $x $band_dbu $x0 $strip_top
+        set x $x1
+    }
+    odb::dbObstruction_create $block $layer $x $band_dbu [$die xMax] $strip_top
+}
+puts "routing blocked above the band, except at the banks' pins"
 
 # Place the sample stores along the south edge on either side of the
 # converter, pins facing north into the band. Turned with their pins toward
@@ -68,11 +106,3 @@ foreach store $stores side {W E} {
     odb::dbBlockage_create $block [expr {[$box xMin] - [ord::microns_to_dbu $halo]}] 0 \
         [expr {[$box xMax] + [ord::microns_to_dbu $halo]}] [expr {[$box yMax] + [ord::microns_to_dbu $pin_halo]}]
 }
-
-# Keep cells out of the channel between the bank rows. Registers placed
-# there, near the north banks' pins, hung on clock leaves with up to 0.97 ns
-# of slew, since the tree reaches the channel only through the central one.
-set die [$block getDieArea]
-set channel_y0 [ord::microns_to_dbu [expr {$band + $bank_height}]]
-set channel_y1 [ord::microns_to_dbu [expr {$band + $bank_height + $channel_y}]]
-odb::dbBlockage_create $block 0 $channel_y0 [$die xMax] $channel_y1

@@ -28,9 +28,14 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 4.0 -pitch 60.0 -
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# Run one TopMetal1 pair the full height in each side margin and in the
-# central channel, so that the band and both bank rows form one grid
-foreach offset [list 5.0 [expr {$margin_x + $bank_width + 15.0}] [expr {$die_width - 15.0}]] {
+# Run one TopMetal1 pair the full height in each side margin and in each
+# channel between banks, so that the band and the banks form one grid
+set channel_x $::env(RCH_CHANNEL)
+set offsets [list 5.0 [expr {$die_width - 15.0}]]
+for {set bank 1} {$bank < 4} {incr bank} {
+    lappend offsets [expr {$margin_x + $bank * $bank_width + ($bank - 1) * $channel_x + 15.0}]
+}
+foreach offset $offsets {
     add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 2.0 -pitch 100.0 \
         -offset $offset -number_of_straps 1 -extend_to_boundary
 }
