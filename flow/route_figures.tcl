@@ -93,10 +93,17 @@ dict for {name hpwl} $bank_nets {
     incr local
 }
 set rows [lsort -real -decreasing -index 3 $rows]
+# Count the detours, also among nets of 50 um and more, since the router's
+# 7.2 um gcells alone can double a short net's length
 set over 0
+set long 0
+set long_over 0
 foreach row $rows {
-    if {[lindex $row 3] > 1.3} {
-        incr over
+    set is_over [expr {[lindex $row 3] > 1.3}]
+    incr over $is_over
+    if {[lindex $row 1] >= 50.0} {
+        incr long
+        incr long_over $is_over
     }
 }
 
@@ -142,6 +149,7 @@ set tracks [expr {2 * int($neck / 0.42)}]
 set stream [open $figures_file w]
 puts $stream [format "bank nets: %d (%d local), routed within 1.3 times their pins' Manhattan distance: %d, over: %d" \
     [llength $rows] $local [expr {[llength $rows] - $over}] $over]
+puts $stream [format "bank nets of 50 um and more: %d, over 1.3 times: %d" $long $long_over]
 puts $stream "worst ten, routed length against the pins' half perimeter:"
 foreach row [lrange $rows 0 9] {
     lassign $row name hpwl length ratio

@@ -71,3 +71,7 @@ export POST_GLOBAL_ROUTE_TCL = flow/route_figures.tcl
 
 # Leave the last few overflows of global route to the detailed router
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
+# Skip the repair at global route, whose incremental reroute of the
+# congested neck ran for over 15 minutes; the ECO stage repairs on the
+# routed database instead
+export SKIP_INCREMENTAL_REPAIR = 1
