@@ -5,9 +5,25 @@ The design is built in two levels. The search bank ``rch_bank`` is hardened
 once and placed four times in the top level ``rch_top``, which reads it
 through an abstract LEF and a Liberty view written for each corner. The
 floorplan scripts in ``flow/`` find every object by query and derive each
-size from the synthesized netlist, so that you never edit a coordinate by
-hand. This page gives the derivations, the port budgets of the bank and the
-way to run and check the floorplan.
+size from the synthesized netlist or the bank's abstract, so that you never
+edit a coordinate by hand.
+
+This page follows revision 2 of the plan's floorplan. The four banks stand
+in one row, all R0, along the north side of a band that holds the top's
+units, and every bank's signal and clock pins lie on its south edge, facing
+the band. The broadcast, replica and control buses run east-west along the
+top of the band and turn north into each bank's pins, and each bank's
+results return the same way, so no bank's wiring passes another bank.
+
+Revision 1 placed the banks in a 2 by 2 array with their pins on the edge
+that faced a central channel (runs R06 to R08). That array cannot route. The
+banks obstruct Metal1 to Metal4 and Metal5 runs east-west, so the north
+banks' buses had to run north-south in the channel on Metal2 and Metal4,
+which give about 166 tracks in 40 um. Two banks' 74 pins put about 148 wires
+through one channel's mouth, 89% of its tracks before the clock. In run R07
+the router detoured ``rep_wr_data[14]``, whose pins lie 160 um apart, over
+3.7 mm through the banks' margins. The top read 935.6 fF and 6.655 ns of
+slew on that net, and its worst setup slack was -1.168 ns.
 
 Bank
 ----
@@ -16,55 +32,91 @@ Outline
 ~~~~~~~
 
 ``flow/rch_bank/outline.tcl`` reads the synthesized netlist and sizes the
-core for a starting utilization of 53% at an aspect ratio of 1.5:1. It adds
-up the standard cells without the buffers that synthesis inserts (the
-floorplan step removes them), adds the growth of every flip-flop to its scan
-twin (``sg13g2_dfrbp_1`` to ``sg13g2_sdfrbp_1`` and so on), and adds both
-memories. The core is snapped to the site (0.48 um) and the row (3.78 um), and
-the outline adds a margin of 37 sites (17.76 um) on the west and east and five
-rows (18.90 um) on the south and north.
+core for a starting utilization of 53% at 1:1.5, with the long side
+north-south. It adds up the standard cells without the buffers that
+synthesis inserts (the floorplan step removes them), adds the growth of every
+flip-flop to its scan twin (``sg13g2_dfrbp_1`` to ``sg13g2_sdfrbp_1`` and so
+on), and adds both memories. The core width is the square root of the area
+over 1.5, rounded up to the site (0.48 um), and the height is the area over
+that width, rounded up to the row (3.78 um). The outline adds a margin of 37
+sites (17.76 um) on the west and east and five rows (18.90 um) on the south
+and north.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - First synthesis
-     - Synthesis of run R07
+     - Value
    * - Cells without synthesis buffers
-     - 268,949 um2
-     - 269,462 um2
+     - 269,462 um2 (synthesis of run R07)
    * - Scan growth over the flip-flops
-     - 32,950 um2 (2,270)
-     - 32,964 um2 (2,271)
+     - 32,964 um2 over 2,271 flip-flops (run R07)
    * - Memories (512x32 and 256x16)
      - 107,847 um2
-     - 107,847 um2
    * - Core at 53%
-     - 1,077.12 x 718.20 um
-     - 1,077.60 x 721.98 um
+     - 718.56 x 1,077.30 um (285 rows)
    * - Outline
-     - 1,112.64 x 756.00 um
-     - 1,113.12 x 759.78 um
+     - 754.08 x 1,115.10 um
 
-The figures are rewritten at every synthesis into ``outline.mk`` beside the
-flow's results, which the bank's configuration reads.
+These areas give the core and outline in the table, and the outline step of
+run R09 wrote the same figures. They are rewritten at every synthesis into
+``outline.mk`` beside the flow's results, which the bank's configuration
+reads.
 
-Pins and memories
-~~~~~~~~~~~~~~~~~
+The synthesized bank has 21,723 cells at 48 lanes (run R08). The plan's
+first estimate of 17,000 cells is corrected to this measured figure, and the
+outline is sized from the synthesized area. The locked cell ceiling of the
+bank's sign-off limits (34,000 cells) is unchanged.
 
-All 74 signal and clock pins lie on the east edge on Metal3 tracks, four
-tracks (1.68 um) apart, from 20 um above the core's south edge. They are
-grouped by interface from the south: ``clk_core``, ``rst_n``, ``bcast_*``,
-``ctl_*``, ``rep_*``, ``res_*`` and the scan ports. The bank is placed R0 in
-the west column of the top and MY in the east column, so that these pins face
-the central channel near each bank's south corner.
+Pins
+~~~~
 
-The energy store (512x32) and the replica store (256x16) sit on the west
-edge, flush with the core, the energy store at the south. The memories'
-pins lie on their LEF's bottom edge, so each is turned R90 and its pins face
-east toward the lanes. The script turns a store the other way if its pins
-do not then face east. A placement blockage keeps cells 10 um from each store
-and 20 um from its pin edge.
+``flow/rch_bank/pins.tcl`` puts all 74 signal and clock pins on the south
+edge, centred on it, one every 1.92 um (four Metal2 tracks). The pins take
+Metal2 and Metal4 in turn, so that each layer's pins lie eight tracks
+(3.84 um) apart. In run R09 they run from x = 307.20 um to 447.36 um of the
+bank's 754.08 um. They are grouped by interface from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Count
+   * - scan
+     - ``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``, ``test_mode``
+     - 10
+   * - results
+     - ``res_busy``, ``res_data[15:0]``, ``res_sel[3:0]``
+     - 21
+   * - clock and reset
+     - ``clk_core``, ``rst_n``
+     - 2
+   * - control
+     - ``ctl_*``
+     - 5
+   * - broadcast
+     - ``bcast_*``
+     - 11
+   * - replica load
+     - ``rep_*``
+     - 25
+
+``clk_core`` lies near the middle of the group, so that the bank's tree
+starts from the centre of the south edge. The input registers sit behind
+the pins.
+
+Memories
+~~~~~~~~
+
+``flow/rch_bank/macros.tcl`` places the energy store (512x32) at the
+north-west corner of the core and the replica store (256x16) at the
+north-east corner, both R0, so that their pin edges face south toward the
+dump and the replica shift register in the middle of the core. The script
+tries R0 and then MX, and keeps the orientation that puts the pins south. A
+placement blockage keeps cells 10 um from each store's west and east sides
+and 20 um from its pin edge. In run R09 the energy store lies at
+(17.76, 903.42) um and the replica store at (499.20, 975.24) um.
 
 Power grid
 ~~~~~~~~~~
@@ -95,10 +147,27 @@ TopMetal1 straps are the bank's supply pins.
 Metal1 and Metal5 both run east-west, so neither joins the other. The Metal5
 straps lie in the middle of a row, clear of the rails' via stacks. With
 straps 2.0 um wide the grid generator could not join every rail (PDN-0179),
-so they are 1.0 um wide. Once turned, the stores' Metal4 supply bars
-(``VDD!``, ``VDDARRAY!`` and ``VSS!``) also run east-west, parallel to
-Metal5. The TopMetal1 straps cross them and reach them through via stacks in
-a macro grid.
+so they are 1.0 um wide. In R0 the stores' Metal4 supply bars (``VDD!``,
+``VDDARRAY!`` and ``VSS!``) run north-south. A macro grid over each store
+crosses them with Metal5 stripes at the same width and pitch, joined to the
+bars below and to the TopMetal1 straps above.
+
+Abstract
+~~~~~~~~
+
+``flow/rch_bank/abstract.tcl`` writes the bank's LEF and its Liberty view at
+each corner, one corner a session, from the routed bank on extracted
+parasitics (or from the placed bank with ``ABSTRACT_STAGE=3_place``). The
+abstract obstructs the whole outline, margins included, on Metal1 to Metal4
+and TopMetal1, so that no top wire enters the bank's margins as
+``rep_wr_data[14]`` did in run R07. On Metal5 it obstructs only the bank's
+own straps and via pads, each grown by 0.5 um, because the bank's signals
+stop at Metal4. The top's east-west Metal5 wires can therefore cross the
+banks between the bank's straps.
+
+The Liberty view gives the bank's clock insertion delay as a
+``max_clock_tree_path`` arc on ``clk_core``, which the top's tree builder
+reads (see `Clock across the bank boundary`_).
 
 Top level
 ---------
@@ -106,40 +175,76 @@ Top level
 Outline
 ~~~~~~~
 
-``flow/rch_top/outline.tcl`` reads the bank's size from its abstract. The
-banks lie in a 2 by 2 array north of the band, with a 39.84 um channel
-between the columns and a 39.90 um channel between the rows, both within
-the specification's 40 um, and a 20.16 um margin on the west,
-east and north edges for the straps. These figures lie on the 0.48 um and
-0.42 um track grids, so that the banks' pins stay on tracks in both
-orientations. The band is 438.48 um tall (116 rows). It was first sized to
-hold a turned sample store, and it stays at that height for the top's cells
-and wiring now that the stores lie flat along the south edge.
+``flow/rch_top/outline.tcl`` reads the bank's size from its abstract and
+writes the die, the band, the channel width and the margins into
+``outline.mk``. The channels between banks are 39.84 um (83 sites), within
+the specification's 40 um, and the west, east and north margins are
+20.16 um for the straps. These figures lie on the 0.48 um and 0.42 um track
+grids, so that the banks' pins stay on tracks.
 
 .. list-table::
    :header-rows: 1
 
    * - Dimension
      - Derivation
-     - Run R07
+     - Run R09
    * - Die width
-     - 2 x 1,113.12 + 2 x 20.16 + 39.84
-     - 2,306.40 um
+     - 4 x 754.08 + 3 x 39.84 + 2 x 20.16
+     - 3,176.16 um
    * - Die height
-     - 438.48 + 2 x 759.78 + 39.90 + 20.16
-     - 2,018.10 um
+     - 404.46 (band) + 1,115.10 + 20.16
+     - 1,539.72 um
+   * - Die area
+     -
+     - 4.890 mm2, against the goal of at most 4.90 mm2
 
-The core fills the die. The floorplan hook puts placement blockages over the
-strap margins beside and above the banks, and the row cutting drops every
-piece of row narrower than 41 um. The central channel and the side margins
-then hold no cells, rails or rail via stacks, which leaves their tracks to the
-bank buses and the straps. Repeaters for the bank buses sit in the band at
-the channel's mouth. The channel between the two rows of banks holds no
-cells, because registers placed there, near the north banks' pins, hung on
-clock leaves with up to 0.97 ns of slew in the first routed top.
+The core fills the die but for its lowest row, so that no rail lies on the
+south edge, where the straps' vias to it stood 0.63 um outside the die.
+Every routing layer is obstructed above the band, except a strip 2 um deep
+at each bank's pin group, so that the channels and margins carry only
+straps. Left open, they took bank buses up one channel, along the north
+margin and down another (run R09). Placement blockages cover each channel and the west
+and east margins from the band to the north edge, and the north margin, and
+the row cutting drops every piece of row narrower than 41 um. The channels
+and margins then hold no cells, rails or rail via stacks, and carry only the
+top's TopMetal1 strap pairs.
 
-Placement
-~~~~~~~~~
+Band and neck
+~~~~~~~~~~~~~
+
+The band is 107 rows (404.46 um) tall. The converter blocks every layer, so
+each net between the band's west and east parts passes through the neck
+between the converter's top (254.2 um) and the banks' south edge. The neck is
+150.26 um tall, about 714 tracks on Metal3 and Metal5 at 0.42 um pitch, and
+global route gives the crossing nets every track there (no layer
+adjustment over the neck). The plan set the band at 330 to 360 um. At 104
+rows the neck overflowed at its west mouth (run R09, trial D2), so the band
+is raised to 107 rows, the most that the die goal allows (4.890 of
+4.90 mm2). ``flow/route_figures.tcl`` counts the nets with pins on both
+sides of the converter, the neck's tracks and the bank buses' detours at
+each global route of the top (the flow's and ``top-trial-route``).
+
+The units are arranged so that the least traffic crosses the neck. The
+packet unit with its register file, the code generator and the tracking
+unit are seeded west of the converter. The front end, the replay reader,
+the converter's interface registers and the regenerator are seeded in the
+neck, directly north of the converter's pins, and spread east from it,
+since the neck holds only about 50,000 um2 of the 70,000 um2 that they
+take. The telemetry output registers are seeded east, and each register
+that one bank's pins drive or load under that bank's pins.
+
+``flow/rch_top/seed_place.tcl`` places the band in two parts. The stock
+global placement starts every cell at the die centre, so the flow runs it
+without iterations and the hook places from the seed. The cells west of the
+converter's keep-out are placed first, behind a blockage over the rest of
+the band, while the other cells are held on a grid of free row sites; then
+those are placed behind a blockage over the west, while the west is held.
+Each part is legalized before it is held, since held cells that overlap
+stop the placer. Placed in one pass, the units drifted across the converter
+and about 520 nets crossed the neck's centre line (run R09, trial D1).
+
+Macros
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -147,142 +252,239 @@ Placement
    * - Object
      - Place
      - Orientation
-   * - ``u_bank0``, ``u_bank2``
-     - west column, south and north row
-     - R0, pins east
-   * - ``u_bank1``, ``u_bank3``
-     - east column, south and north row
-     - MY, pins west
+   * - ``u_bank0`` to ``u_bank3``
+     - one row on the band, x = 20.16 + b x 793.92 um, y = 404.46 um
+     - R0, pins south
    * - ``u_conv``
-     - south edge centre, abutting the die edge
+     - south edge centre, x = 1,388.16 um, y = 4.2 um
      - R0
    * - ``u_frontend/u_store0``
-     - west of the converter, 40 um clear of it, 10 um above the die edge
-     - MX, pins north
+     - west of the converter, 39 um clear of it, 10 um above the die edge
+     - pins north
    * - ``u_frontend/u_store1``
-     - east of the converter, 40 um clear of it, 10 um above the die edge
-     - MX, pins north
+     - east of the converter, 39 um clear of it, 10 um above the die edge
+     - pins north
 
-The stores lie flat along the south edge with their pins facing the band, and
-a placement blockage keeps cells 10 um from their sides and 20 um from their
-pin edge. The first placements turned them with their pins toward the
-converter. Turned, each store walled off 416 um of the band's 438 um on
-Metal1 to Metal4, and its pin wiring crowded the gap beside the converter,
-so a trial global route overflowed by 44,940 (run R05). The converter has a placement blockage that reaches 15 um beyond its
-west, east and north edges, and a routing obstruction on every layer from
-Metal1 to TopMetal2 over its whole area except a clearance around each of its
-pins (1.5 um on Metal2 to Metal4, 3 um on TopMetal2). The analog ports
-``ana_*`` sit on the converter's Metal4 pins at the die edge and are left
-unbuffered. ``clk_core`` enters on Metal4 on the south edge, 30 um west of
-the converter. The packet, reset and scan ports lie on the west edge of the
-band and the telemetry ports on its east edge, on Metal3.
+``flow/rch_top/footprint.tcl`` places the converter 4.2 um above the die
+edge. The analog ports ``ana_*`` lie on Metal4 at the die edge directly under
+the converter's analog pins, so that the router draws each analog net from
+its port to the pin and extraction annotates it. With the converter on the
+edge and each port on its pin, the router left the nets without a wire. A
+placement blockage reaches from the die edge to 15 um above the converter
+and 15 um beyond its west and east sides. A routing obstruction covers the
+converter on every layer from Metal1 to TopMetal2, except a clearance around
+each of its pins (1.5 um on Metal2 to Metal4, 3 um on TopMetal2). The
+analog ports are left unbuffered.
 
-Routing over the banks
-~~~~~~~~~~~~~~~~~~~~~~
+``flow/rch_top/macros.tcl`` places the banks and the stores. The stores lie
+flat along the south edge with their pins facing north into the band, and a
+placement blockage keeps cells 10 um from their sides and 20 um above their
+pin edge. Turned with their pins toward the converter, as in run R05, they
+walled off the band on Metal1 to Metal4. The 39 um gap leaves a placeable
+strip about 14 um wide between the converter's keep-out and each store's
+blockage, which takes the clock's root buffers.
 
-The bank's abstract obstructs Metal1 to Metal4 and TopMetal1 over its whole
-area. On Metal5 it obstructs only the bank's own straps and via pads, each
-grown by 0.5 um, because the bank's signals stop at Metal4. The top's
-horizontal Metal5 wires can therefore cross the banks between the bank's
-straps. ``flow/rch_bank/abstract.tcl`` writes the abstract from the placed
-bank and replaces its Metal5 obstruction with these shapes.
+``clk_core`` enters on Metal4 on the south edge, 30 um west of the
+converter. The packet, reset and scan ports lie on the west edge of the band
+and the telemetry ports on its east edge, on Metal3, four tracks apart.
+
+Placement from a seed
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow's own global placement starts every cell at the die centre, a flag
+that its stock script sets and that the configuration cannot remove. From
+the centre it spread the west units along the whole band, and the trial
+global route overflowed by 6,004 (run R09, trial A). The flow's global
+placement therefore runs without iterations, and
+``flow/rch_top/seed_place.tcl``, the hook after it, scatters each cell over
+its unit's part of the band with a fixed seed. It then places the whole
+design again from there, routability-driven, with the flow's density and
+padding, and stitches the scan chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Area
+   * - west
+     - ``u_packet``, ``u_codegen``, ``u_tracking``
+     - from 10 um past the west margin to 60 um short of the converter, over the band's height
+   * - neck
+     - every cell not named in another part
+     - from 40 um west to 40 um east of the converter, from 20 um above it to the banks
+   * - east
+     - the telemetry registers (``*tlm_*``)
+     - from 60 um east of the converter to 10 um short of the east margin, over the band's height
+   * - under bank b
+     - ``u_bank_reset`` b, bank b's bits of ``bank_res_data_q`` and ``bank_busy_q``
+     - 160 um wide, centred on the bank, 5 to 40 um below its south edge
+   * - port
+     - each port's buffer
+     - on its port
 
 Power grid
 ~~~~~~~~~~
 
 The top's grid is the Metal1 rails, TopMetal1 straps (4.0 um at 50.16 um)
 over the band, one TopMetal1 pair the full height of the die in each side
-margin and in the central channel, and TopMetal2 straps (6.0 um at 60 um)
-over the whole die. All straps run to the die edge, where they become the
-supply pins that feed the grid from all four sides. The banks' abstract
+margin and in each of the three channels, and TopMetal2 straps (6.0 um at
+60 um) over the whole die. All straps run to the die edge, where they become
+the supply pins that feed the grid from all four sides. The banks' abstract
 obstructs TopMetal1, so the band's straps stop at the banks, and a macro
 grid joins each bank's TopMetal1 pins to the TopMetal2 straps above them.
 The converter's obstruction keeps every digital strap off it. The sample
-stores' Metal4 bars run north and south, as the TopMetal1 straps do, so a
-macro grid crosses them with Metal5 stripes (2.0 um at 25.2 um) that join
-the TopMetal1 straps above.
+stores' Metal4 bars run north-south, as the TopMetal1 straps do, so a macro
+grid crosses them with Metal5 stripes (2.0 um at 25.2 um) that join the
+TopMetal1 straps above.
 
 ``VDDA`` and ``VSSA`` are nets of their own. Each is a TopMetal2 strap and
-pin of 40 by 12 um from the south die edge onto the converter's pin, and
-neither is joined to ``VDD`` or ``VSS``.
+pin, 40 um wide, from the south die edge onto the converter's supply pin,
+16.2 um long with the 4.2 um lift, and neither is joined to ``VDD`` or
+``VSS``.
 
-Bank port budgets
------------------
+Clock across the bank boundary
+------------------------------
 
-The top's tree delivers each bank's clock pin at about the latency of the
-top's registers, and the bank's own tree (target 2.0 ns) follows, so the
-bank's registers are clocked later than the top's registers that launch or
-capture the bank's ports. That offset is the boundary skew. The budgets in
-``constraints/rch_bank_ports.sdc`` count from the mean clock arrival at the
-bank's registers.
+The clock tree takes clusters of at most eight sinks, because the cells'
+fanout limit is eight, balances the gated branches by level, and spaces the
+root's buffers up to 200 um apart. The top's tree reaches the converter's
+clock pin and its interface registers from one leaf branch. Bank 3's clock
+pin lies about 1,410 um east and 404 um north of the clock port, about
+1.8 mm of tree.
+
+The tree builder reads each bank's internal insertion delay from the bank's
+Liberty view (``max_clock_tree_path``, 1.66 ns rising at the slow corner
+in the bank view of run R09, written on the bank's extracted parasitics) and feeds the bank's clock pin that much earlier than
+the top's registers. The bank's registers are then clocked close to the
+top's registers that launch and capture the bank's ports. Revision 1 passed
+``-no_insertion_delay`` and fed the bank pins at the top registers'
+latency, which in run R07 left 1.996 to 2.152 ns of boundary skew. Every bank
+input paid that skew as hold debt and every bank output lost it in setup.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure at the slow corner
+   * - Target at the slow corner
      - Value
-     - Source
+   * - Insertion delay at the top's registers
+     - at most 3.0 ns
+   * - Insertion delay at the banks' registers
+     - at most 5.1 ns
    * - Boundary skew
-     - 0 to 2.3 ns
-     - bank tree up to 2.0 ns, plus up to 0.3 ns between the bank's clock pin and the top's registers
-   * - Launch at the top
-     - 0.45 ns
-     - clock-to-output of ``sg13g2_sdfrbp_1`` into a repeater
-   * - Wire to the farthest bank
-     - about 0.9 ns
-     - about 870 um up the central channel to ``u_bank2`` and ``u_bank3``, with repeaters
-   * - Wire from a bank to the packet unit
-     - about 1.7 ns
-     - about 2.1 mm, up to the channel's mouth and along the band to its west end
-   * - Fastest launch, nearest bank
-     - 0.2 ns
-     - clock-to-output at the fast corner and a short wire to ``u_bank0`` or ``u_bank1``
+     - at most 0.5 ns either way
+
+The boundary skew is the mean clock arrival at a bank's registers less the
+arrival at each top register that launches into a bank input or captures a
+bank output. ``make -f flow.mk clock-report`` measures the three figures,
+and also the time at which the tree delivers each bank's clock pin. The
+measured figures of revision 2 are in the record of run R09.
+
+``flow/post_cts.tcl`` then moves each memory's clock pin two buffers toward
+the root, so that every memory is clocked before the registers that capture
+its read data. It repairs setup and hold on the propagated clocks, and puts
+a delay cell ahead of each data endpoint that the repair leaves within
+0.15 ns of a hold miss and that has 1 ns of setup to spare, round by round.
+
+Bank port budgets
+-----------------
+
+The budgets in ``constraints/rch_bank_ports.sdc`` and the sign-off
+configuration of the bank count from the mean clock arrival at the bank's
+registers. They are derived from the plan's skew target of 0.5 ns and a
+margin of 0.2 ns. The margin covers the difference between the flow's hold
+estimate after the tree and sign-off's extraction, which read the bank's
+inputs up to 0.17 ns apart in run R07.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Maximum
      - Minimum
+     - Maximum
      - Derivation
    * - ``bcast_*``, ``rep_*``, ``ctl_*``, ``res_sel``, ``scan_in``, ``scan_en``, ``test_mode``
-     - 1.5 ns
-     - -2.1 ns
-     - 0.45 + 0.9, rounded up, with no credit for the skew; 0.2 - 2.3 for hold
-   * - ``rst_n`` in func
-     - 1.5 ns
-     - -0.5 ns
-     - a registered copy from the top, placed at the channel's mouth
-   * - ``rst_n`` in capture
-     - 5.0 ns
-     - -0.5 ns
-     - the top's ``rst_n`` budget of 4.3 ns, with the top's delay on the reset set so that it arrives within this window
-   * - ``rst_n`` in shift
-     - 11.7 ns
-     - -0.5 ns
-     - the top's shift budget of 10 ns plus 1.7 ns of wire
-   * - ``res_busy``, ``res_data``, ``scan_out`` outside shift
+     - -0.7 ns
+     - 3.0 ns
+     - 0.5 ns of skew and 0.2 ns of margin as hold debt, and 3.0 ns for the top's register and the wire along the band
+   * - ``res_busy``, ``res_data``, ``scan_out``
+     - -0.7 ns
      - 4.3 ns
-     - 0.0 ns
-     - 2.3 skew + 1.7 wire + 0.3 setup; no hold credit taken
+     - the same hold debt at the top's capture registers, and 4.3 ns for the skew, the wire and the capture register's setup
    * - ``scan_out`` in shift
+     - -0.7 ns
      - 14.0 ns
-     - 0.0 ns
-     - the top's shift budget of 10 ns plus 1.7 wire and 2.3 skew
+     - the same hold debt, and 14.0 ns of the 40 ns shift period outside the bank
+   * - ``rst_n`` in func
+     - -0.5 ns
+     - 1.5 ns
+     - a registered copy from the top under the bank's pins, its clock-to-output, a short wire and the skew
+   * - ``rst_n`` in capture
+     - -0.5 ns
+     - 5.0 ns
+     - the top's ``rst_n`` budget of 4.3 ns plus 0.7 ns for its path to the bank
+   * - ``rst_n`` in shift
+     - -0.5 ns
+     - 11.7 ns
+     - the top's shift budget of 10 ns plus 1.7 ns of wire
 
-Inputs take no setup credit, so a bank closes on its own. Their minimum of
--2.1 ns makes the bank's input registers take the whole skew as hold margin
-at every corner, which the flow repairs with delay cells at those registers.
-The same figures apply in every mode, and flat timing across both levels
-checks the real skew.
+An input's maximum of 3.0 ns is what the top may spend after the bank's mean
+clock edge: the launching register's clock-to-output, the repeated wire
+along the top of the band, which is longest from the code generator in the
+west part to bank 3's pins, and up to 0.5 ns by which the top's register may
+be clocked later than the bank's. The bank keeps 8.695 - 3.0 - 0.26 =
+5.4 ns for the path from its pin to its input register. The minimum of
+-0.7 ns lets the data change 0.7 ns before the bank's mean clock edge, since
+the bank's input register may be clocked 0.5 ns after the top's launching
+register, and takes no credit for the top's clock-to-output or wire.
 
-``rst_n`` cannot take that hold debt in the test modes. There it reaches
-every reset pin from the top's port, timed by recovery and removal, and a
-window from -2.1 ns to 5.0 ns leaves the bank's reset tree no delay that
-meets both. The top therefore delays its reset to the banks so that it
-arrives no earlier than 0.5 ns before the bank's clock pin, and the bank
-adds the rest at its reset tree. The first clock tree run of the bank, with
--2.1 ns, left removal misses of up to 1.96 ns on the reset pins.
+An output's minimum of -0.7 ns holds the bank's output steady until 0.7 ns
+after the bank's mean clock edge, since the top's capture register may be
+clocked up to 0.5 ns later. The maximum of 4.3 ns is kept from revision 1,
+where it also paid for the wire to the packet unit. With the capture
+registers under the bank's pins it now covers the skew, their setup and a
+short wire with room to spare, and the bank keeps 8.695 - 4.3 - 0.26 =
+4.1 ns for its output register and the path to its pin. Each output is
+loaded with 50 fF for that wire, and each input is driven by
+``sg13g2_buf_4``, as the top's repeaters drive it.
+
+In func ``rst_n`` comes from the top's registered copy. In capture and
+shift it reaches every reset pin from the top's port through the bypass
+multiplexers, timed by recovery and removal. In every mode its minimum of
+-0.5 ns is the skew alone, because the bank's own flow constraints
+(``constraints/rch_bank_flow.sdc``) repair removal against -0.7 ns.
+
+The measured skew and the wire delay of each port group, at both corners,
+are in the record of run R09 (the clock report and flat timing's boundary
+table).
+
+Scan chains
+-----------
+
+Scan is inserted in two steps. The floorplan hook swaps every flip-flop for
+its scan twin, and ``flow/scan_stitch.tcl`` stitches the chains after global
+placement. It keeps the flip-flops of each clock branch together, orders
+them along columns 40 um wide that snake up and down, and cuts the path into
+equal segments from west to east. No segment ends on a synchronizer's first
+stage.
+
+A bank has four chains of 567 or 568 flip-flops (run R07), each from its
+``scan_in`` port through a buffer to its ``scan_out`` port. At the top, chain 4b + c
+runs from ``scan_in[4b+c]`` through chain c of bank b first, and then
+through a segment of the top's own flip-flops to ``scan_out[4b+c]``. The RTL
+already joins ``scan_in`` to each bank's ``scan_in`` and each bank's
+``scan_out`` to ``scan_out``. Stitching inserts the top's segment between the
+bank's ``scan_out`` pin and the port's output buffer, and gives the west
+segments to the chains whose bank pins lie furthest west. It rewires only
+the top's own flip-flops and the ``scan_out`` ports' buffers, never a bank's
+``scan_in`` pin. The top's 2,573 scan flip-flops (run R09) give segments of
+160 or 161, and chains of about 730 flip-flops.
+
+Synthesis of the top maps the window generator's two restart tables to
+multiplexers in a read hook (``flow/rch_top/canonicalize.tcl``). As tables,
+Yosys merged the chip count's low bits into a ROM read port and added 33
+registers of its own, which equivalence with the RTL could not pair. The top
+has those 33 flip-flops fewer.
 
 Running the flow
 ----------------
@@ -302,11 +504,11 @@ flow's own ``do-STAGE`` target. ``FLOW_WORK`` sets the flow's folder
    * - ``bank-route``, ``bank-final``
      - the bank through the clock tree and routing, then fill, the final netlist, SPEF and GDS
    * - ``bank-abstract``
-     - the bank's LEF and its Liberty view at each corner, one corner a session, from the routed bank on extracted parasitics (``ABSTRACT_STAGE=3_place`` takes the placed bank)
+     - the bank's LEF and its Liberty view at each corner
    * - ``top-synth``, ``top-floorplan``, ``top-place``, ``top-route``, ``top-final``
      - the top level on the bank's views, up to the same stages
    * - ``bank-trial-route``, ``top-trial-route``
-     - a global route of the placed level with overflow allowed, and its congestion report
+     - a global route of the placed level with overflow allowed and its congestion report, and at the top ``route_figures.txt`` with the bank nets' detours and the nets across the neck
    * - ``top-power-sources``
      - ``signoff/rch_top_power.toml``, sign-off's feed points at the four die edges
    * - ``bank-report``, ``top-report``
@@ -321,29 +523,17 @@ flow's own ``do-STAGE`` target. ``FLOW_WORK`` sets the flow's folder
 The flow uses 8 threads (``NUM_CORES``). Synthesis maps with the area script
 of ABC and removes its buffers.
 
-Scan is inserted in two steps. The floorplan hook swaps every flip-flop for
-its scan twin, and ``flow/scan_stitch.tcl`` stitches the chains after global
-placement. It keeps the flip-flops of each clock branch together, orders
-them along columns 40 um wide that snake up and down, and cuts the path into
-equal chains. A bank has four chains of 567 or 568 flip-flops, each with a
-buffer at its ports. The top has sixteen chains of 162 or 163 of its own
-flip-flops, each of which feeds one bank chain, about 730 flip-flops in all.
-No chain ends on a reset stage.
+The trial global route's ``route_figures.txt`` counts the bank nets routed
+longer than 1.3 times their pins' half perimeter and lists the worst ten. It
+also gives the neck's height and tracks, and the number of crossing nets
+with their share of those tracks. It fails on a bank net longer than 50 um
+that has no global route.
 
 After detailed placement, ``flow/repair_placed.tcl`` repairs setup at both
 corners and legalizes again. At the top it first buffers every net longer
-than 800 um, since the bank buses left placement below the capacitance limit
-and came out of routing at up to 1.2 pF. Hold is left to the stages after
-the clock tree, since before it the clocks are ideal.
-
-The clock tree takes clusters of at most eight sinks, because the cells'
-fanout limit is eight, and balances the gated branches by level. At the top
-it balances the registers with the banks' clock pins, not with the latency
-inside the banks. ``flow/post_cts.tcl`` then moves each memory's clock pin
-two buffers toward the root, so that every memory is clocked before the
-registers that capture its read data. It repairs setup and hold on the
-propagated clocks, and puts a delay cell ahead of each data endpoint that the
-repair leaves short of hold, round by round.
+than 800 um, since the bank buses of revision 1 left placement below the
+capacitance limit and came out of routing at up to 1.2 pF. Hold is left to
+the stages after the clock tree, since before it the clocks are ideal.
 
 Floorplan check
 ---------------
@@ -360,10 +550,11 @@ check and exits with 1 if any fails.
    * - both
      - every flip-flop is a scan flip-flop (the chains are stitched later)
    * - ``rch_bank``
-     - utilization within 7 points of 53%, outline 1.4:1 to 1.6:1, every pin on the east edge in the south quarter, each store turned with its pins east, flush with the west core edge and with no cell within 5 um, ``MAX_ROUTING_LAYER`` Metal4, signal pins at or below Metal4, supply pins on TopMetal1
+     - utilization within 7 points of 53%, core between 1:1.4 and 1:1.6 with the long side north-south, every signal pin on the south edge, the pins' span centred within a tenth of the edge, signal pins on Metal2 and Metal4, each store with its pins south, its top within 4 um of the core's north edge and no cell within 5 um, ``MAX_ROUTING_LAYER`` Metal4, supply pins on TopMetal1
    * - ``rch_top``
-     - die equal to the derivation above, banks R0 in the west column and MY in the east with their pins toward the channel, ``u_conv`` R0 at the south edge centre with no cell within 15 um and routing obstructed on all seven layers, stores beside the converter with their pins facing north and no cell within 5 um, ``pkt_*`` west, ``tlm_*`` east, ``clk_core`` and ``ana_*`` south, ``MAX_ROUTING_LAYER`` Metal5, no signal pin above Metal5, ``VDDA`` and ``VSSA`` pins on TopMetal2
+     - die equal to the derivation above, at most 4.9 mm2, every bank R0 on the band with its pins south, each channel between banks at most 40 um, ``u_conv`` R0 at the south edge centre (within 1 um of the centre and 5 um of the edge) with no cell within 15 um and routing obstructed on all seven layers, the stores beside the converter with their pins north and no cell within 5 um, a neck of at least 80 um, a strip of at least 10 um for the root buffers between the keep-out and a store's blockage, ``pkt_*`` west, ``tlm_*`` east, ``clk_core`` and ``ana_*`` south, ``MAX_ROUTING_LAYER`` Metal5, no signal pin above Metal5, ``VDDA`` and ``VSSA`` pins on TopMetal2
 
-``make floorplan-check-bad`` expects the bank's pins on the west edge at 80%
-utilization and the top's packet ports on the east edge with ``u_bank0``
-mirrored, and passes only if the check fails on both levels.
+``make -f flow.mk floorplan-check-bad`` expects the bank's pins on the west
+edge at 80% utilization, and the top's packet ports on the east edge with
+``u_bank0`` mirrored and a die goal of 4.5 mm2. It passes only if the check
+fails on both levels.

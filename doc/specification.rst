@@ -32,7 +32,7 @@ Design at a glance
    * - Top level
      - ``rch_top``, about 14,000 cells, two 512x32 sample stores, converter macro ``u_conv``
    * - Partition
-     - ``rch_bank``, about 17,000 cells, one 256x16 replica store and one 512x32 energy store, placed four times (``u_bank0`` to ``u_bank3``)
+     - ``rch_bank``, 21,723 cells after synthesis at 48 lanes (run R08, first estimate 17,000), one 256x16 replica store and one 512x32 energy store, placed four times (``u_bank0`` to ``u_bank3``)
    * - Lanes per bank
      - ``LANES`` = 48, set from the cell count of the first synthesis
    * - Code
@@ -53,10 +53,13 @@ round(3,081,035 / 115e6 x 2^32) = 115,069,094 (``0x06DBD0A6``). A block of
 
 Each bank replays the stored block once for each group of ``LANES`` phases.
 The lane count was set at the first synthesis of the bank. At 64 lanes the
-bank came to 25,735 cells, of which the lane array took 20,612, about 322
-cells a lane. The lowest accepted count, 48 lanes, gives about 20,600
-cells, which is the nearest to the planned 17,000 that the accepted range
-allows, so the bank stays about 20% above its estimate.
+bank came to 25,735 cells (run R01), of which the lane array took 20,612,
+about 322 cells a lane. The lowest accepted count, 48 lanes, is the nearest
+to the planned 17,000 cells that the accepted range allows. At 48 lanes the
+synthesized bank has 21,723 cells (run R08), and this specification takes
+that figure in place of the first estimate of 17,000. The floorplan is
+sized from the synthesized bank, and the locked cell ceiling of the bank's
+sign-off limits is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +270,7 @@ Replay and broadcast
      * - 1
        - SRAM output captured in a register beside the SRAM
      * - 2
-       - sample selected into the broadcast register at the mouth of the central channel
+       - sample selected into the broadcast register, in the neck above the converter
      * - 3
        - bank input register, in all four banks
 
@@ -536,16 +539,23 @@ differ only in the test controls and the period.
 
 The top's tree reaches the converter's clock pin and its interface registers
 from one leaf branch. Insertion delay is at most 3.0 ns at top registers and
-5.1 ns at bank registers. Bank registers are not balanced with the top's:
-the top's tree delivers each bank's clock pin at about the top registers'
-latency, and the bank's own tree (target 2.0 ns) follows. Paths from the top
-into a bank gain that skew for setup and need it as hold margin, which the
-bank's input port budgets state. The ``res_*`` paths lose it for setup.
+5.1 ns at bank registers. The top's tree feeds each bank's clock pin early by
+the bank's own insertion delay, which it reads from the bank's Liberty view,
+so that the bank's registers are clocked close to the top's registers that
+launch and capture the bank's ports. The boundary skew that remains (the
+mean clock arrival at a bank's registers less the arrival at each of those
+top registers) must be 0.5 ns or less at the slow corner. The bank's port
+budgets take that skew and a margin of 0.2 ns as hold debt on both sides of
+the boundary, as the floorplan description derives.
 
 Scan is inserted by the flow, with chains stitched by location. Each bank
-has four chains, and the top has 16, where chain 4b + c runs through the
-top's own registers and then bank b's chain c. The scan ports stand in the
-RTL at both levels with their outputs tied low. Clock gates use
+has four chains, and the top has 16. Chain 4b + c runs from
+``scan_in[4b+c]`` through bank b's chain c first, and then through the top's
+own registers to ``scan_out[4b+c]``, about 730 registers in all. Scan
+insertion rewires only the top's own registers and the buffers of the
+``scan_out`` ports, never a bank's ``scan_in`` pin, which keeps its
+connection from the RTL. The scan ports stand in the RTL at both levels
+with their outputs tied low. Clock gates use
 ``rch_clock_gate`` with ``scan_en`` on its test enable. The gated groups are
 the bank lanes (on from the replica priming before ``bcast_first`` to the
 last shift of the dump), the bank dump and energy path, the front end's
@@ -600,44 +610,67 @@ clock pin.
      - 8.695 - 4.3 - 0.26 = 4.1 ns inside the block
    * - East ports (telemetry)
      - 8.695 - 3.9 - 0.26 = 4.5 ns inside the block
+   * - Broadcast register to bank input register
+     - one cycle, for up to about 1.5 mm of wire along the top of the band and the boundary skew
 
 The converter's interface registers are placed within about 50 um of its
-digital pins.
+digital pins. Port budgets count from the mean clock arrival at the top's
+registers, as sign-off times them. Each port register must be clocked within
+0.3 ns of that mean, and the ``pkt_*`` and ``tlm_*`` output registers sit
+beside their pins.
 
 Floorplan
 ---------
 
 The core is laid out from the data flow: converter, front end, stores,
-broadcast, banks. The banks lie in a 2 by 2 array north of a top band about
-420 um tall, separated by plain 40 um channels. The west banks are placed R0
-and the east banks MY, so every bank's signal and clock pins face the central
-channel near the bank's south corner, and the broadcast, replica and control
-buses run up that channel. The converter sits at the south edge centre with
-its 15 um keep-out, the front end and the regenerator directly north of it,
-the two sample stores on either side with their pins facing the front end,
-the packet unit at the west end and the telemetry registers at the east end.
-Inside a bank the two stores sit on the edge away from the pins, with their
-pin edges facing the lanes.
+broadcast, banks. This is revision 2 of the floorplan. The four banks stand
+in one row, all R0, along the north side of a band that holds the top's
+units, separated by plain channels of 39.84 um that carry only power
+straps. Every bank's signal and clock pins lie in the middle of its south
+edge, facing the band. The broadcast, replica and control buses run
+east-west along the top of the band and turn north into each bank's pins,
+and the results return the same way, so no bank's wiring passes another
+bank.
+
+The converter sits at the south edge centre with its 15 um keep-out, and the
+two sample stores lie flat along the south edge on either side of it, with
+their pins facing north. Since the converter obstructs every layer, each net
+between the band's west and east parts passes through the neck between the
+converter and the banks. The units are arranged so that the least traffic
+crosses it. The packet unit with its register file, the code generator and
+the tracking unit lie west of the converter. The front end, the replay
+reader, the converter's interface registers and the regenerator lie in the
+neck, and the telemetry registers east. Each bank's result and reset
+registers lie under its pins. ``pkt_*``, ``rst_n`` and the scan ports lie
+on the west edge of the band, ``tlm_*`` on its east edge, and ``clk_core``
+and the analog ports on the south edge. Inside a bank the two stores sit at
+the north corners with their pin edges facing south, toward the dump and the
+replica shift register.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - First estimate
+     - Figure
    * - Bank standard cells
-     - about 330,000 um2 (2,700 scan registers at 64 um2, 14,000 other cells)
+     - 21,723 cells after synthesis at 48 lanes (run R08), against a first estimate of 17,000
    * - Bank macros
      - 107,850 um2 (416.64 x 191.34 plus 236.8 x 118.78)
    * - Bank core at 53%
-     - about 830,000 um2, about 1,110 by 740 um (1.5:1)
+     - 718.56 by 1,077.30 um, 1:1.5 with the long side north-south (run R09)
    * - Bank outline
-     - core plus a 17.5 um margin, about 1,145 by 775 um
+     - the core with margins of 17.76 um west and east and 18.90 um south and north, 754.08 by 1,115.10 um
+   * - Band
+     - 404.46 um (107 rows), which leaves a neck of about 150 um above the converter
    * - Die
-     - 2 x 1,145 + 40 + 2 x 20 by 420 + 2 x 775 + 40 + 20, about 2,370 by 2,030 um
+     - 4 x 754.08 + 3 x 39.84 + 2 x 20.16 by 404.46 + 1,115.10 + 20.16, which is 3,176.16 by 1,539.72 um (4.890 mm2)
 
-The die is sized from the bank outlines, with a 20 um margin at the west,
-east and north edges for the top's straps. The flow's floorplan scripts
-derive the final sizes from the synthesized area.
+The die is sized from the bank outlines, the channels, a margin of 20.16 um
+at the west, east and north edges for the top's straps, and the band. Its
+goal is at most 4.90 mm2. The floorplan description derives each size and
+gives the flow's placement, clock tree and checks. Revision 1 placed the
+banks in a 2 by 2 array around a central channel, which could not carry the
+buses of two banks (runs R06 to R08).
 
 Power
 -----
@@ -645,14 +678,14 @@ Power
 Bank signals use Metal1 to Metal4. A bank's grid is Metal1 rails, Metal5
 straps and TopMetal1 straps, with its supply pins on TopMetal1. The top's
 signals use Metal1 to Metal5. Its grid is TopMetal1 straps over the band, in
-the central channel and in the west, east and north margins, and TopMetal2
-straps over the whole die, joined to the banks' TopMetal1 pins. The
-north-south TopMetal1 straps outside the band join every TopMetal2 strap, so
-the band and both bank rows form one grid. VDD and VSS are fed where the
-straps meet the die edge on all four sides. The SRAMs' Metal4 supply pins are
-reached through via stacks from Metal5 straps. No digital strap crosses the
-converter. VDDA and VSSA run on TopMetal2 from the south edge to the
-converter's pins and are never joined to VDD or VSS.
+each channel between banks and in the west, east and north margins, and
+TopMetal2 straps over the whole die, joined to the banks' TopMetal1 pins.
+The north-south TopMetal1 straps outside the band join every TopMetal2
+strap, so the band and the banks form one grid. VDD and VSS are fed where
+the straps meet the die edge on all four sides. The SRAMs' Metal4 supply
+bars are crossed by Metal5 straps joined to the TopMetal1 straps above. No
+digital strap crosses the converter. VDDA and VSSA run on TopMetal2 from the
+south edge to the converter's pins and are never joined to VDD or VSS.
 
 The 2% static drop is shared out as 1.0% at the top and 1.0% in each bank,
 since the drops of the two levels add. VDDA's straps must also stay within

@@ -106,10 +106,15 @@ level's final netlist from ``scan_in`` through the flip-flops' scan inputs to
 ``scan_out``, counts its flip-flops, and shifts 128 alternating bits and 128
 pseudo-random bits through it in Icarus at 25 MHz with ``test_mode`` and
 ``scan_en`` high. Each ``scan_out`` must show the pattern delayed by exactly
-its chain's length. At the top the trace steps through each bank's chain.
-CI runs it on the placed bank, and with a wrong chain length, which must
-fail. The simulation has no delays, so it checks the chains' connection,
-scan enables and reset bypass, not their hold timing.
+its chain's length. At the top, chain 4b + c must enter chain c of bank b
+straight from ``scan_in[4b+c]``, pass no other bank chain, and end at
+``scan_out[4b+c]``. The trace steps through the bank's chain and fails a
+chain that enters a bank after any of the top's own flip-flops. CI runs the
+simulation on the placed bank, and ``make scan-sim-bad`` runs it with a
+wrong chain length, which must fail. No deliberately wrong input tests the
+rule on the order of a top chain. The simulation has no delays, so it checks
+the chains' connection, scan enables and reset bypass, not their hold
+timing.
 
 Limits of the reset and scan simulations: a reset shorter than four edges
 also passes at RTL, since every control register resets asynchronously, so
@@ -125,22 +130,39 @@ for each mode and corner (func, capture and shift at the slow and fast
 corners). Each session reads the top's and the bank's final netlists, the
 top's SPEF, and the bank's SPEF once for each of ``u_bank0`` to ``u_bank3``,
 and fails if more than 20 drivers lack parasitics. It reports setup and hold
-with the failing endpoints, the worst paths into and out of each bank, the
-slack at every ``adc_data`` and ``dac_data`` pin of the converter, and the
-two fixed latencies counted register by register in the netlist. The
-broadcast latency counts edges from a sample store's read to each bank's
-input register and must be equal in the four banks and at most 4. The code
-epoch counts edges from the code NCO to the converter's ``dac_data`` pins and
-must be one count on every path, at most 6, and the same as ``tlm_epoch``'s.
+with the worst endpoints, the worst path of each group of the top's ports,
+the paths across each bank boundary by port group (``bcast_*``, ``rep_*``,
+``ctl_*``, ``res_*``, ``rst_n`` and the scan ports) with the wire delay
+outside the bank, the slack at every ``adc_data`` and ``dac_data`` pin of the
+converter, and the two fixed latencies counted register by register in the
+netlist. The broadcast latency counts edges from a sample store's read to
+each bank's input register, and must be equal in the four banks and at
+most 4. The code epoch counts edges from the code NCO to the converter's
+``dac_data`` pins, and must be one count on every path, at most 6, and the
+same as ``tlm_epoch``'s. The boundary rows of every session are written to
+one table beside the reports.
+
+The top's port budgets count from the mean clock arrival at the top's own
+registers, as sign-off times them. Each session therefore holds the banks'
+and macros' clock pins off while the constraints pick their reference, and
+fails if the reference register lies in a bank or a macro or more than
+0.3 ns from the top's mean.
 
 ``make -f flow.mk clock-report`` reads the same session in func mode at both
 corners and checks the insertion delay (at most 3.0 ns at the top's
 registers and 5.1 ns at the banks'), that every memory is clocked no later
 than the registers that capture its read data, the converter's clock against
-its interface registers, and the skew across each bank boundary against the
-0 to 2.3 ns of the partition budgets. ``flat-timing-bad`` and
-``clock-report-bad`` run both with wrong expectations and with a bank's SPEF
-left out, and pass only if each of those fails with its own message.
+its interface registers, and the skew across each bank boundary, which must
+be at most 0.5 ns either way at the slow corner and is reported at the fast
+corner. It also gives the time at which the tree delivers each bank's clock
+pin and the bank's own tree behind it.
+
+``flat-timing-bad`` runs flat timing with a port reference inside a bank, a
+reference window of 0 ns, port groups that leave out the scan ports, a
+broadcast bound of 2 cycles, a code epoch bound of 4 cycles, and one bank's
+SPEF left out. ``clock-report-bad`` runs the clock report with an insertion
+delay limit of 0.2 ns and a skew limit of 0.01 ns. Each target passes only if
+every one of those runs fails with its own message.
 
 The flow writes the final netlist without the antenna diodes that its SPEF
 keeps, so a few nets per bank are partly annotated, and each run lists them.
