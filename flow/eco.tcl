@@ -167,9 +167,11 @@ progress "repair_design done"
 repair_timing_helper -setup -skip_buffer_removal
 progress "setup repair done"
 
-# Repair hold with a delay cell ahead of each endpoint below the margin,
-# round by round, where the worst corner's setup slack at that endpoint
-# leaves 1 ns for the cell. repair_timing -hold, even with a setup margin
+# Repair hold with a delay cell ahead of each data endpoint below the
+# margin, round by round, where the worst corner's setup slack at that
+# endpoint leaves 1 ns for the cell. Reset pins are left to the tree's own
+# repair: on the release run's bank, cells ahead of them took recovery in
+# capture to -0.057 ns at sign-off's derated slow corner. repair_timing -hold, even with a setup margin
 # of 1.5 ns, put a cell ahead of the bank's whole reset tree and one ahead
 # of a shared input, and took 1,100 recovery and setup endpoints to
 # -0.59 ns at the slow corner.
@@ -186,7 +188,8 @@ for {set round 0} {$round < 8} {incr round} {
             continue
         }
         set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        if {[llength $pin] && [get_property $pin slack_max] > 1.0} {
+        if {[llength $pin] && [get_property $pin slack_max] > 1.0 &&
+            [get_property $pin lib_pin_name] ni {RESET_B SET_B}} {
             lappend endpoints [get_full_name $pin]
         }
     }
@@ -286,6 +289,13 @@ global_connect
 check_placement
 progress "filled and placement checked"
 
+# Write the database and constraints for the final report, before the
+# extraction, which drops the router's minimum-area patches (9,111 Metal2
+# and 726 Metal3 faults in the release run's bank)
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+progress "wrote $::env(RESULTS_DIR)/6_1_fill.odb"
+
 # Time the routed result on freshly extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -294,10 +304,5 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(OBJECTS_DIR)/eco_route.spef
 }
 set after [violations after]
-
-# Write the database and constraints for the final report
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-progress "wrote $::env(RESULTS_DIR)/6_1_fill.odb"
 write_summary $before $repaired $after [dict create "added cells" $added "resized cells" $resized "removed cells" $removed \
     "hold delay cells" $delay_cells "rerouted nets" $rerouted "routing violations" $drc_count]
