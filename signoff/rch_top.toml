@@ -84,6 +84,6 @@ load_ff = 15
 [[timing.port]]
 name = "rst_n"
 modes = ["capture"]
-input_ns = [0.0, 4.3]
+input_ns = [0.0, 2.5]
 driver = "sg13g2_buf_4"
 load_ff = 15

@@ -10,6 +10,11 @@ export CTS_EXTRA_ARGS =
 # edge to the east end of the band took 16 buffers, and the latest top
 # register came at 3.52 ns.
 export CTS_BUF_DISTANCE = 200
+
+# Repair setup without inserting buffers. The buffer move strung up to 50
+# sg13g2_buf_1 cells on a side branch of correlator paths, 5.5 ns of delay
+# at the slow corner once routed (run R10).
+export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone,split
 include flow/common.mk
 export FASTROUTE_TCL = flow/rch_top/fastroute.tcl
 
