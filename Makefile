@@ -78,6 +78,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS = -D flow=$(FLOW_WORK) -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) --record
 signoff:
 	$(MAKE) -f flow.mk top-eco
+	$(MAKE) -f flow.mk conv-views-built
 	@failed=0; \
 	for step in "signoff run signoff/rch_bank.toml $(SIGNOFF_ARGS)" \
 	            "signoff run signoff/rch_top.toml $(SIGNOFF_ARGS)" \

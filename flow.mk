@@ -16,13 +16,18 @@ FINAL_BANK = $(FLOW_WORK)/results/ihp-sg13g2/rch_bank/$(SIGNOFF_VARIANT)
 FINAL_TOP = $(FLOW_WORK)/results/ihp-sg13g2/rch_top/$(SIGNOFF_VARIANT)
 HANDOFF_VARIANT ?= $(SIGNOFF_VARIANT)
 
-.PHONY: conv-views conv-check bank-synth bank-outline bank-floorplan bank-place bank-route bank-final bank-abstract \
+.PHONY: conv-views conv-views-built conv-check bank-synth bank-outline bank-floorplan bank-place bank-route bank-final bank-abstract \
         top-synth top-outline top-floorplan top-place top-route top-final floorplan-check floorplan-check-bad \
         bank-report top-report bank-image top-image
 
 # Converter views
 conv-views:
 	tclsh views/rch_conv_views.tcl
+
+# Write the views again into the build folder, where sign-off's rebuilt
+# check compares them with the committed ones
+conv-views-built:
+	RCH_VIEW_DIR=$(FLOW_WORK)/views tclsh views/rch_conv_views.tcl
 
 conv-check:
 	mkdir -p $(FLOW_WORK)/views_check

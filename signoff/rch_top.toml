@@ -20,6 +20,15 @@ lef = "views/rch_conv.lef"
 lib = { slow = "views/rch_conv_slow.lib", typical = "views/rch_conv_typ.lib", fast = "views/rch_conv_fast.lib" }
 model = ["tb/rch_conv_model.sv"]
 
+# Converter views, which the build writes again from their generator
+[[rebuilt]]
+committed = "views/rch_conv*.lib"
+built = "$flow/views/rch_conv*.lib"
+
+[[rebuilt]]
+committed = "views/rch_conv.lef"
+built = "$flow/views/rch_conv.lef"
+
 # Hardened search bank, placed four times
 [[macro]]
 name = "rch_bank"

@@ -1,6 +1,7 @@
 # Converter macro views
 
-set view_dir [file dirname [file normalize [info script]]]
+set view_dir [expr {[info exists ::env(RCH_VIEW_DIR)] ? $::env(RCH_VIEW_DIR) : [file dirname [file normalize [info script]]]}]
+file mkdir $view_dir
 
 # Outline and pin plan
 set width 400.0
