@@ -422,7 +422,7 @@ inputs up to 0.17 ns apart in run R07.
    * - ``rst_n`` in capture
      - -0.5 ns
      - 5.0 ns
-     - the top's ``rst_n`` budget of 4.3 ns plus 0.7 ns for its path to the bank
+     - the top's ``rst_n`` budget of 2.5 ns plus up to 2.5 ns for its path from the west edge to the bank
    * - ``rst_n`` in shift
      - -0.5 ns
      - 11.7 ns
@@ -450,13 +450,20 @@ loaded with 50 fF for that wire, and each input is driven by
 
 In func ``rst_n`` comes from the top's registered copy. In capture and
 shift it reaches every reset pin from the top's port through the bypass
-multiplexers, timed by recovery and removal. In every mode its minimum of
+multiplexers, timed by recovery and removal. The bank's capture maximum
+and the top's port budget must leave the top's path room between them.
+With the packet ports' 4.3 ns at the top's port, the top had 0.7 ns for the
+2.8 mm from its west edge to bank 3, and the release run R10 read -1.367 ns
+there. The top's budget for ``rst_n`` in capture is therefore 2.5 ns
+(commit ``df6180c``), which gives the top 2.5 ns less the boundary skew for
+that path, and every reset pin of the top met recovery with 1.57 ns to
+spare in run R11. In every mode its minimum of
 -0.5 ns is the skew alone, because the bank's own flow constraints
 (``constraints/rch_bank_flow.sdc``) repair removal against -0.7 ns.
 
 The measured skew and the wire delay of each port group, at both corners,
-are in the record of run R09 (the clock report and flat timing's boundary
-table).
+are in the record of the release run R10 (the clock report and flat
+timing's boundary table).
 
 Scan chains
 -----------

@@ -30,7 +30,7 @@ Design at a glance
    * - Clock
      - ``clk_core``, 115.0 MHz (8.695 ns), the only clock
    * - Top level
-     - ``rch_top``, about 14,000 cells, two 512x32 sample stores, converter macro ``u_conv``
+     - ``rch_top``, about 14,000 cells as first estimated (16,895 after synthesis in run R10, banks as black boxes), two 512x32 sample stores, converter macro ``u_conv``
    * - Partition
      - ``rch_bank``, 21,723 cells after synthesis at 48 lanes (run R08, first estimate 17,000), one 256x16 replica store and one 512x32 energy store, placed four times (``u_bank0`` to ``u_bank3``)
    * - Lanes per bank
