@@ -148,3 +148,63 @@ at the fast corner. A dash marks a figure that the run did not produce.
      - 0
      - not finished
      - 4 shorts with the banks' wiring
+   * - R09
+     - ``36379a1``
+     - rch_bank
+     - sign-off, whole
+     - 0.132
+     - 0
+     - 0.019
+     - 0
+     - 0
+     - 754.08 x 1,115.10 um
+   * - R09
+     - ``c9fa755`` to ``99f606d``
+     - rch_top
+     - global route trials
+     - -
+     - -
+     - -
+     - 6,004 to 0
+     - -
+     - 3,176.16 x 1,539.72 um
+   * - R10
+     - ``99f606d``, ``3e840a2``
+     - rch_bank
+     - release, sign-off whole
+     - -0.057 (recovery)
+     - -0.271
+     - 0.032
+     - 0
+     - 21,377
+     - 24,588 cells, 61.1%
+   * - R10
+     - ``99f606d``, ``3e840a2``
+     - rch_top
+     - release, sign-off whole
+     - -1.367
+     - -33.22
+     - -0.041
+     - 0
+     - 106,573
+     - 20,543 cells, 4.890 mm2
+   * - R11
+     - ``df6180c``
+     - rch_bank
+     - ECO and sign-off
+     - 0.132
+     - 0
+     - 0.019
+     - 0
+     - 0
+     - 24,588 cells
+   * - R11
+     - ``df6180c``
+     - rch_top
+     - from the clock tree, ECO, sign-off without DRC and LVS
+     - -0.472
+     - -
+     - -0.022
+     - 0
+     - not run
+     - -

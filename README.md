@@ -8,91 +8,100 @@ search banks. A tracking unit then follows the code and the carrier, and a
 downlink regenerator sends the tracked code back out through the converter's
 10-bit DAC. The top level `rch_top` holds the five top units, two 512x32 sample
 stores and the converter macro. The search bank `rch_bank` (48 lanes, a 256x16
-replica store and a 512x32 energy store) is hardened once and placed four times.
+replica store and a 512x32 energy store) is hardened once and placed four
+times, in one row over the band that holds the top's units.
 
-![Routed top level, Metal2 to Metal5 (run R07)](runs/rch_top_routed.png)
+![Routed top level, Metal2 to Metal5 (release run R10)](runs/rch_top_routed.png)
 
-The design is **not signed off**. Both levels have been taken from their
-sources through scan insertion, clock trees, routing, fill and GDS, and
-`signoff run` has run on each in every mode at every corner. The figures
-below are from runs R07 (top at commit `e19070b`) and R08 (bank, from commit
-`497155c`) as each row names. Run R08's top, built on changed bank abstracts,
-is recorded but not used: it had 4 shorts with the banks' wiring, and the
-flow stands again as it built R07's top. Every miss stands in `signoff/pending` with
-its figure.
+## Release 1.0
 
-**RTL freeze** is declared at commit `c5552fc`. From then on a change to
-`rtl/` needs a reason from a report, a review or a failing test, named in its
-commit.
+**Release 1.0 is the commit that records run R10**, which ran `make signoff`
+once on a clean checkout with an empty `build/`: the flow from commit
+`99f606d` and the sign-off configuration from commit `3e840a2` (the two differ
+only in documents, run records and `signoff/pending`). Its record is
+`runs/r10_release.rst`, and `runs/signoff.csv` holds its figures.
+
+The design is **not signed off**. `signoff run` gives SIGNOFF FAIL at both
+levels in R10. Every open item stands in `signoff/pending` with its figure.
+Three faults that R10 found in the flow were fixed after it, in commits
+`924457a` and `df6180c`, and the figures of those commits come from run R11,
+a rerun of the changed stages in the working build of this session (not a
+clean checkout): the bank then passes every sign-off check but the
+comparison with R10's recorded figures, and the top's worst setup slack
+goes from -1.367 ns to -0.472 ns.
 
 ## Targets and results
 
-Each row names its run in `runs/` (table in `runs/runs.rst`).
+Each row names its run (table in `runs/runs.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench on RTL (8 runs) | pass | pass | R07 |
-| Gate-level bench, bank's synthesized and final netlists | pass | 16 of 16 runs pass | R07 |
-| Line and branch coverage (in CI) | 90% | 99.6% of lines, 97.9% of branches | R07 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 95% in control | R07 |
-| Dwell length (`bench_dwell_cycles`) | at most 24,000 cycles | 21,714 cycles | R07 |
+| Bench on RTL (8 runs) | pass | pass | R10 |
+| Gate-level bench, bank's netlists | pass | 16 of 16 runs pass | R10 |
+| Line and branch coverage | 90% | 99.6% of lines, 97.9% of branches | R10 |
+| Mutants caught | 85%, 70% in control | 100%, 95% in control | R10 |
+| Dwell length (`bench_dwell_cycles`) | at most 24,000 cycles | 21,714 cycles | R10 |
 | Lanes per bank | 48 to 80 | 48 | R01 |
-| Bank cells (estimate) | about 17,000 | 21,723 after synthesis, 24,461 placed | R08 |
-| Top cells (estimate) | about 14,000 | 16,944 after synthesis, banks as black boxes | R06 |
-| Bank outline | about 1.5:1, 53% start | 1,113.12 x 759.78 um, 59.9% at the end | R08 |
-| Die | from the bank outlines | 2,306.40 x 2,018.10 um | R07 |
-| Plain channels | at most 40 um | 39.84 and 39.90 um between banks; 40.16 um beside the converter | R07 |
-| Setup, hold, recovery and removal, bank, every mode and corner | met | setup +0.050 ns; hold -0.167 ns at the fast corner on 15 inputs; every other sign-off check of the bank passes | R08 |
-| Setup and hold, top, every mode and corner | met | setup -1.168 ns, hold -0.023 ns | R07 |
-| Flat timing on extracted parasitics | met | setup -1.747 ns (func), -1.993 ns (capture), hold -0.806 ns | R07 |
-| Converter interface in flat timing | met | `adc_data` setup +1.595 ns, `dac_data` setup +0.956 ns, hold +0.155 ns or more | R07 |
-| Broadcast latency from the SRAM read | at most 4 cycles, equal in all banks | 3 cycles in every bank | R07 |
-| Code epoch to the DAC pins | at most 6 cycles, fixed | 5 cycles on every path | R07 |
-| Insertion delay | 3.0 ns at top registers, 5.1 ns in banks | 2.943 ns and 3.821 ns (slow) | R07 |
-| Memories clocked before their capture registers | every memory | all ten | R07 |
-| Boundary skew | 0 to 2.3 ns (budgets) | 0.50 to 2.17 ns (slow) | R07 |
-| Static IR drop | 1.0% per level | bank 0.034% from its pins (R08), top 0.117% from the die edges (R06) | R06, R08 |
-| VDDA and VSSA current density | within the technology LEF's DC limits | 1.167 mA/um against 16 mA/um on TopMetal2, by the bound of 14 mA through the narrowest strap, since the drop analysis carries no current on this short feed | R07 |
-| DRC and LVS | clean | bank clean; top 3,072 markers in R06, R07 not finished | R06, R07 |
-| Scan shift, every chain | pass | 4 bank chains of 567 to 568 and 16 top chains of 729 to 731 flops | R07 |
-| Four-state reset, RTL and final netlists | no control unknown | 97 of 97 known | R07 |
+| Bank cells | 21,723 after synthesis at 48 lanes (first estimate 17,000) | 21,723 after synthesis, 24,588 placed | R10 |
+| Top cells | about 14,000 (estimate) | 16,895 after synthesis, banks as black boxes | R10 |
+| Bank outline | 1:1.5, long side north-south, 53% start | 754.08 x 1,115.10 um, 53% at the start, 61.1% at the end | R10 |
+| Die | at most 4.90 mm2 | 3,176.16 x 1,539.72 um, 4.890 mm2 | R10 |
+| Channels between macros | at most 40 um | 39.84 um between banks, 39.20 um beside the converter | R10 |
+| Nets across the neck over the converter | at most about half its tracks | 151 nets, 21% of 714 tracks | R10 |
+| Bank buses at global route | within 1.3 times their pins' half perimeter, no overflow | no overflow; 5 of 211 nets of 50 um or more over 1.3 times, worst 1.49 | R10 |
+| Setup and hold, bank, every mode and corner | met | R10: recovery -0.057 ns in capture on 5 reset pins, hold +0.032 ns; R11: setup +0.132 ns, hold +0.019 ns | R10, R11 |
+| DRC and LVS, bank | clean | R10: LVS clean, 21,377 minimum-area faults from the ECO; R11: both clean | R10, R11 |
+| Setup and hold, top, every mode and corner | met | R10: setup -1.367 ns, hold -0.041 ns; R11: setup -0.472 ns, hold -0.022 ns | R10, R11 |
+| Top equivalence and RTL comparison | pass | pass | R10 |
+| Top electrical limits | met | one memory output over 64 fF (75.97 fF in R10, 66.08 fF in R11) | R10, R11 |
+| Flat timing on extracted parasitics | met | setup -0.622 ns (func, slow), hold -0.019 ns (fast) | R10 |
+| Converter interface in flat timing | met | `adc_data` setup +1.330 ns, hold +0.215 ns; `dac_data` setup +0.254 ns, hold -0.019 ns | R10 |
+| Broadcast latency from the SRAM read | at most 4 cycles, equal in all banks | 3 cycles in every bank | R10 |
+| Code epoch to the DAC pins | at most 6 cycles, fixed | 5 cycles on every path | R10 |
+| Insertion delay (slow) | 3.0 ns at top registers, 5.1 ns in banks | 2.556 to 2.915 ns, banks 2.368 to 2.793 ns | R10 |
+| Boundary skew (slow) | at most 0.5 ns | -0.409 to +0.080 ns | R10 |
+| Memories clocked before their capture registers | every memory | all ten | R10 |
+| DRC, top | clean | 103,500 minimum-area markers from the ECO (fixed in `924457a`), 3,072 off-grid pin points inside the kit's memories (a 'tool:' row), 1 Metal2 spacing | R10 |
+| Scan shift, every chain | pass | 4 bank chains of 567 to 568, 16 top chains of 727 to 729 flops, bank chain first | R10 |
+| Four-state reset, RTL and final netlists | no control unknown | pass | R10 |
+| Static IR drop | 1.0% per level | bank 0.038% | R10 |
+| VDDA and VSSA current density | technology LEF's DC limits | 0.864 mA/um against 16 mA/um on TopMetal2, by a bound | R10 |
 
 ## What is closed and what is open
 
-Closed: the specification, the interface description and the design review
-table; the full RTL at 48 lanes, frozen; the reference model and its cases;
-the top-level bench, which passes in sign-off with coverage and mutants, and
-on the bank's netlists; the converter views; the constraints for the three
-modes at both levels; the flow of both levels to GDS, with the floorplan,
-pins, memory placement, power grid, scan stitching and clock tree written as
-scripts; the project's own scripts (scan shift, four-state reset, flat
-timing, clock report, utilization, channel widths, VDDA current density);
-`make signoff` and the hand-off views; CI, with coverage.
+Closed: the specification, the interface description, the floorplan and
+budgets, the converter views, verification, the integration notes and the
+design review table with DR1 to DR18 and R1 to R3; the full RTL at 48 lanes,
+frozen at commit `c5552fc`; the reference model and its cases; the bench,
+which passes in sign-off with coverage and mutants; the constraints of the
+three modes at both levels; the flow of both levels to GDS in floorplan
+revision 2, with the ECO stage; the project's own scripts; `make signoff`,
+`make handoff` and CI.
 
-The top's congestion of run R04 is gone (run R05): the units are seeded in
-their parts of the band, and the sample stores lie flat along the south
-edge. The bank's outputs are now loaded with the wire down the central
-channel, and the top's tree is balanced at the banks' clock pins, which
-brought the top's insertion delay to 2.943 ns.
+Floorplan revision 2 removed the misses of revision 1 that came from the
+floorplan (runs R09 and R10). The top routes with no overflow, the bank
+buses no longer detour through the banks' margins (the 935.6 fF of R07 is
+gone), the boundary skew is within 0.5 ns, the top's equivalence and RTL
+comparison pass with the scan chains running through the banks first and
+the window generator's registers keeping their names, the analog nets are
+routed and extracted, and every channel is at most 40 um.
 
 Open, each listed in `signoff/pending`:
 
-- Timing at both levels and in flat timing. The largest misses come from
-  bank buses that the router took around the banks' edges, inside their
-  outlines but outside their obstructed cores (run R07). Closing those
-  margins overflowed the central channel, and opening only the pin-edge
-  margin shorted top wires to the banks' own wiring (run R08), so the
-  channel needs fewer bank pins or another route for the north banks'
-  buses. The top's reset windows are narrow in capture mode.
-- No ECO stage on the routed databases yet.
-- The top's DRC (3,072 off-grid pin markers inside a mirrored bank in R06),
-  and its LVS, which waits for the bank's own sign-off to pass.
-- The analog nets have no extracted parasitics, 33 window-generator
-  registers cannot be paired with the RTL by name, and the scan chains
-  rewire the banks' scan inputs, which equivalence reads as changed macro
-  inputs.
-- The bank stays about 28% above its cell estimate at the lowest accepted
-  lane count (run R01). No function was cut to meet the estimate.
+- Top timing. In R11 the worst setup path is -0.472 ns in the packet and
+  code units, and the DAC interface misses hold at the fast corner by
+  0.022 ns. Flat timing also times `scan_in` into the banks' first scan flops
+  at the functional period, though only scan shift uses those paths.
+- The clock slew on three correlator latch clock pins at the typical corner
+  (157.46 ps against 150 ps, R11), and one memory output over 64 fF.
+- Five bank nets route slightly over 1.3 times their pins' half perimeter.
+- The top's DRC: the ECO's minimum-area markers are fixed after R10 but the
+  top's DRC has not run since; the off-grid markers lie in the kit's
+  memories inside the banks, which the sign-off command checks at the top
+  though the bank's own run takes them as black boxes (a 'tool:' row).
+- The top's LVS and level checks wait for a run in which the bank's own
+  sign-off passes in the same run; in R11 only its record comparison with
+  R10 fails.
 
 ## Using the repository
 
@@ -110,12 +119,14 @@ its results kept apart.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bank-place`, `make top-place` | runs each level through placement in `build/flow` |
 | `make bank-final`, `make top-final` | runs each level through clock tree, routing, fill and GDS |
-| `make signoff` | rebuilds both levels to GDS, then runs `signoff run` at each level and the project's own scripts |
-| `make handoff` | copies GDS, LEF, Liberty, netlist, SPEF, DEF and SDC of both levels to `build/handoff` |
+| `make signoff` | rebuilds both levels to GDS and through the ECO stage, then runs `signoff run` at each level and the project's own scripts |
+| `make -f flow.mk bank-eco`, `top-eco` | the ECO stage on each routed level, written as the `eco` variant that sign-off reads |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF at three corners, netlist, DEF and the mode SDC of both levels, and the converter's views, checked and listed in `build/handoff/manifest.txt` |
 | `make reset-sim`, `make reset-sim-gate` | four-state reset simulation of the RTL, or of the final netlists |
 | `make scan-sim` | shifts patterns through every scan chain of both final netlists |
 | `make -f flow.mk flat-timing`, `clock-report` | flat timing across both levels, insertion delay and boundary skew |
 | `make -f flow.mk layout-checks` | utilization, channel widths and VDDA current density |
+| `make -f flow.mk top-trial-route` | global route of the placed top with the bank-bus detours and the nets across the neck |
 | `make floorplan-check` | holds the placed databases to the floorplan and scan targets |
 
 `signoff run signoff/rch_top.toml --only lock,design,bench` runs the bench as
@@ -123,7 +134,7 @@ sign-off does, and `-D flow=DIR` points sign-off at another flow folder. Each
 check that the project writes has a `-bad` target that runs it on a wrong
 input and passes only if the check fails. The documents are in `doc/`: the
 specification, the interface, the floorplan and budgets, the converter
-views, verification and the design review.
+views, verification, the integration notes and the design review.
 
 | Folder | Content |
 |---|---|
