@@ -77,13 +77,16 @@ sign-off limits is unchanged.
      - 2,048 + 2 x LANES + 14
      - 2,158
    * - Dwell length (cycles)
-     - 134 + REPLAYS x (2,048 + 2 x LANES + 14)
-     - 21,714
+     - 135 + REPLAYS x (2,048 + 2 x LANES + 14)
+     - 21,715
 
-A dwell starts with 134 cycles from the swap to the first replay: one to
-take the swap, one to load the generator, 128 window writes, and the wait
-that puts ``ctl_dwell_start`` 8 edges ahead of the first sample in the
-banks. The plan's estimate was 128 cycles.
+A dwell starts with 135 cycles from the swap to the first replay: one to
+take the swap, one to register the generator's load, one to load the
+generator, 128 window writes, and the wait that puts ``ctl_dwell_start`` 8
+edges ahead of the first sample in the banks. The plan's estimate was 128
+cycles. The load is registered because the swap, which comes from the front
+end in the neck, reached the generator's registers 0.47 ns after the clock
+period in run R11.
 
 A dwell must end well inside the fill of the other buffer, so that normal
 operation never drops a block. The bound is 24,000 cycles, which is the

@@ -59,14 +59,28 @@ module rch_search_seq
   logic [3:0]             start_dwells;
   logic [15:0]            dwell_count;
   logic                   search_begin;
+  logic                   load_request;
   logic                   banks_idle;
 
   // Begin a remembered search at the first swap once the last result is out
   assign search_begin = state == IDLE && swap && srch_start_waiting && !srch_result_waiting;
 
   // Load the window at each dwell's swap
-  assign window_load = search_begin || (state == BETWEEN && swap);
-  assign window_from_snapshot = state == BETWEEN;
+  assign load_request = search_begin || (state == BETWEEN && swap);
+
+  // Register the load ahead of the window generator. The swap comes from
+  // the fill unit in the neck, and its decision fanned out to about 110
+  // generator registers in the same cycle, 0.47 ns past the period in
+  // run R11.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      window_load <= 1'b0;
+      window_from_snapshot <= 1'b0;
+    end else begin
+      window_load <= load_request;
+      window_from_snapshot <= state == BETWEEN;
+    end
+  end
 
   // Refuse a start while another one waits
   assign srch_start_ignored = srch_start && srch_start_waiting;
@@ -113,7 +127,7 @@ module rch_search_seq
 
   // Count the dwell from its swap
   always_ff @(posedge clk_core) begin
-    if (window_load) begin
+    if (load_request) begin
       dwell_count <= 16'd2;
     end else begin
       dwell_count <= dwell_count + 16'd1;
