@@ -1,11 +1,13 @@
 # Scan ports outside shift
 
-# Give scan_in the west edge's budget. The tester drives scan_in and samples
-# scan_out only in shift, so these budgets only bound the ports and give the
-# first and last flops their hold checks. scan_out keeps all but 1 ns of the
-# period, since its path from a bank's last flop crosses the die to the west
-# edge.
-set_input_delay {*}$outside -max 4.3 [get_ports scan_in*]
+# Budget the scan ports in shift only, as the specification does. Outside
+# shift scan_en is held low, so scan_in reaches only the scan input of each
+# chain's first flop, which no capture reads, and its input delay is 0. With
+# the west edge's 4.3 ns, the path across the die into bank 3 missed setup by
+# 0.44 ns in func mode (run R11). The minimum delays give the first and last
+# flops their hold checks. scan_out keeps all but 1 ns of the period, since
+# its path from a bank's last flop crosses the die to the west edge.
+set_input_delay {*}$outside -max 0.0 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 1.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
