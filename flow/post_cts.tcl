@@ -29,6 +29,49 @@ foreach inst [$block getInsts] {
     puts "post_cts: [$inst getName] clocked from [[$clock_pin getNet] getName]"
 }
 
+# Move each leaf buffer of the tree to the middle of its registers. The
+# tree builder left the leaf buffers of the correlators' gated branches
+# beside their clock gates, up to 646 um from the registers that they
+# drive, and those leaf nets broke the clock slew limit (run R11). The
+# bank's tree needs no such move, and its level leaves it out.
+set moved 0
+foreach net [expr {[info exists ::env(RCH_LEAF_TO_SINKS)] ? [$block getNets] : {}}] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver NULL
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[string match sg13g2_buf_* $master] || [[$inst getMaster] isBlock]} {
+            set xs {}
+            break
+        } elseif {![string match sg13g2_antenna* $master]} {
+            lassign [$inst getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {$driver eq "NULL" || ![llength $xs] || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > [ord::microns_to_dbu 50]} {
+        $driver setLocation $x $y
+        incr moved
+    }
+}
+if {$moved} {
+    puts "post_cts: $moved leaf buffers moved to their registers"
+    detailed_placement
+}
+
 # Time the built tree with propagated clocks, since the flow's own repair
 # in this stage would still see the ideal clock
 set ::clock_tree_built 1

@@ -15,7 +15,21 @@ export CTS_BUF_DISTANCE = 200
 # sg13g2_buf_1 cells on a side branch of correlator paths, 5.5 ns of delay
 # at the slow corner once routed (run R10).
 export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone,split
+
+# Repair setup and loads with margin at the tree stage, whose placement
+# estimates read 0.4 to 0.5 ns better than the routed top's extraction on
+# long paths (run R11: 8 endpoints left after the tree, 141 at sign-off),
+# and 66.08 fF on a memory output with a 64 fF limit where the flow saw none
+export SETUP_SLACK_MARGIN = 0.4
+export CAP_MARGIN = 20
+
+# Place the leaf buffers of the tree at their registers
+export RCH_LEAF_TO_SINKS = 1
 include flow/common.mk
+
+# Pin the top's thread count, at which its runs repeat exactly, so that it
+# can route beside another run on this machine's 15 cores
+export NUM_CORES = 7
 export FASTROUTE_TCL = flow/rch_top/fastroute.tcl
 
 # The bank comes in through its views, so its own module is left out
