@@ -73,14 +73,14 @@ sdc = ["constraints/rch_top_shift.sdc"]
 name = ["ana_if_p", "ana_if_n", "ana_dac_p", "ana_dac_n"]
 reason = "analog IF input and DAC output, wired straight to the converter's own pins"
 
-# Chain ends outside shift: scan_in timed from the clock edge, since with
-# scan_en held low it reaches only each chain's first scan input, which no
-# capture reads, and scan_out with all but 1 ns of the period, since it is
-# sampled only in shift
+# Chain ends outside shift: scan_in 1 ns after the edge, since with scan_en
+# held low it reaches only each chain's first scan input, which no capture
+# reads, and scan_out with all but 1 ns of the period, since it is sampled
+# only in shift
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "capture"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 1.0]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
