@@ -55,6 +55,38 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
+# Read a nominal SPEF at each corner with sign-off's capacitance factor. The
+# kit's extraction rules are nominal only, and sign-off takes 1.12 and 0.88
+# times their capacitance at the slow and fast corners. Read as nominal at
+# both, the trial top of run R12 came out of this stage 0.23 ns better in
+# setup than sign-off found it, and hold misses at the fast corner went unseen.
+proc read_corner_spefs {spef} {
+    set stream [open $spef]
+    set text [read $stream]
+    close $stream
+    foreach corner $::env(CORNERS) {
+        set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" scaled]} {
+            error "eco: no '*C_UNIT 1 PF' line in $spef"
+        }
+        set corner_spef [file rootname $spef]_$corner.spef
+        set stream [open $corner_spef w]
+        puts -nonewline $stream $scaled
+        close $stream
+        read_spef -corner $corner $corner_spef
+    }
+}
+
+# Find a pin by its reported name. A macro's bus pin is found as written,
+# and a register whose name holds brackets only with them escaped.
+proc find_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    return $pin
+}
+
 proc signal_nets {block} {
     return [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
 }
@@ -103,7 +135,7 @@ set ::clock_tree_built 1
 read_sdc $::env(RCH_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */sg13g2_dlygate4sd3_1]
+unset_dont_use [get_lib_cells {*/sg13g2_dlygate4sd3_1 */sg13g2_dlygate4sd1_1}]
 source $::env(FASTROUTE_TCL)
 
 # Estimate every net from placement first, so that repair re-estimates the
@@ -113,10 +145,9 @@ source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $base_spef
-}
-progress "annotated $base_spef at [join $::env(CORNERS) {, }]"
+file copy -force $base_spef $::env(OBJECTS_DIR)/eco_base.spef
+read_corner_spefs $::env(OBJECTS_DIR)/eco_base.spef
+progress "annotated $base_spef at [join $::env(CORNERS) {, }] with sign-off's corner factors"
 
 # Stop on parasitics that do not fit the database. The flow's own SPEF
 # leaves the dummy clock loads without parasitics, under 1% of the nets.
@@ -164,18 +195,58 @@ progress "recorded [dict size $masters] cells and [dict size $pins_before] nets"
 # which stopped the incremental route with GRT-0703, so buffers stay.
 repair_design_helper
 progress "repair_design done"
+
+# Buffer each memory output over its load limit beside its pin, since
+# repair_design leaves memory outputs as they are. A sample store's read
+# data pin drove 74.5 fF against its 64 fF limit in the trial of run R12.
+with_output_to_variable report {
+    report_check_types -max_capacitance -violators
+}
+set buffered 0
+set buffered_pins {}
+foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    set pin [find_pin $name]
+    if {![llength $pin] || [get_property $pin direction] ne "output"} {
+        continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if {[get_full_name $pin] in $buffered_pins} {
+        continue
+    }
+    lappend buffered_pins [get_full_name $pin]
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] -load_pins $loads \
+        -buffer_name eco_memory_buffer_$buffered -net_name eco_memory_net_$buffered
+    set load [lindex $loads 0]
+    set load_iterm [[$block findInst [get_full_name [get_cells -of_objects $load]]] findITerm [get_property $load lib_pin_name]]
+    [[[$load_iterm getNet] getFirstOutput] getInst] setLocation $x $y
+    incr buffered
+}
+progress "$buffered memory outputs buffered at their pins"
 repair_timing_helper -setup -skip_buffer_removal
 progress "setup repair done"
 
 # Repair hold with a delay cell ahead of each data endpoint below the
 # margin, round by round, where the worst corner's setup slack at that
-# endpoint leaves 1 ns for the cell. Reset pins are left to the tree's own
+# endpoint leaves 1 ns for the cell, or 0.6 ns for the shortest delay
+# cell. The converter's DAC inputs need 0.4 ns of hold against a 5.65 ns
+# setup time, and one of them kept 0.84 ns of setup slack and missed hold
+# by 0.022 ns at the fast corner (run R11). Reset pins are left to the tree's own
 # repair: on the release run's bank, cells ahead of them took recovery in
 # capture to -0.057 ns at sign-off's derated slow corner. repair_timing -hold, even with a setup margin
 # of 1.5 ns, put a cell ahead of the bank's whole reset tree and one ahead
 # of a shared input, and took 1,100 recovery and setup endpoints to
 # -0.59 ns at the slow corner.
 set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd3_1] 0]
+set short_delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd1_1] 0]
 set delay_cells 0
 set index 0
 for {set round 0} {$round < 8} {incr round} {
@@ -187,8 +258,8 @@ for {set round 0} {$round < 8} {incr round} {
         if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> name]} {
             continue
         }
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        if {[llength $pin] && [get_property $pin slack_max] > 1.0 &&
+        set pin [find_pin $name]
+        if {[llength $pin] && [get_property $pin slack_max] > 0.6 &&
             [get_property $pin lib_pin_name] ni {RESET_B SET_B}} {
             lappend endpoints [get_full_name $pin]
         }
@@ -201,7 +272,9 @@ for {set round 0} {$round < 8} {incr round} {
         while {[$block findInst eco_hold_$index] ne "NULL"} {
             incr index
         }
-        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [string map {[ \\[ ] \\]} $pin]] \
+        set load [find_pin $pin]
+        set cell [expr {[get_property $load slack_max] > 1.0 ? $delay_cell : $short_delay_cell}]
+        insert_buffer -buffer_cell $cell -load_pins $load \
             -buffer_name eco_hold_$index -net_name eco_hold_net_$index
         incr delay_cells
     }
@@ -300,9 +373,7 @@ progress "wrote $::env(RESULTS_DIR)/6_1_fill.odb"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OBJECTS_DIR)/eco_route.spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(OBJECTS_DIR)/eco_route.spef
-}
+read_corner_spefs $::env(OBJECTS_DIR)/eco_route.spef
 set after [violations after]
 write_summary $before $repaired $after [dict create "added cells" $added "resized cells" $resized "removed cells" $removed \
     "hold delay cells" $delay_cells "rerouted nets" $rerouted "routing violations" $drc_count]
