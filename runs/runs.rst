@@ -208,3 +208,13 @@ at the fast corner. A dash marks a figure that the run did not produce.
      - 0
      - not run
      - -
+   * - R12
+     - ``07cce18``
+     - rch_top
+     - trial from synthesis, ECO, sign-off's timing and electrical groups only
+     - -0.071
+     - -0.203
+     - -0.047
+     - 0
+     - not run
+     - -

@@ -25,10 +25,14 @@ The design is **not signed off**. `signoff run` gives SIGNOFF FAIL at both
 levels in R10. Every open item stands in `signoff/pending` with its figure.
 Three faults that R10 found in the flow were fixed after it, in commits
 `924457a` and `df6180c`, and the figures of those commits come from run R11,
-a rerun of the changed stages in the working build of this session (not a
-clean checkout): the bank then passes every sign-off check but the
-comparison with R10's recorded figures, and the top's worst setup slack
-goes from -1.367 ns to -0.472 ns.
+a rerun of the changed stages in a working build (not a clean checkout):
+the bank then passes every sign-off check but the comparison with R10's
+recorded figures, and the top's worst setup slack goes from -1.367 ns to
+-0.472 ns. Run R12, a trial of the top in a working build on commits
+`6c566e3` to `65b81a7`, took it to -0.071 ns with the clock slew met; the
+ECO stage of commit `f79dcda` that follows it is not yet judged by
+sign-off. The newest commit's figures are therefore those of R12 for the
+top and R11 for the bank.
 
 ## Targets and results
 
@@ -40,26 +44,27 @@ Each row names its run (table in `runs/runs.rst`).
 | Gate-level bench, bank's netlists | pass | 16 of 16 runs pass | R10 |
 | Line and branch coverage | 90% | 99.6% of lines, 97.9% of branches | R10 |
 | Mutants caught | 85%, 70% in control | 100%, 95% in control | R10 |
-| Dwell length (`bench_dwell_cycles`) | at most 24,000 cycles | 21,714 cycles | R10 |
+| Dwell length (`bench_dwell_cycles`) | at most 24,000 cycles | 21,714 cycles in R10; 21,715 since the window load is registered (commit `6c566e3`, bench run of this session) | R10 |
 | Lanes per bank | 48 to 80 | 48 | R01 |
 | Bank cells | 21,723 after synthesis at 48 lanes (first estimate 17,000) | 21,723 after synthesis, 24,588 placed | R10 |
 | Top cells | about 14,000 (estimate) | 16,895 after synthesis, banks as black boxes | R10 |
 | Bank outline | 1:1.5, long side north-south, 53% start | 754.08 x 1,115.10 um, 53% at the start, 61.1% at the end | R10 |
 | Die | at most 4.90 mm2 | 3,176.16 x 1,539.72 um, 4.890 mm2 | R10 |
 | Channels between macros | at most 40 um | 39.84 um between banks, 39.20 um beside the converter | R10 |
-| Nets across the neck over the converter | at most about half its tracks | 151 nets, 21% of 714 tracks | R10 |
-| Bank buses at global route | within 1.3 times their pins' half perimeter, no overflow | no overflow; 5 of 211 nets of 50 um or more over 1.3 times, worst 1.49 | R10 |
+| Nets across the neck over the converter | at most about half its tracks | 151 nets, 21% of 714 tracks (R12 trial: 145, 20%) | R10, R12 |
+| Bank buses at global route | within 1.3 times their pins' half perimeter, no overflow | no overflow; 5 of 211 nets of 50 um or more over 1.3 times, worst 1.49 (R12 trial: 16, short nets of 50 to 125 um) | R10, R12 |
 | Setup and hold, bank, every mode and corner | met | R10: recovery -0.057 ns in capture on 5 reset pins, hold +0.032 ns; R11: setup +0.132 ns, hold +0.019 ns | R10, R11 |
 | DRC and LVS, bank | clean | R10: LVS clean, 21,377 minimum-area faults from the ECO; R11: both clean | R10, R11 |
-| Setup and hold, top, every mode and corner | met | R10: setup -1.367 ns, hold -0.041 ns; R11: setup -0.472 ns, hold -0.022 ns | R10, R11 |
+| Setup and hold, top, every mode and corner | met | R10: setup -1.367 ns, hold -0.041 ns; R11: setup -0.472 ns, hold -0.022 ns; R12 trial: setup -0.071 ns, hold -0.047 ns | R10, R11, R12 |
 | Top equivalence and RTL comparison | pass | pass | R10 |
-| Top electrical limits | met | one memory output over 64 fF (75.97 fF in R10, 66.08 fF in R11) | R10, R11 |
+| Top electrical limits | met | one memory output over 64 fF (75.97 fF in R10, 66.08 fF in R11, 74.5 fF in the R12 trial), and in the R12 trial one test-mode net at 2.628 ns slew (limit 2.507 ns) | R10, R11, R12 |
 | Flat timing on extracted parasitics | met | setup -0.622 ns (func, slow), hold -0.019 ns (fast) | R10 |
 | Converter interface in flat timing | met | `adc_data` setup +1.330 ns, hold +0.215 ns; `dac_data` setup +0.254 ns, hold -0.019 ns | R10 |
 | Broadcast latency from the SRAM read | at most 4 cycles, equal in all banks | 3 cycles in every bank | R10 |
 | Code epoch to the DAC pins | at most 6 cycles, fixed | 5 cycles on every path | R10 |
 | Insertion delay (slow) | 3.0 ns at top registers, 5.1 ns in banks | 2.556 to 2.915 ns, banks 2.368 to 2.793 ns | R10 |
 | Boundary skew (slow) | at most 0.5 ns | -0.409 to +0.080 ns | R10 |
+| Clock slew (typical) | at most 150 ps | 170.85 ps in R10; 72.96 ps in the R12 trial, with port skew 0.232 ns | R10, R12 |
 | Memories clocked before their capture registers | every memory | all ten | R10 |
 | DRC, top | clean | 103,500 minimum-area markers from the ECO (fixed in `924457a`), 3,072 off-grid pin points inside the kit's memories (a 'tool:' row), 1 Metal2 spacing | R10 |
 | Scan shift, every chain | pass | 4 bank chains of 567 to 568, 16 top chains of 727 to 729 flops, bank chain first | R10 |
@@ -88,20 +93,26 @@ routed and extracted, and every channel is at most 40 um.
 
 Open, each listed in `signoff/pending`:
 
-- Top timing. In R11 the worst setup path is -0.472 ns in the packet and
-  code units, and the DAC interface misses hold at the fast corner by
-  0.022 ns. Flat timing also times `scan_in` into the banks' first scan flops
-  at the functional period, though only scan shift uses those paths.
-- The clock slew on three correlator latch clock pins at the typical corner
-  (157.46 ps against 150 ps, R11), and one memory output over 64 fF.
-- Five bank nets route slightly over 1.3 times their pins' half perimeter.
-- The top's DRC: the ECO's minimum-area markers are fixed after R10 but the
-  top's DRC has not run since; the off-grid markers lie in the kit's
+- Top timing. Run R12 (a trial in the working build, `runs/r12_timing_causes.rst`)
+  fixed the causes of R11's misses: the window generator's load is
+  registered, `scan_in` has 1 ns outside shift, the top repairs with a
+  0.4 ns setup margin after its tree, and the leaf buffers of its tree sit
+  at their registers. Its sign-off timing read setup -0.071 ns on 7 NCO
+  endpoints, hold -0.047 ns on memory inputs at the fast corner, one memory
+  output at 74.5 fF and one test-mode net at 2.628 ns of slew. Clock slew
+  and port skew pass. These last misses were unseen by the ECO stage, which
+  read nominal parasitics at both corners and could not find macro bus
+  pins. Commit `f79dcda` fixes both, and its result has not yet been judged
+  by sign-off.
+- Flat timing has not run since R10.
+- 16 short bank nets (R12 trial) route over 1.3 times their pins' half
+  perimeter.
+- The top's DRC has not run since R10. The off-grid markers lie in the kit's
   memories inside the banks, which the sign-off command checks at the top
   though the bank's own run takes them as black boxes (a 'tool:' row).
 - The top's LVS and level checks wait for a run in which the bank's own
-  sign-off passes in the same run; in R11 only its record comparison with
-  R10 fails.
+  sign-off passes in the same run. The bank's sign-off fails only its
+  record comparison with R10's figures.
 
 ## Using the repository
 
