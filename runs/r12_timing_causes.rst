@@ -81,6 +81,23 @@ half perimeter (R10: 5). The worst are short nets of 50 to 125 um, such
 as ``rep_wr_addr[6]`` (62.2 um of pins, 115.2 um routed), whose detour is
 the fixed approach to a bank pin through its access strip.
 
+Bank
+----
+
+The bank went through the ECO of commit ``f79dcda``, which put 9 delay
+cells ahead of memory pins that the earlier stage had not found. Its whole
+sign-off, in the working build:
+
+.. code-block:: text
+
+   figures: bench_dwell_cycles=21715 ... setup_slack_ns=0.13058 hold_slack_ns=0.047249 timed_endpoints=19335
+   OPEN  record       14 of 15 items passed
+           fail setup_slack_ns: 0.13058, recorded as -0.056696 (within 0.174)
+   SIGNOFF OPEN rch_bank (not signed off): 28 passed; open: record
+
+Every check but the comparison with R10's recorded figures passes, DRC and
+LVS included.
+
 Not run
 -------
 

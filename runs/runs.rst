@@ -218,3 +218,13 @@ at the fast corner. A dash marks a figure that the run did not produce.
      - 0
      - not run
      - -
+   * - R12
+     - ``f79dcda``
+     - rch_bank
+     - ECO and sign-off, working build
+     - 0.131
+     - 0
+     - 0.047
+     - 0
+     - 0
+     - R11's cells and 9 delay cells

@@ -31,8 +31,8 @@ recorded figures, and the top's worst setup slack goes from -1.367 ns to
 -0.472 ns. Run R12, a trial of the top in a working build on commits
 `6c566e3` to `65b81a7`, took it to -0.071 ns with the clock slew met; the
 ECO stage of commit `f79dcda` that follows it is not yet judged by
-sign-off. The newest commit's figures are therefore those of R12 for the
-top and R11 for the bank.
+sign-off. On the bank, that ECO adds 9 delay cells, and its sign-off in
+R12 passes every check but the record comparison with R10.
 
 ## Targets and results
 
@@ -53,8 +53,8 @@ Each row names its run (table in `runs/runs.rst`).
 | Channels between macros | at most 40 um | 39.84 um between banks, 39.20 um beside the converter | R10 |
 | Nets across the neck over the converter | at most about half its tracks | 151 nets, 21% of 714 tracks (R12 trial: 145, 20%) | R10, R12 |
 | Bank buses at global route | within 1.3 times their pins' half perimeter, no overflow | no overflow; 5 of 211 nets of 50 um or more over 1.3 times, worst 1.49 (R12 trial: 16, short nets of 50 to 125 um) | R10, R12 |
-| Setup and hold, bank, every mode and corner | met | R10: recovery -0.057 ns in capture on 5 reset pins, hold +0.032 ns; R11: setup +0.132 ns, hold +0.019 ns | R10, R11 |
-| DRC and LVS, bank | clean | R10: LVS clean, 21,377 minimum-area faults from the ECO; R11: both clean | R10, R11 |
+| Setup and hold, bank, every mode and corner | met | R10: recovery -0.057 ns in capture on 5 reset pins, hold +0.032 ns; R11: setup +0.132 ns, hold +0.019 ns; R12: setup +0.131 ns, hold +0.047 ns | R10, R11, R12 |
+| DRC and LVS, bank | clean | R10: LVS clean, 21,377 minimum-area faults from the ECO; R11 and R12: both clean | R10, R11, R12 |
 | Setup and hold, top, every mode and corner | met | R10: setup -1.367 ns, hold -0.041 ns; R11: setup -0.472 ns, hold -0.022 ns; R12 trial: setup -0.071 ns, hold -0.047 ns | R10, R11, R12 |
 | Top equivalence and RTL comparison | pass | pass | R10 |
 | Top electrical limits | met | one memory output over 64 fF (75.97 fF in R10, 66.08 fF in R11, 74.5 fF in the R12 trial), and in the R12 trial one test-mode net at 2.628 ns slew (limit 2.507 ns) | R10, R11, R12 |
@@ -111,8 +111,8 @@ Open, each listed in `signoff/pending`:
   memories inside the banks, which the sign-off command checks at the top
   though the bank's own run takes them as black boxes (a 'tool:' row).
 - The top's LVS and level checks wait for a run in which the bank's own
-  sign-off passes in the same run. The bank's sign-off fails only its
-  record comparison with R10's figures.
+  sign-off passes in the same run. The bank's sign-off (R12, working build)
+  fails only its record comparison with R10's figures.
 
 ## Using the repository
 
