@@ -7,9 +7,8 @@ checkout). The bank is the routed bank of R09. The top ran from synthesis
 on the RTL of commit ``6c566e3`` with the settings of commit ``07cce18``
 and the constraints of commit ``aaabfa3``, at 7 threads, and through the ECO
 stage as it stood before commit ``f79dcda`` (with only that commit's
-shortest delay cell). The top's run on the ECO of commit ``f79dcda`` and the
-scan budget of commit ``65b81a7`` had not finished when this record was
-written, so its figures are not given here.
+shortest delay cell). The top then ran again from its tree on the scan budget of commit
+``65b81a7`` and through the ECO of commit ``f79dcda``.
 
 Causes found in R11
 -------------------
@@ -73,6 +72,26 @@ factor, looks pins up as written, gives endpoints with 0.6 to 1 ns of setup
 slack the shortest delay cell, and buffers a memory output over its load
 limit at its pin. On the bank that stage now adds 9 delay cells.
 
+Top after the fixed ECO
+-----------------------
+
+With sign-off's corner factors the ECO saw 59 setup misses (-0.480 ns),
+4 hold misses and 3 memory outputs over their load limit on the routed
+top, and added 3 memory buffers, 13 hold delay cells and 98 resized cells.
+Its own figures after routing were +0.102 ns of setup and +0.029 ns of
+hold. Sign-off's timing groups (slack, electrical, clocks, sdc,
+constrained, exceptions, corners, parasitics) on the result:
+
+.. code-block:: text
+
+   fail pending/*: nothing fails under the pending row rch_top:slack: remove the row
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_frontend/u_store1/u_macro/A_ADDR[3] 0.6071 ns (at most 0.5952)
+   PASS  clocks, sdc, constrained, exceptions, corners, parasitics
+   figures: period_ns=8.695 setup_slack_ns=0.10213 hold_slack_ns=0.029092 timed_endpoints=23068
+
+Setup and hold are met in every mode at every corner, and the ECO's own
+figures equal sign-off's.
+
 Bank buses at global route
 --------------------------
 
@@ -101,7 +120,10 @@ LVS included.
 Not run
 -------
 
-The top's DRC, LVS and the function, power and grid checks were not run in
-R12, nor flat timing, the clock report, the scan and reset simulations and
+The top's DRC, LVS and the function, power, grid and routing checks were
+not run in R12, nor flat timing, the clock report, the scan and reset simulations and
 the layout checks. A DRC of R11's top was started to try the 'tool:' row
-again and stopped before its end to free the cores.
+again and stopped before its end to free the cores. The hold rounds after
+the clock tree (the flow's post-tree script) still look pins up the old
+way and skip macro bus pins. They are left so that the bank's routed
+result stays as signed off; the ECO stage covers those pins.

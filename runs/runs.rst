@@ -228,3 +228,13 @@ at the fast corner. A dash marks a figure that the run did not produce.
      - 0
      - 0
      - R11's cells and 9 delay cells
+   * - R12
+     - ``f79dcda``
+     - rch_top
+     - from the tree, ECO, sign-off's timing and electrical groups only
+     - 0.102
+     - 0
+     - 0.029
+     - 0
+     - not run
+     - -

@@ -28,11 +28,11 @@ Three faults that R10 found in the flow were fixed after it, in commits
 a rerun of the changed stages in a working build (not a clean checkout):
 the bank then passes every sign-off check but the comparison with R10's
 recorded figures, and the top's worst setup slack goes from -1.367 ns to
--0.472 ns. Run R12, a trial of the top in a working build on commits
-`6c566e3` to `65b81a7`, took it to -0.071 ns with the clock slew met; the
-ECO stage of commit `f79dcda` that follows it is not yet judged by
-sign-off. On the bank, that ECO adds 9 delay cells, and its sign-off in
-R12 passes every check but the record comparison with R10.
+-0.472 ns. Run R12, in a working build on commit `f79dcda`, met the top's
+setup and hold in every mode and corner (+0.102 ns, +0.029 ns) with the
+clock slew met; its DRC, LVS, function and power checks were not run. On
+the bank, that commit's ECO adds 9 delay cells, and its sign-off in R12
+passes every check but the record comparison with R10.
 
 ## Targets and results
 
@@ -55,9 +55,9 @@ Each row names its run (table in `runs/runs.rst`).
 | Bank buses at global route | within 1.3 times their pins' half perimeter, no overflow | no overflow; 5 of 211 nets of 50 um or more over 1.3 times, worst 1.49 (R12 trial: 16, short nets of 50 to 125 um) | R10, R12 |
 | Setup and hold, bank, every mode and corner | met | R10: recovery -0.057 ns in capture on 5 reset pins, hold +0.032 ns; R11: setup +0.132 ns, hold +0.019 ns; R12: setup +0.131 ns, hold +0.047 ns | R10, R11, R12 |
 | DRC and LVS, bank | clean | R10: LVS clean, 21,377 minimum-area faults from the ECO; R11 and R12: both clean | R10, R11, R12 |
-| Setup and hold, top, every mode and corner | met | R10: setup -1.367 ns, hold -0.041 ns; R11: setup -0.472 ns, hold -0.022 ns; R12 trial: setup -0.071 ns, hold -0.047 ns | R10, R11, R12 |
+| Setup and hold, top, every mode and corner | met | R10: setup -1.367 ns, hold -0.041 ns; R11: setup -0.472 ns, hold -0.022 ns; R12: setup +0.102 ns, hold +0.029 ns (met) | R10, R11, R12 |
 | Top equivalence and RTL comparison | pass | pass | R10 |
-| Top electrical limits | met | one memory output over 64 fF (75.97 fF in R10, 66.08 fF in R11, 74.5 fF in the R12 trial), and in the R12 trial one test-mode net at 2.628 ns slew (limit 2.507 ns) | R10, R11, R12 |
+| Top electrical limits | met | R12: one memory address pin at 0.6071 ns of slew (limit 0.5952 ns); memory outputs buffered (75.97 fF in R10, 66.08 fF in R11) | R10, R11, R12 |
 | Flat timing on extracted parasitics | met | setup -0.622 ns (func, slow), hold -0.019 ns (fast) | R10 |
 | Converter interface in flat timing | met | `adc_data` setup +1.330 ns, hold +0.215 ns; `dac_data` setup +0.254 ns, hold -0.019 ns | R10 |
 | Broadcast latency from the SRAM read | at most 4 cycles, equal in all banks | 3 cycles in every bank | R10 |
@@ -93,17 +93,14 @@ routed and extracted, and every channel is at most 40 um.
 
 Open, each listed in `signoff/pending`:
 
-- Top timing. Run R12 (a trial in the working build, `runs/r12_timing_causes.rst`)
-  fixed the causes of R11's misses: the window generator's load is
-  registered, `scan_in` has 1 ns outside shift, the top repairs with a
-  0.4 ns setup margin after its tree, and the leaf buffers of its tree sit
-  at their registers. Its sign-off timing read setup -0.071 ns on 7 NCO
-  endpoints, hold -0.047 ns on memory inputs at the fast corner, one memory
-  output at 74.5 fF and one test-mode net at 2.628 ns of slew. Clock slew
-  and port skew pass. These last misses were unseen by the ECO stage, which
-  read nominal parasitics at both corners and could not find macro bus
-  pins. Commit `f79dcda` fixes both, and its result has not yet been judged
-  by sign-off.
+- Top timing is met in every mode at every corner in run R12 (working
+  build, `runs/r12_timing_causes.rst`): setup +0.102 ns, hold +0.029 ns,
+  clock slew and port skew within their limits. The causes of R11's misses
+  were fixed: the window generator's load is registered, `scan_in` has
+  1 ns outside shift, the top repairs with a 0.4 ns setup margin after its
+  tree, the leaf buffers of its tree sit at their registers, and the ECO
+  stage reads sign-off's corner factors and reaches macro pins. One memory
+  address pin is 12 ps over its slew limit (0.6071 ns against 0.5952 ns).
 - Flat timing has not run since R10.
 - 16 short bank nets (R12 trial) route over 1.3 times their pins' half
   perimeter.
