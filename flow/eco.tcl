@@ -231,6 +231,52 @@ foreach line [split $report "\n"] {
     incr buffered
 }
 progress "$buffered memory outputs buffered at their pins"
+
+# Buffer each net that repair_design leaves over its slew limit with a
+# strong buffer beside its driver. In run R12 a sample store's address pin
+# kept 0.6071 ns of slew (limit 0.5952 ns) behind an sg13g2_nand2_2 that
+# drives it over 344 um, and repair_design left it so; the library has no
+# stronger NAND2 to resize to.
+with_output_to_variable report {
+    report_check_types -max_slew -violators
+}
+set slew_buffered 0
+set slew_nets {}
+foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    set pin [find_pin $name]
+    if {![llength $pin]} {
+        error "eco: slew violator $name is no pin of the design"
+    }
+    set net [get_nets -of_objects $pin]
+    if {![llength $net] || [get_full_name $net] in $slew_nets} {
+        continue
+    }
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        progress "slew violator $name: net [get_full_name $net] has no driving cell pin, left"
+        continue
+    }
+    set driver_inst [$block findInst [get_full_name [get_cells -of_objects $drivers]]]
+    if {$driver_inst eq "NULL" || [[$driver_inst getMaster] isBlock]} {
+        progress "slew violator $name: driven by a macro, left"
+        continue
+    }
+    lappend slew_nets [get_full_name $net]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set driver_iterm [$driver_inst findITerm [get_property $drivers lib_pin_name]]
+    lassign [$driver_iterm getAvgXY] found x y
+    insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_8] 0] -load_pins $loads \
+        -buffer_name eco_slew_buffer_$slew_buffered -net_name eco_slew_net_$slew_buffered
+    set load [lindex $loads 0]
+    set load_iterm [[$block findInst [get_full_name [get_cells -of_objects $load]]] findITerm [get_property $load lib_pin_name]]
+    [[[$load_iterm getNet] getFirstOutput] getInst] setLocation $x $y
+    progress "slew violator $name: net [get_full_name $net] buffered beside its driver"
+    incr slew_buffered
+}
+progress "$slew_buffered nets over their slew limit buffered at their drivers"
 repair_timing_helper -setup -skip_buffer_removal
 progress "setup repair done"
 
