@@ -17,7 +17,7 @@ help:
 	@echo "make bank-final   bank through clock tree, routing, fill and GDS"
 	@echo "make top-final    top level through clock tree, routing, fill and GDS"
 	@echo "make reset-sim    four-state reset simulation of the RTL in Icarus"
-	@echo "make layout-checks utilization, channel widths and VDDA current density"
+	@echo "make layout-checks utilization, channel widths, VDDA current density and routed bank bus lengths"
 	@echo "make scan-sim     shift patterns through every scan chain of both final netlists"
 	@echo "make signoff      both levels from the sources to GDS, then every sign-off check and script"
 	@echo "make handoff      views of both levels and the converter, checked, with a manifest, in build/handoff"

@@ -141,7 +141,8 @@ bank-image top-image: %-image:
 	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(FLOW_WORK)/images/rch_$*.def IMAGE_PNG=$(FLOW_WORK)/images/rch_$*.png \
 	  klayout -zz -r flow/layout_image.py
 
-# Utilization, channel widths and VDDA current density on the final databases
+# Utilization, channel widths, VDDA current density and routed bank bus
+# lengths on the final databases
 LAYOUT_STAGE ?= 6_final
 CHECK_DIR = $(FLOW_WORK)/checks
 
@@ -153,13 +154,15 @@ layout-checks:
 	CHECK_LEVEL=rch_top CHECK_ODB=$(FINAL_TOP)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_utilization.tcl
 	CHECK_ODB=$(FINAL_TOP)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_channels.tcl
 	CHECK_DIR=$(CHECK_DIR) CHECK_ODB=$(FINAL_TOP)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_vdda_em.tcl
+	CHECK_DIR=$(CHECK_DIR) CHECK_ODB=$(FINAL_TOP)/$(LAYOUT_STAGE).odb openroad -python -no_init scripts/check_bank_buses.py
 
-# Each check against a deliberately wrong database, which must fail
+# Each check against a deliberately wrong database or target, which must fail
 layout-checks-bad:
 	mkdir -p $(CHECK_DIR)
 	! CHECK_WRONG=1 CHECK_LEVEL=rch_bank CHECK_ODB=$(FINAL_BANK)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_utilization.tcl
 	! CHECK_WRONG=1 CHECK_ODB=$(FINAL_TOP)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_channels.tcl
 	! CHECK_WRONG=1 CHECK_DIR=$(CHECK_DIR) CHECK_ODB=$(FINAL_TOP)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_vdda_em.tcl
+	! CHECK_WRONG=1 CHECK_DIR=$(CHECK_DIR) CHECK_ODB=$(FINAL_TOP)/$(LAYOUT_STAGE).odb openroad -python -no_init scripts/check_bank_buses.py
 
 # Trial global route of a placed level, with overflow allowed, for reading
 # the congestion before the clock tree
