@@ -3,15 +3,18 @@
 # Clock every memory earlier than the registers that capture its read data.
 # The tree builder balances the memories' own branch against the registers,
 # and left each memory 0.01 to 0.33 ns later than its capture registers, so
-# each memory's clock pin moves up two buffers toward the root. A buffer
-# left without loads is removed.
+# each memory's clock pin moves up RCH_MEMORY_CLOCK_LEVELS buffers (two
+# unless the level sets it) toward the root. A buffer left without loads is
+# removed. At the top, two levels left a sample store 0.066 ns after its
+# earliest capture register in run R12's clock report.
 set block [ord::get_db_block]
+set memory_levels [expr {[info exists ::env(RCH_MEMORY_CLOCK_LEVELS)] ? $::env(RCH_MEMORY_CLOCK_LEVELS) : 2}]
 foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
         continue
     }
     set clock_pin [$inst findITerm A_CLK]
-    for {set level 0} {$level < 2} {incr level} {
+    for {set level 0} {$level < $memory_levels} {incr level} {
         set net [$clock_pin getNet]
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
@@ -27,6 +30,144 @@ foreach inst [$block getInsts] {
         }
     }
     puts "post_cts: [$inst getName] clocked from [[$clock_pin getNet] getName]"
+}
+
+# Take RCH_TREE_ADVANCE delay stages out of every branch that leads to the
+# top's own sinks, and none out of the branches to the banks' clock pins.
+# The tree builder balances each bank's pin by the bank's own insertion
+# delay, and reaches the top's registers through chains of delaybuf_*
+# cells; in run R12 the top's registers came to 2.710 to 3.062 ns at the
+# slow corner (limit 3.0 ns) with the banks' registers at 2.634 to
+# 2.913 ns on average, so the top's side can start earlier. On each path
+# from the root, the first chain of delay buffers whose sinks hold no bank
+# pin loses its first stages, so that every top sink moves by the same
+# number of stages. Nothing changes unless every top sink lies behind such
+# a chain, long enough.
+proc tree_is_buffer {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_*lgcp* $master]}]
+}
+proc tree_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+# Whether a clock net reaches a bank's clock pin, and whether it reaches
+# any other sink
+proc tree_reach {net} {
+    global tree_reach_memo
+    set name [$net getName]
+    if {[info exists tree_reach_memo($name)]} {
+        return $tree_reach_memo($name)
+    }
+    set bank 0
+    set other 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "rch_bank"} {
+            set bank 1
+        } elseif {[tree_is_buffer $inst]} {
+            set out [tree_output $inst]
+            if {$out ne "NULL"} {
+                lassign [tree_reach $out] b o
+                set bank [expr {$bank || $b}]
+                set other [expr {$other || $o}]
+            }
+        } elseif {![string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+            set other 1
+        }
+    }
+    set tree_reach_memo($name) [list $bank $other]
+    return [list $bank $other]
+}
+proc tree_is_delay {inst} {
+    return [expr {[string match delaybuf_* [lindex [split [$inst getName] /] end]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+# Length of the chain of single-load delay buffers that starts at inst
+proc tree_chain_length {inst} {
+    set length 0
+    while {$inst ne "NULL" && [tree_is_delay $inst]} {
+        incr length
+        set out [tree_output $inst]
+        set loads [lsearch -all -inline -not [lmap iterm [$out getITerms] {expr {[$iterm isOutputSignal] ? "" : $iterm}}] ""]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+    }
+    return $length
+}
+# Collect the chain heads to shorten, or give the reason why not
+proc tree_collect {net stages} {
+    set heads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "rch_bank" || [string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {![tree_is_buffer $inst]} {
+            return [list error "sink [$inst getName] lies behind no delay chain"]
+        }
+        set out [tree_output $inst]
+        lassign [tree_reach $out] bank other
+        if {!$other} {
+            continue
+        }
+        if {!$bank && [tree_is_delay $inst]} {
+            if {[tree_chain_length $inst] <= $stages} {
+                return [list error "the chain at [$inst getName] has [tree_chain_length $inst] stages"]
+            }
+            lappend heads $inst
+            continue
+        }
+        if {!$bank} {
+            return [list error "[$inst getName] leads to top sinks behind no delay chain"]
+        }
+        lassign [tree_collect $out $stages] status found
+        if {$status ne "ok"} {
+            return [list $status $found]
+        }
+        lappend heads {*}$found
+    }
+    return [list ok $heads]
+}
+set advance [expr {[info exists ::env(RCH_TREE_ADVANCE)] ? $::env(RCH_TREE_ADVANCE) : 0}]
+if {$advance > 0} {
+    set root_port [$block findBTerm [expr {[info exists ::env(RCH_CLOCK_PORT)] ? $::env(RCH_CLOCK_PORT) : "clk_core"}]]
+    if {$root_port eq "NULL"} {
+        error "post_cts: no clock port for the tree advance"
+    }
+    set root_net [$root_port getNet]
+    lassign [tree_collect $root_net $advance] status heads
+    if {$status ne "ok"} {
+        puts "post_cts: tree advance of $advance stages not made: $heads"
+    } else {
+        set removed 0
+        foreach head $heads {
+            for {set stage 0} {$stage < $advance} {incr stage} {
+                set input [[$head findITerm A] getNet]
+                set out [tree_output $head]
+                set next [lindex [lsearch -all -inline -not [lmap iterm [$out getITerms] {expr {[$iterm isOutputSignal] ? "" : $iterm}}] ""] 0]
+                set next_inst [$next getInst]
+                $next disconnect
+                $next connect $input
+                odb::dbInst_destroy $head
+                odb::dbNet_destroy $out
+                incr removed
+                set head $next_inst
+            }
+        }
+        puts "post_cts: tree advanced by $advance delay stages on [llength $heads] branches, $removed delay buffers removed"
+    }
 }
 
 # Move each leaf buffer of the tree to the middle of its registers. The

@@ -25,6 +25,13 @@ export CAP_MARGIN = 20
 
 # Place the leaf buffers of the tree at their registers
 export RCH_LEAF_TO_SINKS = 1
+
+# Start the top's side of the tree two delay stages earlier, and clock each
+# memory four buffers up its branch (flow/post_cts.tcl): in run R12 the top's
+# latest register came at 3.062 ns (limit 3.0 ns) and a sample store's clock
+# 0.066 ns after its earliest capture register
+export RCH_TREE_ADVANCE = 2
+export RCH_MEMORY_CLOCK_LEVELS = 4
 include flow/common.mk
 
 # Pin the top's thread count, at which its runs repeat exactly, so that it
