@@ -1,17 +1,17 @@
 name,figure,value
-rch_bank,bench_dwell_cycles,21714
-rch_bank,cell_area_um2,364829
+rch_bank,bench_dwell_cycles,21715
+rch_bank,cell_area_um2,364620
 rch_bank,core_area_um2,774105
 rch_bank,die_area_um2,840875
 rch_bank,excepted_endpoints,0
 rch_bank,exceptions,6
-rch_bank,hold_slack_ns,0.032241
+rch_bank,hold_slack_ns,0.047249
 rch_bank,period_ns,8.695
-rch_bank,power_mw,9.77527
-rch_bank,setup_slack_ns,-0.056696
+rch_bank,power_mw,9.79422
+rch_bank,setup_slack_ns,0.130581
 rch_bank,synth_cells,21723
 rch_bank,timed_endpoints,19335
-rch_bank,wire_length_um,847181
+rch_bank,wire_length_um,847150
 rch_top,bench_dwell_cycles,21714
 rch_top,cell_area_um2,356158
 rch_top,core_area_um2,4.87439e+06
