@@ -238,3 +238,33 @@ at the fast corner. A dash marks a figure that the run did not produce.
      - 0
      - not run
      - -
+   * - R13
+     - ``3e55496``
+     - rch_bank
+     - ECO and whole sign-off with its figures recorded, working build
+     - 0.131
+     - 0
+     - 0.047
+     - 0
+     - 0
+     - as R12
+   * - R13
+     - ``3e55496``
+     - rch_top
+     - ECO, DRC, flat timing, clock report (failed), layout, scan and reset checks, working build
+     - 0.096
+     - 0
+     - 0.029
+     - 0
+     - 0 (DRC of the R12 layout)
+     - -
+   * - R13
+     - ``d2b409c``
+     - rch_top
+     - from the tree, ECO, sign-off's timing groups, flat timing, clock report, layout checks, working build
+     - 0.042
+     - 0
+     - 0.026
+     - 0
+     - not run
+     - -
