@@ -30,9 +30,17 @@ the bank then passes every sign-off check but the comparison with R10's
 recorded figures, and the top's worst setup slack goes from -1.367 ns to
 -0.472 ns. Run R12, in a working build on commit `f79dcda`, met the top's
 setup and hold in every mode and corner (+0.102 ns, +0.029 ns) with the
-clock slew met; its DRC, LVS, function and power checks were not run. On
-the bank, that commit's ECO adds 9 delay cells, and its sign-off in R12
-passes every check but the record comparison with R10.
+clock slew met. Run R13, in working builds (`runs/r13_clock_tree.rst`),
+fixed the last slew miss in the ECO stage (commit `3e55496`), measured the
+bank buses on their routed wires (all within 1.20 times their pins' half
+perimeter), passed the top's DRC in signoff 1.6d, and found two clock
+report misses on R12's top (top registers up to 3.062 ns against 3.0 ns;
+a sample store clocked 0.066 ns after a capture register). After commit
+`d2b409c`, which starts the top's side of the tree two delay stages
+earlier, the rebuilt top passed sign-off's timing groups (setup +0.042 ns,
+hold +0.026 ns), flat timing, the clock report and the layout checks.
+A release run on a clean checkout of the commits after `d2b409c` (R14)
+decides the rest.
 
 ## Targets and results
 
@@ -44,7 +52,7 @@ Each row names its run (table in `runs/runs.rst`).
 | Gate-level bench, bank's netlists | pass | 16 of 16 runs pass | R10 |
 | Line and branch coverage | 90% | 99.6% of lines, 97.9% of branches | R10 |
 | Mutants caught | 85%, 70% in control | 100%, 95% in control | R10 |
-| Dwell length (`bench_dwell_cycles`) | at most 24,000 cycles | 21,714 cycles in R10; 21,715 since the window load is registered (commit `6c566e3`, bench run of this session) | R10 |
+| Dwell length (`bench_dwell_cycles`) | at most 24,000 cycles | 21,714 cycles in R10; 21,715 in R13, since the window load is registered (commit `6c566e3`) | R10, R13 |
 | Lanes per bank | 48 to 80 | 48 | R01 |
 | Bank cells | 21,723 after synthesis at 48 lanes (first estimate 17,000) | 21,723 after synthesis, 24,588 placed | R10 |
 | Top cells | about 14,000 (estimate) | 16,895 after synthesis, banks as black boxes | R10 |
@@ -91,25 +99,19 @@ comparison pass with the scan chains running through the banks first and
 the window generator's registers keeping their names, the analog nets are
 routed and extracted, and every channel is at most 40 um.
 
-Open, each listed in `signoff/pending`:
+Open: `signoff/pending` is empty since commit `1b654d7`, ahead of the
+release run R14, because each of its rows waited only for a run in which
+the bank's sign-off passes (R13 passed every bank check, and on the top
+the electrical limits, flat timing and DRC, in working builds). Until R14
+ends, these stand:
 
-- Top timing is met in every mode at every corner in run R12 (working
-  build, `runs/r12_timing_causes.rst`): setup +0.102 ns, hold +0.029 ns,
-  clock slew and port skew within their limits. The causes of R11's misses
-  were fixed: the window generator's load is registered, `scan_in` has
-  1 ns outside shift, the top repairs with a 0.4 ns setup margin after its
-  tree, the leaf buffers of its tree sit at their registers, and the ECO
-  stage reads sign-off's corner factors and reaches macro pins. One memory
-  address pin is 12 ps over its slew limit (0.6071 ns against 0.5952 ns).
-- Flat timing has not run since R10.
-- 16 short bank nets (R12 trial) route over 1.3 times their pins' half
-  perimeter.
-- The top's DRC has not run since R10. The off-grid markers lie in the kit's
-  memories inside the banks, which the sign-off command checks at the top
-  though the bank's own run takes them as black boxes (a 'tool:' row).
-- The top's LVS and level checks wait for a run in which the bank's own
-  sign-off passes in the same run. The bank's sign-off (R12, working build)
-  fails only its record comparison with R10's figures.
+- The top's LVS, level, function, power and grid checks have not run on
+  the rebuilt top of commit `d2b409c`, nor the scan and reset simulations.
+- Release 1.0's figures (R10) are not signed off: both levels gave
+  SIGNOFF FAIL there.
+- The bank buses' global-route figure still counts 16 short nets over 1.3
+  times their pins' half perimeter, in the router's 7.2 um gcells; on the
+  routed wires all are within 1.20 times (`scripts/check_bank_buses.py`).
 
 ## Using the repository
 
@@ -133,7 +135,7 @@ its results kept apart.
 | `make reset-sim`, `make reset-sim-gate` | four-state reset simulation of the RTL, or of the final netlists |
 | `make scan-sim` | shifts patterns through every scan chain of both final netlists |
 | `make -f flow.mk flat-timing`, `clock-report` | flat timing across both levels, insertion delay and boundary skew |
-| `make -f flow.mk layout-checks` | utilization, channel widths and VDDA current density |
+| `make -f flow.mk layout-checks` | utilization, channel widths, VDDA current density and the bank buses' routed lengths |
 | `make -f flow.mk top-trial-route` | global route of the placed top with the bank-bus detours and the nets across the neck |
 | `make floorplan-check` | holds the placed databases to the floorplan and scan targets |
 
