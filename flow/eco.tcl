@@ -87,6 +87,15 @@ proc find_pin {name} {
     return $pin
 }
 
+# First free index for a cell name, since a second round of this stage
+# meets the cells that the first one added
+proc free_index {block prefix index} {
+    while {[$block findInst $prefix$index] ne "NULL"} {
+        incr index
+    }
+    return $index
+}
+
 proc signal_nets {block} {
     return [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
 }
@@ -196,41 +205,55 @@ progress "recorded [dict size $masters] cells and [dict size $pins_before] nets"
 repair_design_helper
 progress "repair_design done"
 
-# Buffer each memory output over its load limit beside its pin, since
-# repair_design leaves memory outputs as they are. A sample store's read
-# data pin drove 74.5 fF against its 64 fF limit in the trial of run R12.
-with_output_to_variable report {
-    report_check_types -max_capacitance -violators
+# Buffer each memory output beside its pin when its load comes within
+# RCH_ECO_MEMORY_CAP_MARGIN percent of its limit (only over the limit
+# unless the level sets it), since repair_design leaves memory outputs as
+# they are. A sample store's read data pin drove 74.5 fF against its 64 fF
+# limit in the trial of run R12. In the release run R14 one read data net
+# came out of repair_design estimated under the limit, with a buffer
+# 262 um away, and was 73.5 fF once routed.
+set memory_cap_margin [expr {[info exists ::env(RCH_ECO_MEMORY_CAP_MARGIN)] ? $::env(RCH_ECO_MEMORY_CAP_MARGIN) : 0}]
+set memory_outputs {}
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend memory_outputs [list $inst $iterm]
+        }
+    }
 }
 set buffered 0
 set buffered_pins {}
-foreach line [split $report "\n"] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+foreach item $memory_outputs {
+    lassign $item inst iterm
+    set pin [find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {![llength $pin]} {
+        error "eco: memory output [$inst getName]/[[$iterm getMTerm] getName] not found"
+    }
+    with_output_to_variable report {
+        report_check_types -max_capacitance -net [get_nets -of_objects $pin] -verbose -digits 5
+    }
+    if {![regexp -line {^max capacitance\s+([0-9.eE+-]+)} $report -> limit] ||
+        ![regexp -line {^capacitance\s+([0-9.eE+-]+)} $report -> load]} {
         continue
     }
-    set pin [find_pin $name]
-    if {![llength $pin] || [get_property $pin direction] ne "output"} {
-        continue
-    }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst eq "NULL" || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    if {[get_full_name $pin] in $buffered_pins} {
+    if {$load <= $limit * (1.0 - $memory_cap_margin / 100.0)} {
         continue
     }
     lappend buffered_pins [get_full_name $pin]
     set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
     lassign [$iterm getAvgXY] found x y
+    set name_index [free_index $block eco_memory_buffer_ $buffered]
     insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] -load_pins $loads \
-        -buffer_name eco_memory_buffer_$buffered -net_name eco_memory_net_$buffered
+        -buffer_name eco_memory_buffer_$name_index -net_name eco_memory_net_$name_index
     set load [lindex $loads 0]
     set load_iterm [[$block findInst [get_full_name [get_cells -of_objects $load]]] findITerm [get_property $load lib_pin_name]]
     [[[$load_iterm getNet] getFirstOutput] getInst] setLocation $x $y
     incr buffered
 }
-progress "$buffered memory outputs buffered at their pins"
+progress "$buffered memory outputs buffered at their pins (margin $memory_cap_margin%)"
 
 # Buffer each net that repair_design leaves over its slew limit with a
 # strong buffer beside its driver. In run R12 a sample store's address pin
@@ -268,8 +291,9 @@ foreach line [split $report "\n"] {
     set loads [get_pins -of_objects $net -filter "direction == input"]
     set driver_iterm [$driver_inst findITerm [get_property $drivers lib_pin_name]]
     lassign [$driver_iterm getAvgXY] found x y
+    set name_index [free_index $block eco_slew_buffer_ $slew_buffered]
     insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_8] 0] -load_pins $loads \
-        -buffer_name eco_slew_buffer_$slew_buffered -net_name eco_slew_net_$slew_buffered
+        -buffer_name eco_slew_buffer_$name_index -net_name eco_slew_net_$name_index
     set load [lindex $loads 0]
     set load_iterm [[$block findInst [get_full_name [get_cells -of_objects $load]]] findITerm [get_property $load lib_pin_name]]
     [[[$load_iterm getNet] getFirstOutput] getInst] setLocation $x $y

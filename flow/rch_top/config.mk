@@ -32,6 +32,11 @@ export RCH_LEAF_TO_SINKS = 1
 # 0.066 ns after its earliest capture register
 export RCH_TREE_ADVANCE = 2
 export RCH_MEMORY_CLOCK_LEVELS = 4
+
+# Buffer memory outputs at their pins from 80% of their load limit in the
+# ECO stage: in the release run R14 a read data net estimated under the
+# limit was 73.5 fF (limit 64 fF) once routed
+export RCH_ECO_MEMORY_CAP_MARGIN = 20
 include flow/common.mk
 
 # Pin the top's thread count, at which its runs repeat exactly, so that it
