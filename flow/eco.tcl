@@ -213,33 +213,39 @@ progress "repair_design done"
 # came out of repair_design estimated under the limit, with a buffer
 # 262 um away, and was 73.5 fF once routed.
 set memory_cap_margin [expr {[info exists ::env(RCH_ECO_MEMORY_CAP_MARGIN)] ? $::env(RCH_ECO_MEMORY_CAP_MARGIN) : 0}]
-set memory_outputs {}
-foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-        continue
+# The worst pins by load against their limit, whether they miss or not
+with_output_to_variable report {
+    report_check_types -max_capacitance -max_count 2000 -verbose -digits 5
+}
+set pin_loads [dict create]
+foreach block_text [lrange [split [string map {"\nPin " "\x01"} "\n$report"] "\x01"] 1 end] {
+    if {![regexp {^(\S+)} $block_text -> name] ||
+        ![regexp -line {^max capacitance\s+([0-9.eE+-]+)} $block_text -> limit] ||
+        ![regexp -line {^capacitance\s+([0-9.eE+-]+)} $block_text -> load]} {
+        error "eco: unparsed load report entry: [string range $block_text 0 80]"
     }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend memory_outputs [list $inst $iterm]
-        }
-    }
+    dict set pin_loads $name [list $load $limit]
+}
+if {![dict size $pin_loads]} {
+    error "eco: report_check_types gave no load against a limit"
 }
 set buffered 0
 set buffered_pins {}
-foreach item $memory_outputs {
-    lassign $item inst iterm
-    set pin [find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {![llength $pin]} {
-        error "eco: memory output [$inst getName]/[[$iterm getMTerm] getName] not found"
-    }
-    with_output_to_variable report {
-        report_check_types -max_capacitance -net [get_nets -of_objects $pin] -verbose -digits 5
-    }
-    if {![regexp -line {^max capacitance\s+([0-9.eE+-]+)} $report -> limit] ||
-        ![regexp -line {^capacitance\s+([0-9.eE+-]+)} $report -> load]} {
+dict for {name figures} $pin_loads {
+    lassign $figures load limit
+    if {$load <= $limit * (1.0 - $memory_cap_margin / 100.0)} {
         continue
     }
-    if {$load <= $limit * (1.0 - $memory_cap_margin / 100.0)} {
+    set pin [find_pin $name]
+    if {![llength $pin] || [get_property $pin direction] ne "output"} {
+        continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if {[get_full_name $pin] in $buffered_pins} {
         continue
     }
     lappend buffered_pins [get_full_name $pin]
