@@ -268,3 +268,23 @@ at the fast corner. A dash marks a figure that the run did not produce.
      - 0
      - not run
      - -
+   * - R14
+     - ``1b654d7`` (flow of ``d2b409c``)
+     - rch_bank
+     - release attempt on a clean checkout, sign-off whole (SIGNOFF PASS)
+     - 0.081
+     - 0
+     - 0.053
+     - 0
+     - 0
+     - cell area 364,700 um2
+   * - R14
+     - ``1b654d7`` (flow of ``d2b409c``)
+     - rch_top
+     - release attempt on a clean checkout, sign-off whole (fails slack and electrical)
+     - -0.151
+     - -0.234
+     - 0.009
+     - 0
+     - 0
+     - cell area 359,490 um2, 4.890 mm2
