@@ -66,3 +66,35 @@ reading loads and limits from ``report_check_types -max_capacitance
 -verbose`` (a per-net query had printed nothing for a pin within its
 limit). On this run's bank the second round passes the database through
 unchanged. Release run R15 repeats ``make signoff`` on these commits.
+
+Trial of the fixes on this run's databases
+------------------------------------------
+
+A copy of this run's build (working folder ``build/flow7d``) went through
+the ECO stage of commit ``7dab66e`` at 6 threads. The bank's second round
+passed its database through unchanged. At the top the first round
+buffered 8 read data pins of one sample store at their pins and 2 slew
+nets at their drivers, and came out of routing at -0.143 ns of setup with
+no electrical miss; the second round read that result, resized 27 cells,
+added 1 delay cell and came out at:
+
+.. code-block:: text
+
+   setup WNS slow (ns)          -0.143      0.368      0.196
+   hold WNS fast (ns)            0.009      0.056      0.056
+   max capacitance pins              0          0          0
+
+Sign-off's timing, electrical, clock, constraint and routing groups on it:
+
+.. code-block:: text
+
+   PASS  routing, parasitics, electrical, slack, corners, constrained, clocks, exceptions, sdc
+   figures: wire_length_um=1.7888e+06 period_ns=8.695 setup_slack_ns=0.1961 hold_slack_ns=0.056066 timed_endpoints=23068
+
+The second round reported 0 rerouted nets although it resized 27 cells,
+as the bank's rounds have since run R12. The stage counts only the nets
+whose wires it destroys itself; the likely reason is that the resizer had
+already taken the wires off the nets it changed. This is inferred from the
+counts and was not traced in the code, and is listed as a weakness; the
+routing check above and the LVS of the release run are what show the
+result connected.
