@@ -2,8 +2,10 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. Slack is
-at the slow corner, before clock trees, with placement parasitics; hold is
-at the fast corner. A dash marks a figure that the run did not produce.
+at the slow corner, hold at the fast corner. For a run that stopped at
+placement they are the placement estimates; for a run that reached
+sign-off or the ECO stage they are the figures of the stage named. A dash
+marks a figure that the run did not produce.
 
 .. list-table::
    :header-rows: 1
@@ -288,3 +290,23 @@ at the fast corner. A dash marks a figure that the run did not produce.
      - 0
      - 0
      - cell area 359,490 um2, 4.890 mm2
+   * - R15
+     - ``7dab66e``
+     - rch_bank
+     - release, sign-off whole (SIGNOFF PASS)
+     - 0.081
+     - 0
+     - 0.053
+     - 0
+     - 0
+     - 24,580 cells, 61.0%
+   * - R15
+     - ``7dab66e``
+     - rch_top
+     - release, sign-off whole (SIGNOFF PASS)
+     - 0.196
+     - 0
+     - 0.056
+     - 0
+     - 0
+     - 20,629 cells, 4.890 mm2
