@@ -11,107 +11,97 @@ stores and the converter macro. The search bank `rch_bank` (48 lanes, a 256x16
 replica store and a 512x32 energy store) is hardened once and placed four
 times, in one row over the band that holds the top's units.
 
-![Routed top level, Metal2 to Metal5 (release run R10)](runs/rch_top_routed.png)
+![Routed top level, Metal2 to Metal5 (release run R15)](runs/rch_top_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-**Release 1.0 is the commit that records run R10**, which ran `make signoff`
-once on a clean checkout with an empty `build/`: the flow from commit
-`99f606d` and the sign-off configuration from commit `3e840a2` (the two differ
-only in documents, run records and `signoff/pending`). Its record is
-`runs/r10_release.rst`, and `runs/signoff.csv` holds its figures.
+**Release 1.1 is the commit that records run R15**, which ran `make signoff`
+once on a clean checkout of commit `7dab66e` with an empty `build/`, and
+ended with every step passed. Its record is `runs/r15_release.rst`, and
+`runs/signoff.csv` holds the figures that it recorded.
 
-The design is **not signed off**. `signoff run` gives SIGNOFF FAIL at both
-levels in R10. Every open item stands in `signoff/pending` with its figure.
-Three faults that R10 found in the flow were fixed after it, in commits
-`924457a` and `df6180c`, and the figures of those commits come from run R11,
-a rerun of the changed stages in a working build (not a clean checkout):
-the bank then passes every sign-off check but the comparison with R10's
-recorded figures, and the top's worst setup slack goes from -1.367 ns to
--0.472 ns. Run R12, in a working build on commit `f79dcda`, met the top's
-setup and hold in every mode and corner (+0.102 ns, +0.029 ns) with the
-clock slew met. Run R13, in working builds (`runs/r13_clock_tree.rst`),
-fixed the last slew miss in the ECO stage (commit `3e55496`), measured the
-bank buses on their routed wires (all within 1.20 times their pins' half
-perimeter), passed the top's DRC in signoff 1.6d, and found two clock
-report misses on R12's top (top registers up to 3.062 ns against 3.0 ns;
-a sample store clocked 0.066 ns after a capture register). After commit
-`d2b409c`, which starts the top's side of the tree two delay stages
-earlier, the rebuilt top passed sign-off's timing groups (setup +0.042 ns,
-hold +0.026 ns), flat timing, the clock report and the layout checks.
-A release run on a clean checkout of the commits after `d2b409c` (R14)
-decides the rest.
+**Both levels are signed off in R15**: `signoff run` gives SIGNOFF PASS at
+`rch_bank` (28 checks) and at `rch_top` (31 checks, LVS, DRC and the level
+check included), and the project's scripts all pass: the scan shift through
+every chain, the four-state reset simulation of the RTL and of the final
+netlists, flat timing on extracted parasitics in three modes at both
+corners, the clock report, utilization, channel widths, VDDA current
+density and the routed bank bus lengths. `signoff/pending` is empty.
+`make handoff` on the same build found no problem in the views.
+
+Release 1.0 (run R10) was not signed off. The runs between them, R11 to
+R14, each record what they fixed: the bank's reset repair and minimum-area
+faults (R11), the top's timing at its causes (R12), the ECO's slew repair,
+the routed bank bus check, the top's DRC in signoff 1.6d and the clock
+tree's start (R13), and a first release attempt on a clean checkout, whose
+top missed setup by 0.151 ns and one memory load limit from the ECO
+stage's estimates, fixed by a second ECO round (R14).
 
 ## Targets and results
 
-Each row names its run (table in `runs/runs.rst`).
+Each row names its run (table in `runs/runs.rst`). Figures of R15 come from
+commit `7dab66e`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench on RTL (8 runs) | pass | pass | R10 |
-| Gate-level bench, bank's netlists | pass | 16 of 16 runs pass | R10 |
-| Line and branch coverage | 90% | 99.6% of lines, 97.9% of branches | R10 |
-| Mutants caught | 85%, 70% in control | 100%, 95% in control | R10 |
-| Dwell length (`bench_dwell_cycles`) | at most 24,000 cycles | 21,714 cycles in R10; 21,715 in R13, since the window load is registered (commit `6c566e3`) | R10, R13 |
+| Bench on RTL (8 runs) | pass | pass, at both levels' sign-off | R15 |
+| Gate-level bench, bank's netlists | pass | 16 of 16 runs pass | R15 |
+| Line and branch coverage | 90% | bank 99.6% of lines, 97.9% of branches; top 99.9%, 99.3% | R15 |
+| Mutants caught | 85%, 70% in control | bank 100%, 95% in control; top 96.7%, 100% in control | R15 |
+| Dwell length (`bench_dwell_cycles`) | at most 24,000 cycles | 21,715 cycles | R15 |
 | Lanes per bank | 48 to 80 | 48 | R01 |
-| Bank cells | 21,723 after synthesis at 48 lanes (first estimate 17,000) | 21,723 after synthesis, 24,588 placed | R10 |
-| Top cells | about 14,000 (estimate) | 16,895 after synthesis, banks as black boxes | R10 |
-| Bank outline | 1:1.5, long side north-south, 53% start | 754.08 x 1,115.10 um, 53% at the start, 61.1% at the end | R10 |
-| Die | at most 4.90 mm2 | 3,176.16 x 1,539.72 um, 4.890 mm2 | R10 |
-| Channels between macros | at most 40 um | 39.84 um between banks, 39.20 um beside the converter | R10 |
-| Nets across the neck over the converter | at most about half its tracks | 151 nets, 21% of 714 tracks (R12 trial: 145, 20%) | R10, R12 |
-| Bank buses at global route | within 1.3 times their pins' half perimeter, no overflow | no overflow; 5 of 211 nets of 50 um or more over 1.3 times, worst 1.49 (R12 trial: 16, short nets of 50 to 125 um) | R10, R12 |
-| Setup and hold, bank, every mode and corner | met | R10: recovery -0.057 ns in capture on 5 reset pins, hold +0.032 ns; R11: setup +0.132 ns, hold +0.019 ns; R12: setup +0.131 ns, hold +0.047 ns | R10, R11, R12 |
-| DRC and LVS, bank | clean | R10: LVS clean, 21,377 minimum-area faults from the ECO; R11 and R12: both clean | R10, R11, R12 |
-| Setup and hold, top, every mode and corner | met | R10: setup -1.367 ns, hold -0.041 ns; R11: setup -0.472 ns, hold -0.022 ns; R12: setup +0.102 ns, hold +0.029 ns (met) | R10, R11, R12 |
-| Top equivalence and RTL comparison | pass | pass | R10 |
-| Top electrical limits | met | R12: one memory address pin at 0.6071 ns of slew (limit 0.5952 ns); memory outputs buffered (75.97 fF in R10, 66.08 fF in R11) | R10, R11, R12 |
-| Flat timing on extracted parasitics | met | setup -0.622 ns (func, slow), hold -0.019 ns (fast) | R10 |
-| Converter interface in flat timing | met | `adc_data` setup +1.330 ns, hold +0.215 ns; `dac_data` setup +0.254 ns, hold -0.019 ns | R10 |
-| Broadcast latency from the SRAM read | at most 4 cycles, equal in all banks | 3 cycles in every bank | R10 |
-| Code epoch to the DAC pins | at most 6 cycles, fixed | 5 cycles on every path | R10 |
-| Insertion delay (slow) | 3.0 ns at top registers, 5.1 ns in banks | 2.556 to 2.915 ns, banks 2.368 to 2.793 ns | R10 |
-| Boundary skew (slow) | at most 0.5 ns | -0.409 to +0.080 ns | R10 |
-| Clock slew (typical) | at most 150 ps | 170.85 ps in R10; 72.96 ps in the R12 trial, with port skew 0.232 ns | R10, R12 |
-| Memories clocked before their capture registers | every memory | all ten | R10 |
-| DRC, top | clean | 103,500 minimum-area markers from the ECO (fixed in `924457a`), 3,072 off-grid pin points inside the kit's memories (a 'tool:' row), 1 Metal2 spacing | R10 |
-| Scan shift, every chain | pass | 4 bank chains of 567 to 568, 16 top chains of 727 to 729 flops, bank chain first | R10 |
-| Four-state reset, RTL and final netlists | no control unknown | pass | R10 |
-| Static IR drop | 1.0% per level | bank 0.038% | R10 |
-| VDDA and VSSA current density | technology LEF's DC limits | 0.864 mA/um against 16 mA/um on TopMetal2, by a bound | R10 |
+| Bank cells | 21,723 after synthesis at 48 lanes (first estimate 17,000) | 21,723 after synthesis, 24,580 placed | R15 |
+| Top cells | about 14,000 (estimate) | 16,920 after synthesis, banks as black boxes; 20,629 placed | R15 |
+| Bank outline | 1:1.5, long side north-south, 53% start | 754.08 x 1,115.10 um, 53% at the start, 61.0% at the end | R15 |
+| Die | at most 4.90 mm2 | 3,176.16 x 1,539.72 um, 4.890 mm2 | R15 |
+| Channels between macros | at most 40 um | 39.84 um between banks, 39.20 um beside the converter | R15 |
+| Nets across the neck over the converter | at most about half its tracks | 159 nets, 22% of 714 tracks | R15 |
+| Bank buses | within 1.3 times their pins' half perimeter, no overflow | no overflow; on the routed wires all 231 bank nets within 1.19 times; at global route, in the router's 7.2 um gcells, 18 of 211 nets of 50 um or more over 1.3 times | R15 |
+| Setup and hold, bank, every mode and corner | met | setup +0.081 ns, hold +0.053 ns | R15 |
+| DRC and LVS, bank | clean | clean | R15 |
+| Setup and hold, top, every mode and corner | met | setup +0.196 ns, hold +0.056 ns | R15 |
+| DRC, LVS and level check, top | clean | clean, the bank taken from its own passed sign-off | R15 |
+| Top equivalence and RTL comparison | pass | pass | R15 |
+| Electrical limits, both levels | met | met | R15 |
+| Flat timing on extracted parasitics | met | setup +0.514 ns (capture, slow), hold +0.064 ns (fast) | R15 |
+| Converter interface in flat timing | met | `adc_data` setup +1.219 ns, hold +0.071 ns; `dac_data` setup +0.541 ns, hold +0.074 ns | R15 |
+| Broadcast latency from the SRAM read | at most 4 cycles, equal in all banks | 3 cycles in every bank | R15 |
+| Code epoch to the DAC pins | at most 6 cycles, fixed | 5 cycles on every path | R15 |
+| Insertion delay (slow) | 3.0 ns at top registers, 5.1 ns in banks | top 2.522 to 2.905 ns, banks 2.430 to 3.020 ns | R15 |
+| Boundary skew (slow) | at most 0.5 ns | -0.297 to +0.209 ns | R15 |
+| Clock slew (typical) | at most 150 ps | bank 55.2 ps, top 74.4 ps; port skew 0.139 ns and 0.276 ns | R15 |
+| Memories clocked before their capture registers | every memory | all ten, by 0.100 to 0.611 ns | R15 |
+| Scan shift, every chain | pass | 4 bank chains of 567 to 568, 16 top chains of 727 to 729 flops, bank chain first | R15 |
+| Four-state reset, RTL and final netlists | no control unknown | pass, 97 of 97 controls | R15 |
+| Static IR drop | 1.0% per level | bank 0.038%, top 0.104% | R15 |
+| Power (sign-off's workload) | estimate | bank 9.77 mW, top 75.74 mW with the banks | R15 |
+| VDDA and VSSA current density | technology LEF's DC limits | 0.864 mA/um against 16 mA/um on TopMetal2, by a bound | R15 |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface description, the floorplan and
 budgets, the converter views, verification, the integration notes and the
-design review table with DR1 to DR18 and R1 to R3; the full RTL at 48 lanes,
-frozen at commit `c5552fc`; the reference model and its cases; the bench,
-which passes in sign-off with coverage and mutants; the constraints of the
-three modes at both levels; the flow of both levels to GDS in floorplan
-revision 2, with the ECO stage; the project's own scripts; `make signoff`,
-`make handoff` and CI.
+design review table with DR1 to DR18 and R1 to R3; the full RTL at 48 lanes;
+the reference model and its cases; the bench, which passes in sign-off with
+coverage and mutants; the constraints of the three modes at both levels;
+the flow of both levels to GDS in floorplan revision 2, with the ECO stage
+in two rounds; the project's own scripts; `make signoff`, `make handoff`
+and CI; sign-off of both levels in the release run R15.
 
-Floorplan revision 2 removed the misses of revision 1 that came from the
-floorplan (runs R09 and R10). The top routes with no overflow, the bank
-buses no longer detour through the banks' margins (the 935.6 fF of R07 is
-gone), the boundary skew is within 0.5 ns, the top's equivalence and RTL
-comparison pass with the scan chains running through the banks first and
-the window generator's registers keeping their names, the analog nets are
-routed and extracted, and every channel is at most 40 um.
+Open: nothing stands in `signoff/pending`. What is known and not closed:
 
-Open: `signoff/pending` is empty since commit `1b654d7`, ahead of the
-release run R14, because each of its rows waited only for a run in which
-the bank's sign-off passes (R13 passed every bank check, and on the top
-the electrical limits, flat timing and DRC, in working builds). Until R14
-ends, these stand:
-
-- The top's LVS, level, function, power and grid checks have not run on
-  the rebuilt top of commit `d2b409c`, nor the scan and reset simulations.
-- Release 1.0's figures (R10) are not signed off: both levels gave
-  SIGNOFF FAIL there.
-- The bank buses' global-route figure still counts 16 short nets over 1.3
-  times their pins' half perimeter, in the router's 7.2 um gcells; on the
-  routed wires all are within 1.20 times (`scripts/check_bank_buses.py`).
+- The global route's own count of bank nets over 1.3 times their pins'
+  half perimeter is in its 7.2 um gcells (18 of 211 in R15). The routed
+  wires, which `scripts/check_bank_buses.py` measures, are all within
+  1.19 times.
+- The ECO stage reports 0 rerouted nets in rounds that only resize cells
+  and add delay cells; the likely reason (the resizer takes the wires off
+  the nets it changes before the stage counts) was not traced in the code.
+  The routing, LVS and DRC checks pass on its results.
+- Flat timing's worst setup slack and the top's sign-off worst differ
+  (+0.514 and +0.196 ns) and were not compared path by path in R15.
+- Runs repeat exactly at the pinned thread counts; other counts were not
+  checked beyond one ECO trial at 6 threads in R14's record.
 
 ## Using the repository
 
@@ -130,7 +120,7 @@ its results kept apart.
 | `make bank-place`, `make top-place` | runs each level through placement in `build/flow` |
 | `make bank-final`, `make top-final` | runs each level through clock tree, routing, fill and GDS |
 | `make signoff` | rebuilds both levels to GDS and through the ECO stage, then runs `signoff run` at each level and the project's own scripts |
-| `make -f flow.mk bank-eco`, `top-eco` | the ECO stage on each routed level, written as the `eco` variant that sign-off reads |
+| `make -f flow.mk bank-eco`, `top-eco` | the ECO stage on each routed level in two rounds, written as the `eco` variant that sign-off reads |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF at three corners, netlist, DEF and the mode SDC of both levels, and the converter's views, checked and listed in `build/handoff/manifest.txt` |
 | `make reset-sim`, `make reset-sim-gate` | four-state reset simulation of the RTL, or of the final netlists |
 | `make scan-sim` | shifts patterns through every scan chain of both final netlists |
