@@ -55,24 +55,15 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
-# Read a nominal SPEF at each corner with sign-off's capacitance factor. The
-# kit's extraction rules are nominal only, and sign-off takes 1.12 and 0.88
-# times their capacitance at the slow and fast corners. Read as nominal at
-# both, the trial top of run R12 came out of this stage 0.23 ns better in
-# setup than sign-off found it, and hold misses at the fast corner went unseen.
+# Read a nominal SPEF at each corner with sign-off's capacitance factor.
+# Read as nominal at both corners, the trial top of run R12 came out of this
+# stage 0.23 ns better in setup than sign-off found it, and hold misses at
+# the fast corner went unseen.
+source flow/corner_spef.tcl
 proc read_corner_spefs {spef} {
-    set stream [open $spef]
-    set text [read $stream]
-    close $stream
     foreach corner $::env(CORNERS) {
-        set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" scaled]} {
-            error "eco: no '*C_UNIT 1 PF' line in $spef"
-        }
         set corner_spef [file rootname $spef]_$corner.spef
-        set stream [open $corner_spef w]
-        puts -nonewline $stream $scaled
-        close $stream
+        write_corner_spef $spef $corner $corner_spef
         read_spef -corner $corner $corner_spef
     }
 }
@@ -98,6 +89,17 @@ proc free_index {block prefix index} {
 
 proc signal_nets {block} {
     return [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
+}
+
+# Count the signal nets with two pins or more that have no wire
+proc unwired_nets {block} {
+    set count 0
+    foreach net [signal_nets $block] {
+        if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr count
+        }
+    }
+    return $count
 }
 
 # Write the figures before, after the repair (estimated) and after routing
@@ -138,7 +140,7 @@ foreach corner $::env(CORNERS) {
 }
 read_db $base_odb
 set block [ord::get_db_block]
-progress "read $base_odb"
+progress "read $base_odb, [unwired_nets $block] signal nets without wires"
 
 set ::clock_tree_built 1
 read_sdc $::env(RCH_SDC)
@@ -179,7 +181,7 @@ proc copy_through {reason} {
     file copy -force $base_odb $::env(RESULTS_DIR)/6_1_fill.odb
     write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
     write_summary $before $before $before [dict create "added cells" 0 "resized cells" 0 "removed cells" 0 \
-        "hold delay cells" 0 "rerouted nets" 0 "routing violations" 0]
+        "hold delay cells" 0 "changed nets" 0 "rerouted nets" 0 "routing violations" 0]
     exit
 }
 set misses [dict filter $before script {name value} {
@@ -388,20 +390,27 @@ foreach inst $unchanged {
 }
 progress "legalized with [llength $unchanged] cells locked"
 
-# Destroy the wires of every net whose pins changed or moved
-set rerouted 0
+# Destroy the wires of every net whose pins changed or moved, and count
+# the nets left for the router whoever took their wires off. Counting only
+# the wires destroyed here gave 0 in rounds that resize cells and add delay
+# cells, since the repair itself leaves the nets it changes without wires.
+set changed 0
+set destroyed 0
+progress "after the repair, [unwired_nets $block] signal nets without wires"
 foreach net [signal_nets $block] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
         continue
     }
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    incr changed
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
-        incr rerouted
+        incr destroyed
     }
 }
-progress "wires of $rerouted nets destroyed"
+set rerouted [unwired_nets $block]
+progress "$changed nets changed, wires of $destroyed destroyed here, $rerouted nets to route"
 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
@@ -452,4 +461,4 @@ write_spef $::env(OBJECTS_DIR)/eco_route.spef
 read_corner_spefs $::env(OBJECTS_DIR)/eco_route.spef
 set after [violations after]
 write_summary $before $repaired $after [dict create "added cells" $added "resized cells" $resized "removed cells" $removed \
-    "hold delay cells" $delay_cells "rerouted nets" $rerouted "routing violations" $drc_count]
+    "hold delay cells" $delay_cells "changed nets" $changed "rerouted nets" $rerouted "routing violations" $drc_count]

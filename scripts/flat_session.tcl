@@ -74,6 +74,29 @@ foreach file $inputs {
     }
 }
 
+# Write both levels' parasitics at the corner's capacitance, as sign-off reads them
+if {!$no_spef} {
+    source flow/corner_spef.tcl
+    file mkdir $report_dir/parasitics
+    foreach level {bank top} {
+        set nominal [set ${level}_spef]
+        set ${level}_spef $report_dir/parasitics/rch_${level}_$corner.spef
+        if {[catch {write_corner_spef $nominal $corner [set ${level}_spef]} message]} {
+            give_up $message
+        }
+        note "$level corner parasitics: [set ${level}_spef], capacitance times [dict get $::corner_cap_factor $corner]"
+    }
+}
+
+# Fingerprint what the session reads
+set fingerprinted [list "bank netlist" $bank_netlist "top netlist" $top_netlist]
+if {!$no_spef} {
+    lappend fingerprinted "bank parasitics" $bank_spef "top parasitics" $top_spef
+}
+foreach {role file} $fingerprinted {
+    note "sha256: [lindex [exec sha256sum $file] 0] $role"
+}
+
 # Read the corner's timing views
 set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib

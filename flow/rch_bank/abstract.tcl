@@ -18,11 +18,16 @@ if {$stage eq "6_final"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
 
-    # Read the extracted wiring back, since extraction alone leaves the
-    # timer's nets unannotated
-    set spef_file $::env(OBJECTS_DIR)/rch_bank_abstract_$corner.spef
+    # Read the extracted wiring back at the corner's capacitance, since
+    # extraction alone leaves the timer's nets unannotated. Views written on
+    # nominal wires at every corner gave the top a fast-corner clock-to-output
+    # up to 0.056 ns later, and slow-corner setup times up to 0.18 ns shorter,
+    # than the bank has at sign-off.
+    source flow/corner_spef.tcl
+    set spef_file $::env(OBJECTS_DIR)/rch_bank_abstract.spef
     write_spef $spef_file
-    read_spef $spef_file
+    write_corner_spef $spef_file $corner $::env(OBJECTS_DIR)/rch_bank_abstract_$corner.spef
+    read_spef $::env(OBJECTS_DIR)/rch_bank_abstract_$corner.spef
 } else {
     read_sdc $::env(RCH_SDC)
     estimate_parasitics -placement

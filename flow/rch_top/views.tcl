@@ -11,17 +11,13 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# Extract the routed wiring with the kit's rules, which hold one process
-# corner, so every corner's session extracts the same parasitics
-puts "extracting $design at $corner with [file tail $::env(RCX_RULES)]"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-
-# Write the parasitics, and read them back, since extraction alone leaves
-# the timer's nets unannotated
+# Take the parasitics of the final report, with the corner's capacitance
+# factor as sign-off applies it. The flat timing sessions write their corner
+# parasitics from the same file, so the two agree byte for byte.
+source flow/corner_spef.tcl
 set spef_file [expr {"spef" in $views ? "$::env(RESULTS_DIR)/${design}_$corner.spef" : "$::env(OBJECTS_DIR)/${design}_views_$corner.spef"}]
-puts "writing [file tail $spef_file]"
-write_spef $spef_file
+puts "writing [file tail $spef_file] from 6_final.spef at the $corner corner's capacitance"
+write_corner_spef $::env(RESULTS_DIR)/6_final.spef $corner $spef_file
 read_spef $spef_file
 
 # Time the block on its built tree

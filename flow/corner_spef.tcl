@@ -1,0 +1,20 @@
+# Corner parasitics
+
+# Capacitance factor of each corner. The kit's extraction rules are nominal
+# only, and sign-off scales their capacitance by 1.12 at the slow corner and
+# by 0.88 at the fast one.
+set ::corner_cap_factor {slow 1.12 typ 1 fast 0.88}
+
+# Write a nominal SPEF again with the corner's capacitance unit
+proc write_corner_spef {nominal corner corner_spef} {
+    set stream [open $nominal]
+    set text [read $stream]
+    close $stream
+    set factor [dict get $::corner_cap_factor $corner]
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" scaled]} {
+        error "no '*C_UNIT 1 PF' line in $nominal"
+    }
+    set stream [open $corner_spef w]
+    puts -nonewline $stream $scaled
+    close $stream
+}
