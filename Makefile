@@ -19,7 +19,8 @@ help:
 	@echo "make reset-sim    four-state reset simulation of the RTL in Icarus"
 	@echo "make layout-checks utilization, channel widths, VDDA current density and routed bank bus lengths"
 	@echo "make scan-sim     shift patterns through every scan chain of both final netlists"
-	@echo "make signoff      both levels from the sources to GDS, then every sign-off check and script"
+	@echo "make signoff      both levels from the sources to GDS, then every sign-off check and script,"
+	@echo "                  with the figures compared to runs/signoff.csv (RECORD=1 writes them there)"
 	@echo "make handoff      views of both levels and the converter, checked, with a manifest, in build/handoff"
 	@echo "make handoff-bad  the hand-off check on a copy with one view removed, which must fail"
 
@@ -72,10 +73,12 @@ scan-sim-bad:
 # Full sign-off: both levels from the sources to GDS and through the ECO
 # stage, the sign-off command at each level, and the project's own scripts.
 # Each step runs even when an earlier one fails, and the target fails if any
-# did.
+# did. Sign-off compares the main figures with runs/signoff.csv; RECORD=1
+# writes them there instead, for a run that moves them on purpose.
 .PHONY: signoff
 SIGNOFF_JOBS ?= 8
-SIGNOFF_ARGS = -D flow=$(FLOW_WORK) -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) --record
+RECORD ?= 0
+SIGNOFF_ARGS = -D flow=$(FLOW_WORK) -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record)
 signoff:
 	$(MAKE) -f flow.mk top-eco
 	$(MAKE) -f flow.mk conv-views-built
