@@ -127,19 +127,18 @@ bank-report:
 top-report:
 	$(TOP_FLOW) run RUN_SCRIPT=flow/report_placed.tcl RUN_LOG_NAME_STEM=placed_summary
 
-# Layout pictures of the routed levels (IMAGE_STAGE=3_place for the placed ones)
-IMAGE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-             $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-             $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
-             views/rch_conv.lef $(BANK_RESULTS)/rch_bank.lef
-
+# Layout pictures of the databases that sign-off reads; the final ones are
+# copied into runs/ (IMAGE_STAGE=3_place for the placed ones)
+IMAGE_VARIANT ?= $(SIGNOFF_VARIANT)
 IMAGE_STAGE ?= 6_final
+IMAGE_DIR ?= $(FLOW_WORK)/images
 bank-image top-image: %-image:
-	mkdir -p $(FLOW_WORK)/images
-	IMAGE_ODB=$(FLOW_WORK)/results/ihp-sg13g2/rch_$*/$(FLOW_VARIANT)/$(IMAGE_STAGE).odb IMAGE_DEF=$(FLOW_WORK)/images/rch_$*.def \
-	  openroad -no_init -exit flow/write_def.tcl
-	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(FLOW_WORK)/images/rch_$*.def IMAGE_PNG=$(FLOW_WORK)/images/rch_$*.png \
+	mkdir -p $(IMAGE_DIR)
+	IMAGE_ODB=$(FLOW_WORK)/results/ihp-sg13g2/rch_$*/$(IMAGE_VARIANT)/$(IMAGE_STAGE).odb IMAGE_CELLS=$(IMAGE_DIR)/rch_$*.cells \
+	  openroad -no_init -exit flow/layout_image.tcl
+	IMAGE_CELLS=$(IMAGE_DIR)/rch_$*.cells IMAGE_PNG=$(IMAGE_DIR)/rch_$*.png \
 	  klayout -zz -r flow/layout_image.py
+	$(if $(filter 6_final,$(IMAGE_STAGE)),cp $(IMAGE_DIR)/rch_$*.png runs/rch_$*_routed.png)
 
 # Utilization, channel widths, VDDA current density and routed bank bus
 # lengths on the final databases

@@ -1,32 +1,237 @@
-# Layout picture of a placed level
+# Layout picture of a routed level
 
+import math
 import os
+import re
+import sys
+
 import pya
 
-# Read the placed DEF with the technology, cell and macro abstracts
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = os.environ["IMAGE_LEFS"].split()
-config.read_lef_with_def = False
-layout = pya.Layout()
-layout.read(os.environ["IMAGE_DEF"], options)
-print("read", os.environ["IMAGE_DEF"], "with", len(config.lef_files), "LEF files")
+# Group the cells of each level by hierarchical instance name, first match
+# wins. A unit's colour includes the buffers that repair placed inside it.
+CLOCK_TREE = ("clock tree", "clkbuf*, delaybuf*", "#5a5a5a", r"^(clkbuf|clkload|delaybuf)")
+REPAIR = ("buffers, ties, antenna cells", "outside the units", "#b4b4b4",
+          r"^(ANTENNA_|fanout|wire|input|output|hold|eco_hold|max_cap|max_length|load_slew|split|rebuffer|scan_in_buffer|scan_out_buffer)")
+GROUPS = {
+    "rch_top": [
+        CLOCK_TREE,
+        ("front end", "u_frontend", "#1f77b4", r"^u_frontend/"),
+        ("code generator", "u_codegen", "#ff7f0e", r"^u_codegen/"),
+        ("tracking unit", "u_tracking", "#2ca02c", r"^u_tracking/"),
+        ("downlink regenerator", "u_regen", "#d62728", r"^u_regen/"),
+        ("packet unit", "u_packet", "#9467bd", r"^u_packet/"),
+        ("bank-facing registers", "bank_*_q, u_bank_reset*, ties", "#e6ab02", r"^(bank_|u_bank)"),
+        REPAIR,
+        ("reset synchronizer", "u_reset_sync", "#e377c2", r"^u_reset_sync/"),
+    ],
+    "rch_bank": [
+        CLOCK_TREE,
+        ("lanes", "u_lanes", "#2ca02c", r"^u_lanes/"),
+        ("replica taps", "u_taps", "#ff7f0e", r"^u_taps/"),
+        ("dump and energy accumulate", "u_dump", "#1f77b4", r"^u_dump/"),
+        ("best-four report", "u_best", "#d62728", r"^u_best/"),
+        ("SRAM-side logic", "u_energy, u_replica", "#9467bd", r"^(u_energy|u_replica)/"),
+        REPAIR,
+        ("port registers and control", "u_reset, u_gate_*", "#e6ab02",
+         r"^[^/]*$|^(u_reset|u_gate_\w+)/"),
+    ],
+}
 
-# Draw the cells' rails and pins, the macros and the TopMetal1 grid
+# Name the macro kinds of each level and the count expected of each
+MACROS = {
+    "rch_top": [
+        (r"^u_bank\d$", "search bank", 4),
+        (r"^u_frontend/u_store\d/", "sample store", 2),
+        (r"^u_conv$", "converter", 1),
+    ],
+    "rch_bank": [
+        (r"^u_energy/", "energy store", 1),
+        (r"^u_replica/", "replica store", 1),
+    ],
+}
+
+# Size the picture in pixels
+MACRO_FILL = "#ececec"
+WIDTH = int(os.environ.get("IMAGE_WIDTH", "900"))
+MARGIN = 12
+TITLE_BAND = 46
+SCALE_BAND = 32
+TEXT_ROW = 15
+LEGEND_ROW = 36
+LEGEND_COLUMN = 330
+
+
+def fail(message):
+    print("layout_image: ERROR:", message)
+    sys.exit(1)
+
+
+# Read the cell list
+level = None
+source = None
+die = None
+macros = []
+cells = []
+with open(os.environ["IMAGE_CELLS"]) as listing:
+    for line in listing:
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "level":
+            level, source = fields[1], fields[2]
+        elif fields[0] == "die":
+            die = pya.DBox(*[float(value) for value in fields[1:5]])
+        elif fields[0] == "cell" and len(fields) == 8:
+            box = pya.DBox(*[float(value) for value in fields[4:8]])
+            if fields[3] == "BLOCK":
+                macros.append((fields[1], fields[2], box))
+            else:
+                cells.append((fields[1], box))
+        else:
+            fail("unparsed line: " + line.strip())
+if level not in GROUPS or die is None:
+    fail("no level or outline in %s (level %s)" % (os.environ["IMAGE_CELLS"], level))
+print("layout_image: read %d cells and %d macros of %s" % (len(cells), len(macros), level))
+
+# Sort the standard cells into groups
+groups = GROUPS[level]
+patterns = [re.compile(pattern) for _, _, _, pattern in groups]
+members = [[] for _ in groups]
+for name, box in cells:
+    for index, pattern in enumerate(patterns):
+        if pattern.search(name):
+            members[index].append(box)
+            break
+    else:
+        fail("cell %s matches no group" % name)
+
+# Require cells in every unit; a placed level has no clock tree yet
+for group, boxes in zip(groups, members):
+    print("layout_image: %6d cells  %s" % (len(boxes), group[0]))
+    if not boxes and group not in (CLOCK_TREE, REPAIR):
+        fail("no cells in group '%s'; the hierarchy names may have changed" % group[0])
+
+# Name the macros and check that every expected one is there
+labels = []
+for pattern, kind, expected in MACROS[level]:
+    found = [macro for macro in macros if re.search(pattern, macro[0])]
+    if len(found) != expected:
+        fail("%d macros of kind '%s', expected %d" % (len(found), kind, expected))
+    for name, master, box in found:
+        size = re.search(r"_(\d+x\d+)_", master)
+        labels.append((re.sub(r"/u_macro$", "", name).split("/")[-1], kind,
+                       "SRAM " + size.group(1) if size else master, box))
+if len(labels) != len(macros):
+    fail("%d macros have no kind" % (len(macros) - len(labels)))
+
+# Size the canvas: legend below a wide outline, beside a tall one
+entries = [(label, "%s, %s cells" % (detail, format(len(boxes), ",")), colour)
+           for (label, detail, colour, _), boxes in zip(groups, members)]
+legend_beside = die.width() / die.height() < 1.3
+if legend_beside:
+    scale = die.width() / (WIDTH - 2 * MARGIN - LEGEND_COLUMN - 16)
+    below = SCALE_BAND + MARGIN
+else:
+    scale = die.width() / (WIDTH - 2 * MARGIN)
+    legend_rows = math.ceil((len(entries) + 1) / 2)
+    below = SCALE_BAND + legend_rows * LEGEND_ROW + MARGIN
+canvas = pya.DBox(die.left - MARGIN * scale, die.bottom - below * scale,
+                  die.right + (MARGIN + (LEGEND_COLUMN + 16 if legend_beside else 0)) * scale,
+                  die.top + TITLE_BAND * scale)
+height = int(round(canvas.height() / scale))
+
+# Set up the view: the last layer of the list is painted on top
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell(level)
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("text-color", "#000000")
+view.set_config("text-font", "0")
+view.set_config("default-font-size", "1")
 view.show_layout(layout, False)
-view.set_config("text-visible", "false")
-view.set_config("ghost-cells-visible", "false")
+
+
+def add_layer(number, name, fill, frame, width, solid=True):
+    index = layout.layer(number, 0, name)
+    properties = pya.LayerPropertiesNode()
+    properties.source = "%d/0" % number
+    properties.name = name
+    properties.fill_color = int(fill.lstrip("#"), 16) if fill else 0
+    properties.frame_color = int(frame.lstrip("#"), 16)
+    properties.dither_pattern = 0 if solid else 1
+    properties.width = width
+    view.insert_layer(view.end_layers(), properties)
+    return index
+
+
+group_layers = [add_layer(10 + index, label, colour, colour, 1)
+                for index, (label, _, colour, _) in enumerate(groups)]
+die_layer = add_layer(1, "outline", None, "#404040", 1, solid=False)
+macro_layer = add_layer(2, "macro", MACRO_FILL, MACRO_FILL, 0)
+macro_frame = add_layer(3, "macro outline", None, "#000000", 2, solid=False)
+text_layer = add_layer(4, "text", "#000000", "#000000", 0)
+
+
+def write(string, x, y, centred=False):
+    text = pya.DText(string, x, y)
+    text.halign = pya.HAlign.HAlignCenter if centred else pya.HAlign.HAlignLeft
+    text.valign = pya.VAlign.VAlignCenter
+    top.shapes(text_layer).insert(text)
+
+
+# Draw the standard cells and the outline
+for layer, boxes in zip(group_layers, members):
+    shapes = top.shapes(layer)
+    for box in boxes:
+        shapes.insert(box)
+top.shapes(die_layer).insert(die)
+
+# Draw the macros, each named with its instance, kind and master
+for name, kind, master, box in labels:
+    top.shapes(macro_layer).insert(box)
+    top.shapes(macro_frame).insert(box)
+    centre = box.center()
+    for row, line in enumerate((name, kind, master)):
+        write(line, centre.x, centre.y + (1 - row) * TEXT_ROW * scale, centred=True)
+
+# Write the title
+variant = os.path.basename(os.path.dirname(source))
+stage = os.path.splitext(os.path.basename(source))[0]
+write("%s, %s variant, stage %s: cells shaded by unit" % (level, variant, stage),
+      die.left, die.top + 30 * scale)
+write("Generated by flow/layout_image.py from %s; no fill, no power grid"
+      % "/".join(source.split("/")[-3:]), die.left, die.top + 13 * scale)
+
+# Draw the scale bar under the outline
+span = die.width() / 5
+length = max(step for step in (10, 20, 50, 100, 200, 500, 1000, 2000) if step <= span)
+bar_y = die.bottom - 18 * scale
+top.shapes(text_layer).insert(pya.DBox(die.left, bar_y - 2 * scale, die.left + length, bar_y + 2 * scale))
+for end in (die.left, die.left + length):
+    top.shapes(text_layer).insert(pya.DBox(end - scale, bar_y - 6 * scale, end + scale, bar_y + 6 * scale))
+write("%d um" % length, die.left + length + 8 * scale, bar_y)
+
+# Write the legend with each group's cell count
+entries.append(("macro, outlined and named", "%d macros" % len(labels), None))
+for index, (label, detail, colour) in enumerate(entries):
+    if legend_beside:
+        x = die.right + 16 * scale
+        y = die.top - (index * LEGEND_ROW + 8) * scale
+    else:
+        x = die.left + (index % 2) * (canvas.width() / 2 - MARGIN * scale)
+        y = die.bottom - (SCALE_BAND + index // 2 * LEGEND_ROW + 8) * scale
+    swatch = pya.DBox(x, y - (TEXT_ROW + 6) * scale, x + 14 * scale, y + 6 * scale)
+    if colour:
+        top.shapes(group_layers[index]).insert(swatch)
+    else:
+        top.shapes(macro_layer).insert(swatch)
+        top.shapes(macro_frame).insert(swatch)
+    write(label, x + 20 * scale, y)
+    write(detail, x + 20 * scale, y - TEXT_ROW * scale)
+
+# Save the picture
 view.max_hier()
-view.add_missing_layers()
-shown = os.environ.get("IMAGE_LAYERS", "Metal1 Metal5.BLK TopMetal1 PLACEMENT_BLK").split()
-for layer in view.each_layer():
-    layer.visible = layout.get_info(layer.layer_index()).name in shown
-view.zoom_fit()
-width = int(os.environ.get("IMAGE_WIDTH", "900"))
-box = layout.top_cell().dbbox()
-height = int(width * box.height() / box.width())
-view.save_image(os.environ["IMAGE_PNG"], width, height)
-print("wrote", os.environ["IMAGE_PNG"], width, "x", height)
+view.save_image_with_options(os.environ["IMAGE_PNG"], WIDTH, height, 0, 2, 0, canvas, False)
+print("layout_image: wrote %s, %d x %d pixels, %.2f um a pixel, %d bytes"
+      % (os.environ["IMAGE_PNG"], WIDTH, height, scale, os.path.getsize(os.environ["IMAGE_PNG"])))

@@ -1,4 +1,0 @@
-# Placed database to DEF
-
-read_db $::env(IMAGE_ODB)
-write_def $::env(IMAGE_DEF)
