@@ -14,7 +14,12 @@ proc write_corner_spef {nominal corner corner_spef} {
     if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" scaled]} {
         error "no '*C_UNIT 1 PF' line in $nominal"
     }
-    set stream [open $corner_spef w]
+
+    # Write beside the target and rename, since sessions side by side may
+    # read the same corner file
+    set partial $corner_spef.[pid]
+    set stream [open $partial w]
     puts -nonewline $stream $scaled
     close $stream
+    file rename -force $partial $corner_spef
 }

@@ -2,6 +2,7 @@
 
 import argparse
 import csv
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -18,12 +19,46 @@ GROUPS = {("bcast_", "in"): "``bcast_*``",
           ("scan", "in"): "``scan_in``, ``scan_en``, ``test_mode``",
           ("scan", "out"): "``scan_out``"}
 
+# A port of each group, to find the group's budget in the bank's constraints
+SAMPLE_PORTS = {("bcast_", "in"): "bcast_first", ("rep_", "in"): "rep_wr_addr[0]", ("ctl_", "in"): "ctl_dwell_first",
+                ("res_", "in"): "res_sel[0]", ("res_", "out"): "res_data[0]", ("rst_n", "in"): "rst_n",
+                ("scan", "in"): "scan_in[0]", ("scan", "out"): "scan_out[0]"}
+DELAY_LINE = re.compile(r"^set_(input|output)_delay .*-(max|min) (-?[0-9.]+) \[get_ports \{?([^]}]*)\}?\]")
+
 SESSION_LINES = re.compile(
     r"^(port reference:|setup +worst|hold +worst|setup +path|hold +path|top port (pkt_out|tlm) |FAIL |PASS |NO PASS )")
 LATENCY_LINES = re.compile(r"^(\S+ +-> u_bank\d .*register stages|u_nco .*|broadcast:.*|code epoch:.*)$")
 CLOCK_LINES = re.compile(
     r"^(top +\d+ registers|u_bank\d +\d+ registers|u_bank\d +clock pin|u_bank\d +(into|out of) +\d+ top registers"
     r"|ADC capture|DAC launch|FAIL |PASS |NO PASS )")
+
+
+# Read the bank's port budgets of a mode from its constraints, the last setting of a port winning
+def read_budgets(root, mode):
+    budgets = {}
+
+    def read(path):
+        if not path.is_file():
+            raise FileNotFoundError(f"{path} is missing")
+        for line in path.read_text().splitlines():
+            included = re.match(r"^source (constraints/\S+)$", line)
+            if included:
+                read(root / included.group(1))
+                continue
+            found = DELAY_LINE.match(line)
+            if not found:
+                continue
+            kind, bound, value, patterns = found.groups()
+            direction = "in" if kind == "input" else "out"
+            for key, port in SAMPLE_PORTS.items():
+                if key[1] == direction and any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns.split()):
+                    budgets.setdefault(key, {})[bound] = float(value)
+
+    read(root / f"constraints/rch_bank_{mode}.sdc")
+    missing = [key for key in SAMPLE_PORTS if set(budgets.get(key, {})) != {"min", "max"}]
+    if missing:
+        raise ValueError(f"constraints/rch_bank_{mode}.sdc gives no minimum and maximum for {missing}")
+    return budgets
 
 
 def read_notes(path):
@@ -43,6 +78,25 @@ def verdict(lines, kind):
     for line in reversed(lines):
         if re.match(rf"^(PASS|NO PASS|FAIL) {kind}|^FAIL cannot run", line):
             return line
+    return None
+
+
+# Copy a section of a report up to its last path's slack line
+def section(lines, title, paths):
+    marker = f"=== {title}"
+    if marker not in lines:
+        return None
+    copied = []
+    found = 0
+    for line in lines[lines.index(marker) + 1:]:
+        if line.startswith("=== "):
+            break
+        if copied or line.strip():
+            copied.append(line.rstrip())
+        if re.search(r"slack \((MET|VIOLATED)\)", line):
+            found += 1
+            if found == paths:
+                return copied
     return None
 
 
@@ -136,7 +190,20 @@ def main():
             picked = [line for line in lines if SESSION_LINES.match(line)]
             if verdict(lines, "flat timing") is None:
                 picked.append("no verdict: the session did not finish")
+                out += code_block(picked)
+                continue
             out += code_block(picked)
+
+            # Copy the worst paths, and the converter paths of the functional mode
+            titles = [("Worst setup path", 1), ("Worst hold path", 1)]
+            if mode == "func":
+                titles += [("Converter adc_data paths", 2), ("Converter dac_data paths", 2)]
+            for title, paths in titles:
+                copied = section(lines, title, paths)
+                if copied is None:
+                    print(f"flat-excerpts: FAIL the {mode} {corner} report has no complete section '{title}'")
+                    return 1
+                out += [f"{title}, {mode}, {corner} corner:", ""] + code_block(copied)
 
     # Show the latency counts once if every session agrees
     out += ["Latencies", "---------", ""]
@@ -213,8 +280,50 @@ def main():
         rule, "  ".join(text.ljust(width) for text, width in zip(columns, widths)).rstrip(), rule]
     table += ["  ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip() for line in body]
     table.append(rule)
+
+    # Set each group's budget beside the time its paths spend outside the bank
+    root = Path(__file__).resolve().parent.parent
+    columns = ["Ports", "Mode", "Budget min.", "Budget max.", "Outside, max. slow", "Outside, max. fast",
+               "Outside, min. slow", "Outside, min. fast"]
+    body = []
+    overspent = []
+    for mode in MODES:
+        try:
+            budgets = read_budgets(root, mode)
+        except (OSError, ValueError) as error:
+            print(f"flat-excerpts: FAIL {error}")
+            return 1
+        for key, label in GROUPS.items():
+            low, high = budgets[key]["min"], budgets[key]["max"]
+            cells = [label, mode, f"{low:.1f}", f"{high:.1f}"]
+            for column, corner, pick in (("outside_max_ns", "slow", max), ("outside_max_ns", "fast", max),
+                                         ("outside_min_ns", "slow", min), ("outside_min_ns", "fast", min)):
+                if (mode, corner) not in tabled:
+                    cells.append("not run")
+                    continue
+                chosen = [r for r in rows if (r["mode"], r["corner"], r["group"], r["direction"]) == (mode, corner) + key]
+                found = extreme(chosen, column, pick) if chosen else None
+                cells.append(cell(found))
+                if found is not None and (float(found[0]) > high if pick is max else float(found[0]) < low):
+                    overspent.append(f"{label} {mode} {corner}: {found[0]} ns outside {low:.1f} to {high:.1f} ns")
+            body.append(cells)
+    widths = [max(len(line[i]) for line in [columns] + body) for i in range(len(columns))]
+    rule = "  ".join("=" * width for width in widths)
+    table += ["", "Budgets and the time outside the bank", "-------------------------------------", "",
+              "Each budget is the bank's, from its constraints, in ns from the bank's mean clock arrival. Outside is the",
+              "time that flat timing finds the top's side of the worst bank's paths to take, counted the same way: for",
+              "an input, the arrival at the first cell inside the bank; for an output, what the top's path from the",
+              "bank's output driver leaves of the period (maximum) or of the hold window (minimum). The wire inside",
+              "the bank between its pin and that cell counts as outside. A maximum must stay at or under the budget's",
+              "maximum, and a minimum at or over its minimum.", "",
+              rule, "  ".join(text.ljust(width) for text, width in zip(columns, widths)).rstrip(), rule]
+    table += ["  ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip() for line in body]
+    table += [rule, ""]
+    table.append(f"{len(overspent)} figures lie outside their budget" + (": " + "; ".join(overspent) if overspent else "."))
     table_path.write_text("\n".join(table) + "\n")
-    print(f"flat-excerpts: wrote {table_path}")
+    print(f"flat-excerpts: wrote {table_path}, {len(overspent)} figures outside their budget")
+    for line in overspent:
+        print(f"flat-excerpts: outside its budget: {line}")
     return 0
 
 

@@ -63,6 +63,30 @@ case $check in
                 esac
             done
         done
+
+        # Time the worst paths of the top, with the banks as cells, and the same paths flat
+        for case in "func slow max" "capture slow max" "func fast min" "capture fast min"; do
+            read -r mode corner side <<< "$case"
+            for view in hier flat; do
+                count=$((count + 1))
+                log=$FLAT_REPORT_DIR/compare_${view}_${side}_${mode}_$corner.log
+                echo "flat-timing: scripts/compare_timing.tcl, $view, $side, mode $mode, corner $corner, log $log"
+                if COMPARE_VIEW=$view COMPARE_SIDE=$side FLAT_MODE=$mode FLAT_CORNER=$corner \
+                    sta -no_init -exit scripts/compare_timing.tcl > "$log" 2>&1 && grep -q '^PASS compare' "$log"; then
+                    grep -E '^(paths:|PASS)' "$log" | sed 's/^/    /'
+                else
+                    echo "    FAIL: the session did not finish, last lines of $log:"
+                    tail -n 5 "$log" | sed 's/^/        /'
+                    failed=$((failed + 1))
+                fi
+            done
+        done
+        count=$((count + 1))
+        if ! "${PYTHON_EXE:-python3}" scripts/compare_timing.py "$FLAT_REPORT_DIR" --output "$FLAT_REPORT_DIR/compare.rst" \
+            > "$FLAT_REPORT_DIR/compare.log" 2>&1; then
+            failed=$((failed + 1))
+        fi
+        grep -E '^compare-timing: (FAIL|PASS|Flat|The lower)' "$FLAT_REPORT_DIR/compare.log" | sed 's/^/    /'
         ;;
     clock)
         for corner in slow fast; do
@@ -105,6 +129,19 @@ case $check in
             echo "    failed as it must"
         else
             echo "    NOT SEEN: exit status $status, no line 'run on other inputs' in $mixed.log"
+            failed=$((failed + 1))
+        fi
+
+        # Ask the converter pins for more slack than they have, which the comparison must refuse
+        count=$((count + 1))
+        echo "flat-timing: bad input 'converter_min' (1.0 ns asked of the converter pins), must fail with 'under 1.0000 ns'"
+        "${PYTHON_EXE:-python3}" scripts/compare_timing.py "$FLAT_REPORT_DIR" --converter-min 1.0 > "$FLAT_REPORT_DIR/bad_compare.log" 2>&1
+        status=$?
+        if [ "$status" -eq 1 ] && grep -q 'under 1.0000 ns' "$FLAT_REPORT_DIR/bad_compare.log"; then
+            grep 'under 1.0000 ns' "$FLAT_REPORT_DIR/bad_compare.log" | sed 's/^/    /'
+            echo "    failed as it must"
+        else
+            echo "    NOT SEEN: exit status $status, no line 'under 1.0000 ns' in $FLAT_REPORT_DIR/bad_compare.log"
             failed=$((failed + 1))
         fi
         ;;

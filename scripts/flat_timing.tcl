@@ -22,6 +22,13 @@ proc describe {path} {
         [name_of [get_property $path startpoint]] [name_of [get_property $path endpoint]]]
 }
 
+# Start a section of the report that the excerpts copy
+proc section {title} {
+    set channel [open $::report a]
+    puts $channel "\n=== $title"
+    close $channel
+}
+
 # Summarize setup and hold over the whole design
 set worst_count [setting FLAT_WORST_COUNT 5]
 note ""
@@ -44,6 +51,8 @@ foreach {side check} {max setup min hold} {
     }
     report_checks -path_delay $side -group_path_count 20 -format end >> $report
     report_checks -path_delay $side -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 >> $report
+    section "Worst $check path"
+    report_checks -path_delay $side -sort_by_slack -format full -digits 3 >> $report
 }
 
 # Time the top's own ports, whose budgets count from the top's mean clock arrival
@@ -88,6 +97,50 @@ proc outside_delay {path bank direction} {
     return [expr {[lindex $times end] - [lindex $times [lindex $inside end]]}]
 }
 
+# Give the time that a path spends outside the bank, counted as its port budget is, from the
+# bank's mean clock arrival: the arrival at the first cell inside for an input; for an output,
+# what the top's side leaves of the period (setup) or of the hold window (hold), counted from
+# the bank's output driver. The wire inside the bank from its pin to that cell counts as outside.
+proc outside_time {path bank direction side bank_mean} {
+    set names {}
+    set times {}
+    foreach point [get_property $path points] {
+        lappend names [name_of [get_property $point pin]]
+        lappend times [get_property $point arrival]
+    }
+    set inside [lsearch -all -glob $names $bank/*]
+    if {![llength $inside]} {
+        return ""
+    }
+    if {$direction eq "into"} {
+        return [expr {[lindex $times [lindex $inside 0]] - $bank_mean}]
+    }
+    set after [expr {[lindex $times end] - [lindex $times [lindex $inside end]]}]
+    if {$side eq "max"} {
+        set required [expr {[lindex $times end] + [get_property $path slack]}]
+        return [expr {$::clock_period + $bank_mean - ($required - $after)}]
+    }
+    set required [expr {[lindex $times end] - [get_property $path slack]}]
+    return [expr {$bank_mean - ($required - $after)}]
+}
+
+# Take the mean clock arrival over a bank's registers, midway between early and late
+proc bank_mean_arrival {bank} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        if {[string match $bank/* [name_of $pin]]} {
+            set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+            incr count
+        }
+    }
+    if {!$count} {
+        give_up "$bank has no register clock pin"
+    }
+    return [expr {$sum / $count}]
+}
+set clock_period [get_property [get_clocks clk_core] period]
+
 # Time the paths across each bank boundary, one row for each group of ports
 note ""
 note "== Bank boundaries, by port group"
@@ -97,9 +150,11 @@ note "as the longest over the setup paths and the shortest over the hold paths."
 set port_groups [setting FLAT_PORT_GROUPS {bcast_ bcast_* rep_ rep_* ctl_ ctl_* res_ res_* rst_n rst_n scan {scan_* test_mode}}]
 set boundary $report_dir/${session}_${mode}_${corner}_boundary.tsv
 set table [open $boundary w]
-puts $table [join {mode corner bank group direction pins endpoints setup_ns setup_path wire_max_ns hold_ns hold_path wire_min_ns} \t]
+puts $table [join {mode corner bank group direction pins endpoints setup_ns setup_path wire_max_ns outside_max_ns hold_ns hold_path wire_min_ns outside_min_ns} \t]
 foreach bank $banks {
     set sides {}
+    set bank_mean [bank_mean_arrival $bank]
+    note [format "%-7s mean clock arrival %.3f ns over its registers" $bank $bank_mean]
     set grouped 0
     foreach {group patterns} $port_groups {
         set pins {}
@@ -122,6 +177,7 @@ foreach bank $banks {
                 set endpoints [expr {max($endpoints, [llength $paths])}]
                 set worst ""
                 set wires {}
+                set outside {}
                 foreach path $paths {
                     if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
                         set worst $path
@@ -129,10 +185,11 @@ foreach bank $banks {
                     set wire [outside_delay $path $bank $direction]
                     if {$wire ne ""} {
                         lappend wires $wire
+                        lappend outside [outside_time $path $bank $direction $side $bank_mean]
                     }
                 }
                 if {$worst eq ""} {
-                    lappend cells($check) none - -
+                    lappend cells($check) none - - -
                     continue
                 }
                 set slack [get_property $worst slack]
@@ -140,17 +197,20 @@ foreach bank $banks {
                 dict lappend sides "$direction $check" [list $slack [describe $worst]]
                 if {![llength $wires]} {
                     set wire -
+                    set spent -
                 } elseif {$side eq "max"} {
                     set wire [format %.3f [tcl::mathfunc::max {*}$wires]]
+                    set spent [format %.3f [tcl::mathfunc::max {*}$outside]]
                 } else {
                     set wire [format %.3f [tcl::mathfunc::min {*}$wires]]
+                    set spent [format %.3f [tcl::mathfunc::min {*}$outside]]
                 }
-                lappend cells($check) [format %.3f $slack] $ends $wire
+                lappend cells($check) [format %.3f $slack] $ends $wire $spent
             }
             puts $table [join [concat [linsert $row end $endpoints] $cells(setup) $cells(hold)] \t]
-            note [format "%-7s %-6s %-6s %3d pins, setup %8s ns, wire %6s ns, hold %8s ns, wire %6s ns" \
+            note [format "%-7s %-6s %-6s %3d pins, setup %8s ns, wire %6s ns, outside %6s ns, hold %8s ns, wire %6s ns, outside %6s ns" \
                 $bank $direction $group [llength $members] [lindex $cells(setup) 0] [lindex $cells(setup) 2] \
-                [lindex $cells(hold) 0] [lindex $cells(hold) 2]]
+                [lindex $cells(setup) 3] [lindex $cells(hold) 0] [lindex $cells(hold) 2] [lindex $cells(hold) 3]]
             unset cells
         }
     }
@@ -223,6 +283,10 @@ dict for {key slacks} $summary {
 }
 report_checks -through [get_pins u_conv/adc_data*] -path_delay min_max -format full_clock_expanded -digits 3 >> $report
 report_checks -to [get_pins u_conv/dac_data*] -path_delay min_max -format full_clock_expanded -digits 3 >> $report
+section "Converter adc_data paths"
+report_checks -through [get_pins u_conv/adc_data*] -path_delay min_max -format full -digits 3 >> $report
+section "Converter dac_data paths"
+report_checks -to [get_pins u_conv/dac_data*] -path_delay min_max -format full -digits 3 >> $report
 
 # Collect the registers, which are the stages of the latency count
 set registers {}
