@@ -21,8 +21,12 @@ help:
 	@echo "make scan-sim     shift patterns through every scan chain of both final netlists"
 	@echo "make signoff      both levels from the sources to GDS, then every sign-off check and script,"
 	@echo "                  with the figures compared to runs/signoff.csv (RECORD=1 writes them there)"
-	@echo "make handoff      views of both levels and the converter, checked, with a manifest, in build/handoff"
-	@echo "make handoff-bad  the hand-off check on a copy with one view removed, which must fail"
+	@echo "make handoff      views of both levels and the converter, stand-alone constraints and flat timing"
+	@echo "                  reports, checked, with a manifest, in build/handoff"
+	@echo "make handoff-bad  the hand-off check on a copy with a view removed, one emptied, an SDC that sources"
+	@echo "                  an outside file and a flat timing report from other parasitics, which must fail"
+	@echo "make handoff-sdc-check the ports of both levels timed under the flow's and the stand-alone SDCs, within 1 ps"
+	@echo "make handoff-sdc-bad the same comparison on a stand-alone SDC whose reference is 5 ps off, which must fail"
 
 # Function
 bench:

@@ -12,14 +12,24 @@ HANDOFF_TOP_RESULTS = $(HANDOFF_RESULTS)/rch_top/$(HANDOFF_VARIANT)
 HANDOFF_BANK_RESULTS = $(HANDOFF_RESULTS)/rch_bank/$(HANDOFF_VARIANT)
 HANDOFF_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(HANDOFF_VARIANT)
 
-.PHONY: handoff handoff-check handoff-bad handoff-inputs port-table
+# Flat timing of the same run, and the stand-alone constraints' build folder
+HANDOFF_FLAT ?= build/flat-timing
+HANDOFF_FLAT_CORNERS = slow fast
+HANDOFF_SDC_BUILD ?= build/standalone-sdc
+HANDOFF_RUN ?=
+
+.PHONY: handoff handoff-check handoff-bad handoff-inputs handoff-sdc-check handoff-sdc-bad port-table
 
 # Folder content
 handoff_level_files = $(1)/$(1).gds $(1)/$(1).def $(1)/$(1).v $(1)/$(1).lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib $(1)/$(1)_$(corner).spef)
+HANDOFF_SDC_FILES = $(foreach level,rch_top rch_bank,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    constraints/$(level)_$(mode)_$(corner).sdc)))
+HANDOFF_FLAT_FILES = timing/boundary.rst $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_FLAT_CORNERS), \
+    timing/flat_$(mode)_$(corner).rpt timing/flat_$(mode)_$(corner)_boundary.tsv))
 HANDOFF_FILES = $(call handoff_level_files,rch_top) $(call handoff_level_files,rch_bank) \
     rch_conv/rch_conv.lef rch_conv/rch_conv.v $(foreach corner,$(HANDOFF_CORNERS),rch_conv/rch_conv_$(corner).lib) \
-    $(foreach level,rch_top rch_bank,$(foreach mode,$(HANDOFF_MODES),constraints/$(level)_$(mode).sdc))
+    $(HANDOFF_SDC_FILES) $(HANDOFF_FLAT_FILES)
 
 # Kit files that the views are written from
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -33,10 +43,11 @@ HANDOFF_KIT_INPUTS = $(HANDOFF_PLATFORM)/rcx_patterns.rules \
 # Fingerprint the inputs of each level's views by content, and replace the
 # fingerprint only when it changes. A flow rerun that rewrites a database
 # with the same content then leaves the views as they are.
-HANDOFF_TOP_INPUTS = $(HANDOFF_TOP_RESULTS)/6_final.odb flow/rch_top/views.tcl flow/rch_top/config.mk flow/common.mk \
+HANDOFF_TOP_INPUTS = $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.spef flow/rch_top/views.tcl flow/corner_spef.tcl \
+    flow/rch_top/config.mk flow/common.mk \
     $(wildcard constraints/clk_core.sdc constraints/rch_top_*.sdc) views/rch_conv_slow.lib views/rch_conv_typ.lib views/rch_conv_fast.lib \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK_RESULTS)/rch_bank_$(corner).lib) $(HANDOFF_KIT_INPUTS)
-HANDOFF_BANK_INPUTS = $(HANDOFF_BANK_RESULTS)/6_final.odb flow/rch_top/views.tcl $(HANDOFF_PLATFORM)/rcx_patterns.rules
+HANDOFF_BANK_INPUTS = $(HANDOFF_BANK_RESULTS)/6_final.odb $(HANDOFF_BANK_RESULTS)/6_final.spef flow/rch_top/views.tcl flow/corner_spef.tcl
 
 handoff-inputs:
 
@@ -98,10 +109,22 @@ handoff: $(HANDOFF_TOP_VIEWS) $(HANDOFF_BANK_SPEFS)
 	@for file in rch_conv.lef rch_conv.v $(foreach corner,$(HANDOFF_CORNERS),rch_conv_$(corner).lib); do \
 	  cmp -s views/$$file $(HANDOFF)/rch_conv/$$file || { echo "copy views/$$file"; cp views/$$file $(HANDOFF)/rch_conv/$$file; } || exit 1; \
 	done
-	@for sdc in $(foreach level,rch_top rch_bank,$(foreach mode,$(HANDOFF_MODES),constraints/$(level)_$(mode).sdc)); do \
-	  for file in $$sdc $$(sed -n 's|^source \(constraints/[^ ]*\)$$|\1|p' $$sdc); do \
-	    cmp -s $$file $(HANDOFF)/$$file || { echo "copy $$file"; cp $$file $(HANDOFF)/$$file; } || exit 1; \
-	  done; \
+	SDC_BUILD=$(HANDOFF_SDC_BUILD) SDC_RUN=$(HANDOFF_RUN) scripts/standalone_sdc.sh write $(HANDOFF)
+	@for sdc in $(HANDOFF_SDC_FILES); do \
+	  cmp -s $(HANDOFF_SDC_BUILD)/write/$$sdc $(HANDOFF)/$$sdc || { echo "copy $$sdc"; cp $(HANDOFF_SDC_BUILD)/write/$$sdc $(HANDOFF)/$$sdc; } || exit 1; \
+	done
+	@for sdc in $(HANDOFF)/constraints/*; do \
+	  test -e $$sdc || continue; \
+	  case " $(HANDOFF_SDC_FILES) " in *" constraints/$${sdc##*/} "*) ;; *) echo "remove $$sdc"; rm -f $$sdc ;; esac; \
+	done
+	@mkdir -p $(HANDOFF)/timing
+	@for file in $(HANDOFF_FLAT_FILES:timing/%=%) flat_excerpts.rst; do \
+	  if [ -f $(HANDOFF_FLAT)/$$file ]; then \
+	    cmp -s $(HANDOFF_FLAT)/$$file $(HANDOFF)/timing/$$file || { echo "copy $(HANDOFF_FLAT)/$$file"; cp $(HANDOFF_FLAT)/$$file $(HANDOFF)/timing/$$file; } || exit 1; \
+	  else \
+	    test ! -e $(HANDOFF)/timing/$$file || { echo "remove $(HANDOFF)/timing/$$file"; rm -f $(HANDOFF)/timing/$$file; }; \
+	    test $$file = flat_excerpts.rst || echo "handoff: no $(HANDOFF_FLAT)/$$file (make -f flow.mk flat-timing)"; \
+	  fi; \
 	done
 	@$(MAKE) --no-print-directory -f $(HANDOFF_MK) handoff-check HANDOFF_CHECK_DIR=$(HANDOFF)
 	@cd $(HANDOFF) && { \
@@ -113,8 +136,9 @@ handoff: $(HANDOFF_TOP_VIEWS) $(HANDOFF_BANK_SPEFS)
 	} > manifest.txt.new && mv manifest.txt.new manifest.txt
 	@cat $(HANDOFF)/manifest.txt
 
-# Completeness: every view there and not empty, each naming its cell, and
-# every file that an SDC sources there too
+# Completeness: every view there and not empty, each naming its cell; no
+# SDC that sources a file from outside the folder, and each SDC and flat
+# timing report written from the views beside it
 HANDOFF_CHECK_DIR ?= $(HANDOFF)
 
 handoff-check:
@@ -135,7 +159,10 @@ handoff-check:
 	    *.spef) pattern="*DESIGN \"$$cell\""; found=$$(head -5 $$path | grep -c -F "*DESIGN \"$$cell\"") ;; \
 	    *.v) pattern="module $$cell"; found=$$(grep -c -E "^module $$cell( |\()" $$path) ;; \
 	    *.def) pattern="DESIGN $$cell"; found=$$(head -10 $$path | grep -c "^DESIGN $$cell ;") ;; \
-	    *.sdc) pattern="create_clock or source"; found=$$(grep -c -E "^(create_clock|source) " $$path) ;; \
+	    *.sdc) pattern="create_clock"; found=$$(grep -c "^create_clock " $$path) ;; \
+	    *.rpt) pattern="session: rch_top flat"; found=$$(grep -c "^session: rch_top flat, " $$path) ;; \
+	    *.tsv) pattern="mode and corner columns"; found=$$(head -1 $$path | tr '\t' ' ' | grep -c '^mode corner ') ;; \
+	    *) pattern="text"; found=$$(grep -c . $$path) ;; \
 	  esac; \
 	  if [ "$$found" -eq 0 ]; then \
 	    echo "handoff-check: $$file has no $$pattern"; failed=$$((failed + 1)); \
@@ -143,22 +170,58 @@ handoff-check:
 	    echo "handoff-check: ok $$file"; \
 	  fi; \
 	done; \
+	sources='/^[[:space:]]*#/ { next } { for (i = 1; i <= NF; i++) if ($$i ~ /^(.*[;{[])?source$$/) { j = i + 1; while ($$j ~ /^-/) j++; path = $$j; gsub(/[];}]+$$/, "", path); print (path == "" ? "(nothing)" : path) } }'; \
 	for sdc in $(HANDOFF_CHECK_DIR)/constraints/*.sdc; do \
-	  for include in $$(sed -n 's/^source  *\([^ ]*\)$$/\1/p' $$sdc); do \
-	    case $$include in /*) path=$$include ;; *) path=$(HANDOFF_CHECK_DIR)/$$include ;; esac; \
-	    if [ ! -s $$path ]; then \
-	      echo "handoff-check: $${sdc##*/} sources $$include, which is missing"; failed=$$((failed + 1)); \
-	    elif [ $$path = $$include ]; then \
-	      echo "handoff-check: note: $${sdc##*/} sources $$include from outside the folder"; \
+	  test -e $$sdc || continue; \
+	  name=constraints/$${sdc##*/}; \
+	  for include in $$(awk "$$sources" $$sdc); do \
+	    case $$include in \
+	      /*|*..*|*\$$*|*\[*|"(nothing)") echo "handoff-check: $$name sources $$include from outside the folder"; failed=$$((failed + 1)) ;; \
+	      *) test -s $(HANDOFF_CHECK_DIR)/$$include || { echo "handoff-check: $$name sources $$include, which is missing"; failed=$$((failed + 1)); } ;; \
+	    esac; \
+	  done; \
+	  set -- $$(sed -n 's/^#   sha256 \([0-9a-f]\{64\}\) \([^ ]*\)$$/\1 \2/p' $$sdc); \
+	  test $$# -gt 0 || { echo "handoff-check: $$name names no views that its reference figure was measured on"; failed=$$((failed + 1)); }; \
+	  while [ $$# -ge 2 ]; do \
+	    if [ ! -f $(HANDOFF_CHECK_DIR)/$$2 ] || [ "$$1" != "$$(sha256sum < $(HANDOFF_CHECK_DIR)/$$2 | cut -c1-64)" ]; then \
+	      echo "handoff-check: $$name was measured on another $$2 than the one in the folder"; failed=$$((failed + 1)); \
 	    fi; \
+	    shift 2; \
+	  done; \
+	done; \
+	bank_netlist=$$(sha256sum < $(HANDOFF_CHECK_DIR)/rch_bank/rch_bank.v 2>/dev/null | cut -c1-64); \
+	top_netlist=$$(sha256sum < $(HANDOFF_CHECK_DIR)/rch_top/rch_top.v 2>/dev/null | cut -c1-64); \
+	for corner in $(HANDOFF_FLAT_CORNERS); do \
+	  bank_parasitics=$$(sha256sum < $(HANDOFF_CHECK_DIR)/rch_bank/rch_bank_$$corner.spef 2>/dev/null | cut -c1-64); \
+	  top_parasitics=$$(sha256sum < $(HANDOFF_CHECK_DIR)/rch_top/rch_top_$$corner.spef 2>/dev/null | cut -c1-64); \
+	  for mode in $(HANDOFF_MODES); do \
+	    report=timing/flat_$${mode}_$$corner.rpt; \
+	    path=$(HANDOFF_CHECK_DIR)/$$report; \
+	    test -s $$path || continue; \
+	    session=$$(grep -m 1 '^session: ' $$path); \
+	    if [ "$$session" != "session: rch_top flat, mode $$mode, corner $$corner" ]; then \
+	      echo "handoff-check: $$report has no line 'session: rch_top flat, mode $$mode, corner $$corner'"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    for role in "bank netlist:rch_bank/rch_bank.v:$$bank_netlist" "top netlist:rch_top/rch_top.v:$$top_netlist" \
+	        "bank parasitics:rch_bank/rch_bank_$$corner.spef:$$bank_parasitics" "top parasitics:rch_top/rch_top_$$corner.spef:$$top_parasitics"; do \
+	      what=$${role%%:*}; view=$${role#*:}; actual=$${view#*:}; view=$${view%%:*}; \
+	      recorded=$$(sed -n "s/^sha256: \([0-9a-f]\{64\}\) $$what\$$/\1/p" $$path); \
+	      if [ -z "$$recorded" ]; then \
+	        echo "handoff-check: $$report has no sha256 line for its $$what"; failed=$$((failed + 1)); \
+	      elif [ "$$recorded" != "$$actual" ]; then \
+	        echo "handoff-check: $$report was written from another $$what than $$view"; failed=$$((failed + 1)); \
+	      fi; \
+	    done; \
 	  done; \
 	done; \
 	echo "handoff-check: $$failed problems"; \
 	test $$failed -eq 0
 
-# Run the check on a copy with one view removed and one emptied, which must
-# fail on exactly those two. The copy is hard-linked, so each bad file is a
-# new one and the hand-off stays whole.
+# Run the check on a copy with one view removed, one emptied, an SDC that
+# sources the sign-off procedures and a flat timing report that names the
+# fast corner's parasitics at the slow corner, which must fail on exactly
+# those four. The copy is hard-linked, so each bad file is a new one and the
+# hand-off stays whole.
 HANDOFF_BAD = $(HANDOFF)-bad
 
 handoff-bad: handoff
@@ -166,16 +229,34 @@ handoff-bad: handoff
 	cp -al $(HANDOFF) $(HANDOFF_BAD)
 	$(MAKE) --no-print-directory -f $(HANDOFF_MK) handoff-check HANDOFF_CHECK_DIR=$(HANDOFF_BAD) > $(HANDOFF_BAD).log 2>&1 || \
 	  { cat $(HANDOFF_BAD).log; echo "handoff-bad: the copy fails before any view is removed"; exit 1; }
-	rm $(HANDOFF_BAD)/rch_top/rch_top_typ.lib $(HANDOFF_BAD)/rch_bank/rch_bank_fast.spef
-	touch $(HANDOFF_BAD)/rch_bank/rch_bank_fast.spef
+	rm $(HANDOFF_BAD)/rch_top/rch_top_typ.lib $(HANDOFF_BAD)/rch_bank/rch_bank.def
+	touch $(HANDOFF_BAD)/rch_bank/rch_bank.def
+	{ cat $(HANDOFF)/constraints/rch_top_func_slow.sdc; echo "source /opt/signoff/sdc.tcl"; } > $(HANDOFF_BAD)/constraints/rch_top_func_slow.sdc.new
+	mv $(HANDOFF_BAD)/constraints/rch_top_func_slow.sdc.new $(HANDOFF_BAD)/constraints/rch_top_func_slow.sdc
+	@slow=$$(sha256sum < $(HANDOFF)/rch_top/rch_top_slow.spef | cut -c1-64); \
+	fast=$$(sha256sum < $(HANDOFF)/rch_top/rch_top_fast.spef | cut -c1-64); \
+	test $$slow != $$fast || { echo "handoff-bad: the top's slow and fast parasitics are the same file, so a report of the wrong corner cannot be told"; exit 1; }; \
+	echo "write $(HANDOFF_BAD)/timing/flat_func_slow.rpt with the top parasitics $$fast of rch_top_fast.spef"; \
+	sed "s/^sha256: [0-9a-f]* top parasitics$$/sha256: $$fast top parasitics/" $(HANDOFF)/timing/flat_func_slow.rpt > $(HANDOFF_BAD)/timing/flat_func_slow.rpt.new
+	mv $(HANDOFF_BAD)/timing/flat_func_slow.rpt.new $(HANDOFF_BAD)/timing/flat_func_slow.rpt
 	if $(MAKE) --no-print-directory -f $(HANDOFF_MK) handoff-check HANDOFF_CHECK_DIR=$(HANDOFF_BAD) > $(HANDOFF_BAD).log 2>&1; then \
-	  cat $(HANDOFF_BAD).log; echo "handoff-bad: a folder without rch_top_typ.lib passed"; exit 1; \
+	  cat $(HANDOFF_BAD).log; echo "handoff-bad: the bad copy passed"; exit 1; \
 	fi
 	grep -v ': ok ' $(HANDOFF_BAD).log
 	grep -q '^handoff-check: missing rch_top/rch_top_typ.lib$$' $(HANDOFF_BAD).log
-	grep -q '^handoff-check: empty rch_bank/rch_bank_fast.spef$$' $(HANDOFF_BAD).log
-	grep -q '^handoff-check: 2 problems$$' $(HANDOFF_BAD).log
-	@echo "handoff-bad: the check failed on the removed and the emptied view, as it must"
+	grep -q '^handoff-check: empty rch_bank/rch_bank.def$$' $(HANDOFF_BAD).log
+	grep -q '^handoff-check: constraints/rch_top_func_slow.sdc sources /opt/signoff/sdc.tcl from outside the folder$$' $(HANDOFF_BAD).log
+	grep -q '^handoff-check: timing/flat_func_slow.rpt was written from another top parasitics than rch_top/rch_top_slow.spef$$' $(HANDOFF_BAD).log
+	grep -q '^handoff-check: 4 problems$$' $(HANDOFF_BAD).log
+	@echo "handoff-bad: the check failed on the removed and the emptied view, the SDC that sources a file outside the folder and the report of other parasitics, as it must"
+
+# Compare the hand-off's stand-alone SDCs with the flow's on the hand-off's
+# views, and show that a reference 5 ps off fails
+handoff-sdc-check:
+	SDC_BUILD=$(HANDOFF_SDC_BUILD) scripts/standalone_sdc.sh check $(HANDOFF)
+
+handoff-sdc-bad:
+	SDC_BUILD=$(HANDOFF_SDC_BUILD) scripts/standalone_sdc.sh check-bad $(HANDOFF)
 
 # Port table of the integration notes, from the top's final DEF
 PORT_TABLE_DEF ?= $(HANDOFF_TOP_RESULTS)/6_final.def
