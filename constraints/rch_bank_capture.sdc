@@ -13,7 +13,8 @@ source constraints/rch_bank_scan.sdc
 
 # Reset from the top's rst_n port through the bypass muxes. It arrives no
 # earlier than 0.5 ns before the bank's clock pin, since the top delays it to
-# that, because recovery and removal at the bank's registers leave no window
-# for the 2.1 ns of hold debt that the registered inputs take.
+# that. The figure dates from budgets that gave the registered inputs 2.1 ns
+# of hold debt, where recovery and removal at the bank's registers left no
+# window for it; the inputs take 0.7 ns now.
 set_input_delay {*}$outside -max 5.0 [get_ports rst_n]
 set_input_delay {*}$outside -min -0.5 [get_ports rst_n]

@@ -221,10 +221,11 @@ estimate_parasitics -placement
 repair_timing_helper
 
 # Put a delay cell ahead of each endpoint that hold repair leaves within
-# 0.15 ns of a miss, round by round, where setup has 1 ns to spare.
-# repair_timing stopped at -0.75 ns on the bank's chain inputs (RSZ-0064),
-# whose ports take 2.1 ns of hold debt, and the routed bank read up to
-# 0.17 ns worse at sign-off than the estimate here.
+# 0.15 ns of a miss, round by round, where setup has 1 ns to spare. The
+# routed bank read up to 0.17 ns worse at sign-off than the estimate here,
+# and repair_timing stopped at -0.75 ns on the bank's chain inputs
+# (RSZ-0064) while their budgets took 2.1 ns of hold debt; they take
+# 0.7 ns now.
 set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd3_1] 0]
 set inserted 0
 for {set round 0} {$round < 8} {incr round} {

@@ -95,8 +95,8 @@ The project's scripts
    flat-timing      FAIL, 5 of 7 steps (below)
    clock-report     PASS at both corners
 
-Flat timing (``make -f flow.mk flat-timing``; excerpts in
-``runs/r10_flat_timing.rst``):
+Flat timing (``make -f flow.mk flat-timing``; only these lines of its
+reports were kept with this record):
 
 .. code-block:: text
 
