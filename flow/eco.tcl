@@ -391,9 +391,10 @@ foreach inst $unchanged {
 progress "legalized with [llength $unchanged] cells locked"
 
 # Destroy the wires of every net whose pins changed or moved, and count
-# the nets left for the router whoever took their wires off. Counting only
-# the wires destroyed here gave 0 in rounds that resize cells and add delay
-# cells, since the repair itself leaves the nets it changes without wires.
+# the nets left for the router whoever took their wires off. New nets have
+# none, and repair_timing takes the wires off the nets of the cells that it
+# resizes: in the top's second round of run R16 all 141 changed nets had
+# lost them before this point, so a count of the wires destroyed here read 0.
 set changed 0
 set destroyed 0
 progress "after the repair, [unwired_nets $block] signal nets without wires"
