@@ -101,7 +101,7 @@ registers' latency left about 2.0 ns of boundary skew. Revision 2 of the
 plan puts the banks in one row with their pins on their south edges, feeds
 the bank clock pins early, and runs each top chain through its bank chain
 first. The findings on revision 2 are DR12 to DR18. Run R09 is the first
-build of revision 2, and the release run R15 gives the figures of the
+build of revision 2, and the release run R17 gives the figures of the
 checks named for those rows.
 
 .. list-table::
@@ -117,34 +117,34 @@ checks named for those rows.
      - With the banks in a 2 by 2 array and their pins on the edge facing a 40 um channel, about 148 bank wires must run north-south through one channel on Metal2 and Metal4, about 89% of its 166 tracks. In run R07 the router detoured ``rep_wr_data[14]``, whose pins lie 160 um apart, over 3.7 mm through the banks' margins, and the top read 935.6 fF and 6.655 ns of slew on it and -1.168 ns of setup slack.
      - serious
      - The four banks stand R0 in one row, 1:1.5 with the long side north-south, every pin on the south edge facing the band. The channels carry only power straps, and the bank's abstract obstructs its whole outline on Metal1 to Metal4 and TopMetal1.
-     - the release run R15: no overflow at global route; on the routed wires all 231 bank nets within 1.19 times their pins' half perimeter (``scripts/check_bank_buses.py``; the global route's own count, in 7.2 um gcells, is 18 of 211 nets of 50 um or more); the top's electrical limits pass in sign-off, against 935.6 fF on a bank bus in R07
+     - the release run R17: no overflow at global route; on the routed wires all 231 bank nets within 1.20 times their pins' half perimeter (``scripts/check_bank_buses.py``; the global route's own count, in 7.2 um gcells, is 17 of 211 nets of 50 um or more); the top's electrical limits pass in sign-off, against 935.6 fF on a bank bus in R07
    * - DR13
      - With each bank's clock pin fed at the top registers' latency, run R07 left 1.996 to 2.152 ns of boundary skew. Every bank input took it as hold debt (in run R08, 15 ``bcast_sample`` inputs missed hold by up to 0.167 ns), and every bank output lost it in setup.
      - serious
      - The top's tree feeds each bank's clock pin early by the bank's insertion delay from its Liberty view, within 3.0 ns at the top's registers. The boundary skew is 0.5 ns or less at the slow corner, and the bank's port budgets take it with a margin of 0.2 ns.
-     - clock report of R15: bank clock pins at 0.890 to 1.251 ns, bank registers at 2.430 to 3.020 ns, top registers at 2.522 to 2.905 ns, boundary skew -0.297 to +0.209 ns at the slow corner; the bank's sign-off on its budgets passes in R15 (setup +0.081 ns, hold +0.053 ns)
+     - clock report of R17: bank clock pins at 0.993 to 1.268 ns, bank registers at 2.559 to 3.064 ns, top registers at 2.637 to 2.927 ns, boundary skew -0.202 to +0.188 ns at the slow corner; the bank's sign-off on its budgets passes in R17 (setup +0.081 ns, hold +0.053 ns)
    * - DR14
      - When stitching put the top's registers ahead of each bank chain, the banks' ``scan_in`` pins were driven by other nets than in the RTL, and equivalence compared them as changed inputs of the bank.
      - minor
      - Each top chain runs from ``scan_in`` through its bank chain first, then through the top's own registers to ``scan_out``. Stitching never rewires a bank's ``scan_in`` pin, and the scan shift script fails a chain that enters a bank after any of the top's own flip-flops.
-     - sign-off ``equiv`` and ``rtl`` at the top pass in R15; the scan shift simulation of R15 through every chain, which also fails a chain that enters a bank after a top register
+     - sign-off ``equiv`` and ``rtl`` at the top pass in R17; the scan shift simulation of R17 through every chain, which also fails a chain that enters a bank after a top register
    * - DR15
      - The plan's schedule table still set 64 lanes while the design is built at 48, so the table contradicted the floorplan's outline, die estimate and chain lengths, which follow from 48 lanes.
      - serious
      - The table gives 48 lanes, 10 replays, 1,920 phases and 2,158 cycles a replay, as built and as this specification states.
-     - bench figure ``dwell_cycles`` of 21,715 cycles against the goal of 24,000 (R15); the floorplan check's outline
+     - bench figure ``dwell_cycles`` of 21,715 cycles against the goal of 24,000 (R17); the floorplan check's outline
    * - DR16
      - With the converter at the south edge centre and a band of 330 um, every net between the band's west and east parts must pass an 80 um neck over the converter (about 380 Metal3 and Metal5 tracks). With the packet unit west and the tracking unit east, about 300 nets cross, 89% of the tracks.
      - serious
      - The packet unit, register file, code generator and tracking unit lie west of the converter, the front end, interface registers and regenerator in the neck, and the telemetry registers east, so that about 160 nets cross. The band is raised to 404.46 um (107 rows), a neck of about 150 um and 714 tracks, so that they use at most half of it, and the band is placed from a seed by unit in two parts, west of the converter first.
-     - global route of R15: 159 nets with pins on both sides of the converter, 22% of the neck's 714 Metal3 and Metal5 tracks
+     - global route of R17: 159 nets with pins on both sides of the converter, 22% of the neck's 714 Metal3 and Metal5 tracks
    * - DR17
      - The west and east port budgets gave time inside the block without saying from which clock arrival they count. Counted from the clock port, an output register at 3.0 ns of insertion delay would leave about 1.0 ns west and 1.4 ns east for clock-to-output and wire.
      - minor
      - Port budgets count from the mean clock arrival at the top's registers, as sign-off times them. Port registers are clocked within 0.3 ns of that mean, and the output registers sit beside their pins.
-     - the top's sign-off port budgets and port skew in every mode and corner (R15: ``clocks`` passes, port skew 0.276 ns), and flat timing's port paths, whose reference is the top's own mean clock arrival (2.804 ns at the slow corner in R15)
+     - the top's sign-off port budgets and port skew in every mode and corner (R17: ``clocks`` passes, port skew 0.186 ns), and flat timing's port paths, whose reference is the top's own mean clock arrival (2.858 ns at the slow corner in R17)
    * - DR18
      - The plan gave 1.5 mm of tree from the clock port to the farthest bank clock pin. From a clock port west of the converter, bank 3's pin is about 1.75 mm away, past the converter's keep-out.
      - minor
      - The distance is corrected (about 1.8 mm in revision 2's layout), and a placeable strip is left between the converter's keep-out and each store for the clock's root buffers.
-     - clock report of R15: each bank's clock pin and its latency; ``u_bank3``'s pin at 0.890 ns and registers at 2.430 to 2.638 ns, boundary skew -0.297 to -0.223 ns
+     - clock report of R17: each bank's clock pin and its latency; ``u_bank3``'s pin at 0.993 ns and registers at 2.559 to 2.771 ns, boundary skew -0.202 to -0.121 ns

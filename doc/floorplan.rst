@@ -461,9 +461,53 @@ spare in run R11. In every mode its minimum of
 -0.5 ns is the skew alone, because the bank's own flow constraints
 (``constraints/rch_bank_flow.sdc``) repair removal against -0.7 ns.
 
-The measured skew and the wire delay of each port group, at both corners,
-are in the record of the release run R10 (the clock report and flat
-timing's boundary table).
+Flat timing measures, for each port group, the time that the top's side of
+the worst bank's paths takes, counted from the bank's mean clock arrival as
+the budget is. For an input it is the arrival at the first cell inside the
+bank, and for an output what the top's path from the bank's output driver
+leaves of the period (maximum) or of the hold window (minimum), so the wire
+inside the bank between its pin and that cell counts as outside. The table
+below is written by ``scripts/flat_excerpts.py`` from the release run R17
+(``boundary.rst`` in the flat timing folder and the hand-off, in ns, with
+the bank that gives each figure).
+
+=======================================  =======  ================  ================  ===============  ===============  ==================  ===================
+Ports                                    Mode     Setup, slow       Setup, fast       Hold, slow       Hold, fast       Longest wire, slow  Shortest wire, fast
+=======================================  =======  ================  ================  ===============  ===============  ==================  ===================
+``bcast_*``                              func     3.831 (u_bank0)   6.540 (u_bank0)   2.885 (u_bank2)  1.121 (u_bank2)  0.655 (u_bank0)     0.072 (u_bank2)
+``bcast_*``                              capture  3.831 (u_bank0)   6.540 (u_bank0)   2.885 (u_bank2)  1.121 (u_bank2)  0.655 (u_bank0)     0.072 (u_bank2)
+``bcast_*``                              shift    35.136 (u_bank0)  37.845 (u_bank0)  2.885 (u_bank2)  1.121 (u_bank2)  0.655 (u_bank0)     0.072 (u_bank2)
+``rep_*``                                func     3.236 (u_bank3)   6.316 (u_bank3)   2.186 (u_bank0)  0.836 (u_bank0)  1.134 (u_bank3)     0.001 (u_bank0)
+``rep_*``                                capture  3.236 (u_bank3)   6.316 (u_bank3)   2.186 (u_bank0)  0.836 (u_bank0)  1.134 (u_bank3)     0.001 (u_bank0)
+``rep_*``                                shift    34.541 (u_bank3)  37.621 (u_bank3)  2.187 (u_bank0)  0.836 (u_bank0)  1.134 (u_bank3)     0.001 (u_bank0)
+``ctl_*``                                func     3.624 (u_bank3)   6.575 (u_bank3)   2.924 (u_bank1)  1.095 (u_bank1)  0.691 (u_bank3)     0.100 (u_bank1)
+``ctl_*``                                capture  3.624 (u_bank3)   6.575 (u_bank3)   2.924 (u_bank1)  1.095 (u_bank1)  0.691 (u_bank3)     0.100 (u_bank1)
+``ctl_*``                                shift    34.929 (u_bank3)  37.880 (u_bank3)  2.924 (u_bank1)  1.095 (u_bank1)  0.691 (u_bank3)     0.100 (u_bank1)
+``res_sel``                              func     3.321 (u_bank3)   6.479 (u_bank3)   2.729 (u_bank1)  1.087 (u_bank1)  0.663 (u_bank3)     0.008 (u_bank1)
+``res_sel``                              capture  3.321 (u_bank3)   6.479 (u_bank3)   2.729 (u_bank1)  1.087 (u_bank1)  0.663 (u_bank3)     0.008 (u_bank1)
+``res_sel``                              shift    34.627 (u_bank3)  37.784 (u_bank3)  2.729 (u_bank1)  1.087 (u_bank1)  0.663 (u_bank3)     0.008 (u_bank1)
+``res_busy``, ``res_data``               func     4.025 (u_bank0)   6.705 (u_bank0)   1.769 (u_bank3)  0.716 (u_bank3)  0.630 (u_bank0)     0.001 (u_bank3)
+``res_busy``, ``res_data``               capture  4.025 (u_bank0)   6.705 (u_bank0)   1.769 (u_bank3)  0.716 (u_bank3)  0.630 (u_bank0)     0.001 (u_bank3)
+``res_busy``, ``res_data``               shift    35.330 (u_bank0)  38.010 (u_bank0)  1.769 (u_bank3)  0.716 (u_bank3)  0.630 (u_bank0)     0.001 (u_bank3)
+``rst_n``                                func     5.207 (u_bank3)   7.138 (u_bank1)   2.133 (u_bank0)  0.823 (u_bank0)  0.296 (u_bank1)     0.065 (u_bank3)
+``rst_n``                                capture  0.344 (u_bank0)   3.796 (u_bank2)   3.356 (u_bank1)  1.169 (u_bank0)  2.263 (u_bank0)     0.738 (u_bank3)
+``rst_n``                                shift    24.149 (u_bank0)  27.601 (u_bank2)  3.356 (u_bank1)  1.169 (u_bank0)  2.263 (u_bank0)     0.738 (u_bank3)
+``scan_in``, ``scan_en``, ``test_mode``  func     2.263 (u_bank2)   5.406 (u_bank3)   2.712 (u_bank0)  0.956 (u_bank0)  1.560 (u_bank2)     0.123 (u_bank0)
+``scan_in``, ``scan_en``, ``test_mode``  capture  2.263 (u_bank2)   5.406 (u_bank3)   2.712 (u_bank0)  0.956 (u_bank0)  1.560 (u_bank2)     0.123 (u_bank0)
+``scan_in``, ``scan_en``, ``test_mode``  shift    24.568 (u_bank2)  27.711 (u_bank3)  2.712 (u_bank0)  0.956 (u_bank0)  1.560 (u_bank2)     0.123 (u_bank0)
+``scan_out``                             func     4.112 (u_bank2)   6.708 (u_bank2)   1.999 (u_bank3)  0.769 (u_bank3)  0.670 (u_bank2)     0.004 (u_bank0)
+``scan_out``                             capture  4.112 (u_bank2)   6.708 (u_bank2)   1.999 (u_bank3)  0.769 (u_bank3)  0.670 (u_bank2)     0.004 (u_bank0)
+``scan_out``                             shift    35.417 (u_bank2)  38.013 (u_bank2)  1.999 (u_bank3)  0.769 (u_bank3)  0.670 (u_bank2)     0.004 (u_bank0)
+=======================================  =======  ================  ================  ===============  ===============  ==================  ===================
+
+Every functional and capture figure lies inside its budget. In shift the
+top spends 11.8 ns on ``scan_in``, ``scan_en`` and ``test_mode`` and
+12.3 ns on ``rst_n``, over the bank's 3.0 and 11.7 ns, since the top's
+own shift budget for its ports is 10 ns and the bank's shift constraints
+keep its functional budget for those inputs. Those paths meet with over
+24 ns to spare in flat timing, and the budgets are left as they are in this
+release. The same folder holds each bank's slack and wire delay for every
+group, mode and corner, and the clock report gives the boundary skew.
 
 Scan chains
 -----------

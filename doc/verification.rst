@@ -129,7 +129,11 @@ Flat timing
 for each mode and corner (func, capture and shift at the slow and fast
 corners). Each session reads the top's and the bank's final netlists, the
 top's SPEF, and the bank's SPEF once for each of ``u_bank0`` to ``u_bank3``,
-and fails if more than 20 drivers lack parasitics. It reports setup and hold
+and fails if more than 20 drivers lack parasitics. It reads each SPEF at the
+corner's capacitance, 1.12 times the nominal extraction at the slow corner
+and 0.88 times at the fast one, as sign-off does, and prints the SHA-256 of
+every netlist and SPEF that it read, so that the hand-off can tell which
+views a report belongs to. It reports setup and hold
 with the worst endpoints, the worst path of each group of the top's ports,
 the paths across each bank boundary by port group (``bcast_*``, ``rep_*``,
 ``ctl_*``, ``res_*``, ``rst_n`` and the scan ports) with the wire delay
@@ -140,7 +144,18 @@ each bank's input register, and must be equal in the four banks and at
 most 4. The code epoch counts edges from the code NCO to the converter's
 ``dac_data`` pins, and must be one count on every path, at most 6, and the
 same as ``tlm_epoch``'s. The boundary rows of every session are written to
-one table beside the reports.
+one table beside the reports, with each port group's budget from the
+bank's constraints beside the time that the top's side of its paths takes.
+
+The same target then compares flat timing with the hierarchical timing that
+sign-off does. ``scripts/compare_timing.tcl`` takes the top's 20 worst
+setup endpoints at the slow corner and 20 worst hold endpoints at the fast
+corner in func and capture, with the banks as their timing views, and the
+worst path at each converter pin, and times the same paths flat.
+``scripts/compare_timing.py`` splits each difference into launch clock,
+data, capture clock, library time and clock reconvergence, and fails when
+the lower of the two readings at a converter pin is negative, so that the
+converter interface is accepted on the more pessimistic reading.
 
 The top's port budgets count from the mean clock arrival at the top's own
 registers, as sign-off times them. Each session therefore holds the banks'
@@ -159,8 +174,9 @@ pin and the bank's own tree behind it.
 
 ``flat-timing-bad`` runs flat timing with a port reference inside a bank, a
 reference window of 0 ns, port groups that leave out the scan ports, a
-broadcast bound of 2 cycles, a code epoch bound of 4 cycles, and one bank's
-SPEF left out. ``clock-report-bad`` runs the clock report with an insertion
+broadcast bound of 2 cycles, a code epoch bound of 4 cycles, one bank's
+SPEF left out, two sessions on different parasitics for the excerpts, and a
+least slack of 1.0 ns at the converter pins for the comparison. ``clock-report-bad`` runs the clock report with an insertion
 delay limit of 0.2 ns and a skew limit of 0.01 ns. Each target passes only if
 every one of those runs fails with its own message.
 

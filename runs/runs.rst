@@ -310,3 +310,43 @@ marks a figure that the run did not produce.
      - 0
      - 0
      - 20,629 cells, 4.890 mm2
+   * - R16
+     - ``94443f9`` (flow of ``51eb93d``)
+     - rch_bank
+     - clean checkout, bank views at each corner's capacitance, sign-off whole (SIGNOFF PASS), record written
+     - 0.081
+     - 0
+     - 0.053
+     - 0
+     - 0
+     - 24,580 cells, 61.0%
+   * - R16
+     - ``94443f9`` (flow of ``51eb93d``)
+     - rch_top
+     - clean checkout, top on the new bank views, sign-off whole (SIGNOFF PASS), record written
+     - 0.273
+     - 0
+     - 0.051
+     - 0
+     - 0
+     - 20,591 cells, 4.890 mm2
+   * - R17
+     - ``2fa5265``
+     - rch_bank
+     - release 1.2, sign-off whole with the record check and the release bars (SIGNOFF PASS)
+     - 0.081
+     - 0
+     - 0.053
+     - 0
+     - 0
+     - 24,580 cells, 61.0%
+   * - R17
+     - ``2fa5265``
+     - rch_top
+     - release 1.2, sign-off whole with the record check and the release bars (SIGNOFF PASS)
+     - 0.273
+     - 0
+     - 0.051
+     - 0
+     - 0
+     - 20,591 cells, 4.890 mm2

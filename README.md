@@ -11,71 +11,84 @@ stores and the converter macro. The search bank `rch_bank` (48 lanes, a 256x16
 replica store and a 512x32 energy store) is hardened once and placed four
 times, in one row over the band that holds the top's units.
 
-![Routed top level, Metal2 to Metal5 (release run R15)](runs/rch_top_routed.png)
+![Routed top level, cells shaded by unit, macros outlined and named (release run R17)](runs/rch_top_routed.png)
 
-## Release 1.1
+## Release 1.2
 
-**Release 1.1 is the commit that records run R15**, which ran `make signoff`
-once on a clean checkout of commit `7dab66e` with an empty `build/`, and
-ended with every step passed. Its record is `runs/r15_release.rst`, and
-`runs/signoff.csv` holds the figures that it recorded.
+**Release 1.2 is the commit that records run R17**, which ran `make signoff`
+once on a clean checkout of commit `2fa5265` with an empty `build/`,
+compared its figures with the committed record, and ended with every step
+passed. Its record is `runs/r17_release.rst`.
 
-**Both levels are signed off in R15**: `signoff run` gives SIGNOFF PASS at
-`rch_bank` (28 checks) and at `rch_top` (31 checks, LVS, DRC and the level
-check included), and the project's scripts all pass: the scan shift through
-every chain, the four-state reset simulation of the RTL and of the final
-netlists, flat timing on extracted parasitics in three modes at both
-corners, the clock report, utilization, channel widths, VDDA current
-density and the routed bank bus lengths. `signoff/pending` is empty.
-`make handoff` on the same build found no problem in the views.
+**Both levels are signed off in R17 with the record check applied**:
+`signoff run` gives SIGNOFF PASS at `rch_bank` (29 checks) and at
+`rch_top` (32 checks, LVS, DRC and the level check included), and the
+release bars (`--release`) pass at both levels on the same build. Every
+figure equals run R16's, which wrote the record. The project's scripts all
+pass: the scan shift through every chain, the four-state reset simulation
+of the RTL and of the final netlists, flat timing in three modes at both
+corners, its comparison with the hierarchical timing, the clock report,
+utilization, channel widths, VDDA current density and the routed bank bus
+lengths. `make handoff` on the same build carries the views, stand-alone
+constraints for each level, mode and corner, and the flat timing reports,
+and its check passes. `signoff/pending` is empty.
 
-Release 1.0 (run R10) was not signed off. The runs between them, R11 to
-R14, each record what they fixed: the bank's reset repair and minimum-area
-faults (R11), the top's timing at its causes (R12), the ECO's slew repair,
-the routed bank bus check, the top's DRC in signoff 1.6d and the clock
-tree's start (R13), and a first release attempt on a clean checkout, whose
-top missed setup by 0.151 ns and one memory load limit from the ECO
-stage's estimates, fixed by a second ECO round (R14).
+What changed since release 1.1 (run R15):
+
+- The bank's timing views, the hand-off's SPEFs and flat timing now read
+  the parasitics at each corner's capacitance, as sign-off does (1.12 at
+  the slow corner, 0.88 at the fast). The top was built again on the new
+  bank views (R16): setup +0.273 ns (was +0.196), hold +0.051 ns (was
+  +0.056). Flat timing now reads the same worst paths as sign-off.
+- Flat timing is compared path by path with the hierarchical timing, and
+  the converter interface is accepted on the lower of the two readings.
+- `make signoff` compares the figures with `runs/signoff.csv`, and writes
+  them only with `RECORD=1`.
+- The hand-off's constraints stand alone, with the reference clock arrival
+  as a number; they time every port within 0.1 ps of the flow's.
+- The layout pictures show the units, the macros and a scale.
 
 ## Targets and results
 
-Each row names its run (table in `runs/runs.rst`). Figures of R15 come from
-commit `7dab66e`.
+Each row names its run (table in `runs/runs.rst`). Figures of R17 come from
+commit `2fa5265`; R16 gave the same figures from commit `94443f9`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench on RTL (8 runs) | pass | pass, at both levels' sign-off | R15 |
-| Gate-level bench, bank's netlists | pass | 16 of 16 runs pass | R15 |
-| Line and branch coverage | 90% | bank 99.6% of lines, 97.9% of branches; top 99.9%, 99.3% | R15 |
-| Mutants caught | 85%, 70% in control | bank 100%, 95% in control; top 96.7%, 100% in control | R15 |
-| Dwell length (`bench_dwell_cycles`) | at most 24,000 cycles | 21,715 cycles | R15 |
+| Bench on RTL (8 runs) | pass | pass, at both levels' sign-off | R17 |
+| Gate-level bench, final netlists | pass | 16 of 16 runs pass | R17 |
+| Line and branch coverage | 90% | bank 99.6% of lines, 97.9% of branches; top 99.9%, 99.3% | R17 |
+| Mutants caught | 85%, 70% in control | bank 100%, 95% in control; top 96.7%, 100% in control | R17 |
+| Dwell length (`bench_dwell_cycles`) | at most 24,000 cycles | 21,715 cycles | R17 |
 | Lanes per bank | 48 to 80 | 48 | R01 |
-| Bank cells | 21,723 after synthesis at 48 lanes (first estimate 17,000) | 21,723 after synthesis, 24,580 placed | R15 |
-| Top cells | about 14,000 (estimate) | 16,920 after synthesis, banks as black boxes; 20,629 placed | R15 |
-| Bank outline | 1:1.5, long side north-south, 53% start | 754.08 x 1,115.10 um, 53% at the start, 61.0% at the end | R15 |
-| Die | at most 4.90 mm2 | 3,176.16 x 1,539.72 um, 4.890 mm2 | R15 |
-| Channels between macros | at most 40 um | 39.84 um between banks, 39.20 um beside the converter | R15 |
-| Nets across the neck over the converter | at most about half its tracks | 159 nets, 22% of 714 tracks | R15 |
-| Bank buses | within 1.3 times their pins' half perimeter, no overflow | no overflow; on the routed wires all 231 bank nets within 1.19 times; at global route, in the router's 7.2 um gcells, 18 of 211 nets of 50 um or more over 1.3 times | R15 |
-| Setup and hold, bank, every mode and corner | met | setup +0.081 ns, hold +0.053 ns | R15 |
-| DRC and LVS, bank | clean | clean | R15 |
-| Setup and hold, top, every mode and corner | met | setup +0.196 ns, hold +0.056 ns | R15 |
-| DRC, LVS and level check, top | clean | clean, the bank taken from its own passed sign-off | R15 |
-| Top equivalence and RTL comparison | pass | pass | R15 |
-| Electrical limits, both levels | met | met | R15 |
-| Flat timing on extracted parasitics | met | setup +0.514 ns (capture, slow), hold +0.064 ns (fast) | R15 |
-| Converter interface in flat timing | met | `adc_data` setup +1.219 ns, hold +0.071 ns; `dac_data` setup +0.541 ns, hold +0.074 ns | R15 |
-| Broadcast latency from the SRAM read | at most 4 cycles, equal in all banks | 3 cycles in every bank | R15 |
-| Code epoch to the DAC pins | at most 6 cycles, fixed | 5 cycles on every path | R15 |
-| Insertion delay (slow) | 3.0 ns at top registers, 5.1 ns in banks | top 2.522 to 2.905 ns, banks 2.430 to 3.020 ns | R15 |
-| Boundary skew (slow) | at most 0.5 ns | -0.297 to +0.209 ns | R15 |
-| Clock slew (typical) | at most 150 ps | bank 55.2 ps, top 74.4 ps; port skew 0.139 ns and 0.276 ns | R15 |
-| Memories clocked before their capture registers | every memory | all ten, by 0.100 to 0.611 ns | R15 |
-| Scan shift, every chain | pass | 4 bank chains of 567 to 568, 16 top chains of 727 to 729 flops, bank chain first | R15 |
-| Four-state reset, RTL and final netlists | no control unknown | pass, 97 of 97 controls | R15 |
-| Static IR drop | 1.0% per level | bank 0.038%, top 0.104% | R15 |
-| Power (sign-off's workload) | estimate | bank 9.77 mW, top 75.74 mW with the banks | R15 |
-| VDDA and VSSA current density | technology LEF's DC limits | 0.864 mA/um against 16 mA/um on TopMetal2, by a bound | R15 |
+| Bank cells | 21,723 after synthesis at 48 lanes (first estimate 17,000) | 21,723 after synthesis, 24,580 placed | R17 |
+| Top cells | about 14,000 (estimate) | 16,920 after synthesis, banks as black boxes; 20,591 placed | R17 |
+| Bank outline | 1:1.5, long side north-south, 53% start | 754.08 x 1,115.10 um, 53% at the start, 61.0% at the end | R17 |
+| Die | at most 4.90 mm2 | 3,176.16 x 1,539.72 um, 4.890 mm2 | R17 |
+| Channels between macros | at most 40 um | 39.84 um between banks, 39.20 um beside the converter | R17 |
+| Nets across the neck over the converter | at most about half its tracks | 159 nets, 22% of 714 tracks | R17 |
+| Bank buses | within 1.3 times their pins' half perimeter, no overflow | no overflow; on the routed wires all 231 bank nets within 1.20 times; at global route, in the router's 7.2 um gcells, 17 of 211 nets of 50 um or more over 1.3 times | R17 |
+| Setup and hold, bank, every mode and corner | met | setup +0.081 ns, hold +0.053 ns | R17 |
+| DRC and LVS, bank | clean | clean | R17 |
+| Setup and hold, top, every mode and corner | met | setup +0.273 ns, hold +0.051 ns | R17 |
+| DRC, LVS and level check, top | clean | clean, the bank taken from its own passed sign-off | R17 |
+| Top equivalence and RTL comparison | pass | pass | R17 |
+| Electrical limits, both levels | met | met | R17 |
+| Sign-off record and release bars | figures within 2% of the record; release bars pass | record check passes at both levels (R16's figures exactly); `--release` passes at both levels | R17 |
+| Flat timing on extracted parasitics | met | setup +0.273 ns (slow), hold +0.051 ns (fast), at each corner's capacitance | R17 |
+| Flat against hierarchical timing, 80 worst paths and 72 converter paths | as pessimistic as sign-off where both time | 46 of 80 within 1 ps; the rest -34 to +37 ps in clock arrival on nets that feed a bank clock pin (stated below) | R17 |
+| Converter interface in flat timing | met | `adc_data` setup +1.598 ns, hold +0.125 ns; `dac_data` setup +0.370 ns, hold +0.101 ns; lower of flat and hierarchical +0.090 ns (`dac_data[3]` hold) | R17 |
+| Broadcast latency from the SRAM read | at most 4 cycles, equal in all banks | 3 cycles in every bank | R17 |
+| Code epoch to the DAC pins | at most 6 cycles, fixed | 5 cycles on every path | R17 |
+| Insertion delay (slow) | 3.0 ns at top registers, 5.1 ns in banks | top 2.637 to 2.927 ns, banks 2.559 to 3.064 ns | R17 |
+| Boundary skew (slow) | at most 0.5 ns | -0.202 to +0.188 ns | R17 |
+| Clock slew (typical) | at most 150 ps | bank 55.2 ps, top 77.8 ps; port skew 0.139 ns and 0.186 ns | R17 |
+| Memories clocked before their capture registers | every memory | all ten, by 0.103 to 0.395 ns | R17 |
+| Scan shift, every chain | pass | 4 bank chains of 567 to 568, 16 top chains of 727 to 729 flops, bank chain first | R17 |
+| Four-state reset, RTL and final netlists | no control unknown | pass, 97 of 97 controls | R17 |
+| Static IR drop | 1.0% per level | bank 0.038%, top 0.104% | R17 |
+| Power (sign-off's workload) | estimate | bank 9.77 mW, top 75.78 mW with the banks | R17 |
+| VDDA and VSSA current density | technology LEF's DC limits | 0.864 mA/um against 16 mA/um on TopMetal2, by a bound | R17 |
 
 ## What is closed and what is open
 
@@ -83,25 +96,35 @@ Closed: the specification, the interface description, the floorplan and
 budgets, the converter views, verification, the integration notes and the
 design review table with DR1 to DR18 and R1 to R3; the full RTL at 48 lanes;
 the reference model and its cases; the bench, which passes in sign-off with
-coverage and mutants; the constraints of the three modes at both levels;
-the flow of both levels to GDS in floorplan revision 2, with the ECO stage
-in two rounds; the project's own scripts; `make signoff`, `make handoff`
-and CI; sign-off of both levels in the release run R15.
+coverage and mutants; the constraints of the three modes at both levels,
+and stand-alone constraints for the hand-off; the flow of both levels to
+GDS in floorplan revision 2, with the ECO stage in two rounds; the
+project's own scripts; `make signoff` with the record check, `make handoff`
+and CI; sign-off of both levels, and the release bars, in the release run
+R17.
 
 Open: nothing stands in `signoff/pending`. What is known and not closed:
 
+- Flat and hierarchical timing differ by up to 37 ps on paths whose
+  launching or capturing register is clocked from a net that also feeds a
+  bank's clock pin (34 of the 80 worst paths, and the 72 converter paths,
+  in R17). The bank's timing view gives its clock pin as one capacitance,
+  where flat timing sees the RC network behind it; the loads are equal and
+  the drivers' slews differ. Flat timing accepts the converter interface
+  on the lower of the two readings (`runs/r17_compare_timing.rst`).
+- In shift mode the top spends more than the bank's budgets allow on
+  `scan_in` (11.9 ns against 3.0 ns) and on `rst_n` (12.3 ns against
+  11.7 ns), counted from the bank's mean clock arrival (R17's boundary
+  table). The bank's shift constraints keep its own functional budgets for
+  these inputs, so they do not bound the top's 10 ns shift budget; the
+  paths themselves meet with over 24 ns to spare in flat timing.
 - The global route's own count of bank nets over 1.3 times their pins'
-  half perimeter is in its 7.2 um gcells (18 of 211 in R15). The routed
+  half perimeter is in its 7.2 um gcells (17 of 211 in R17). The routed
   wires, which `scripts/check_bank_buses.py` measures, are all within
-  1.19 times.
-- The ECO stage reports 0 rerouted nets in rounds that only resize cells
-  and add delay cells; the likely reason (the resizer takes the wires off
-  the nets it changes before the stage counts) was not traced in the code.
-  The routing, LVS and DRC checks pass on its results.
-- Flat timing's worst setup slack and the top's sign-off worst differ
-  (+0.514 and +0.196 ns) and were not compared path by path in R15.
-- Runs repeat exactly at the pinned thread counts; other counts were not
-  checked beyond one ECO trial at 6 threads in R14's record.
+  1.20 times.
+- Runs repeat exactly at the pinned thread counts (R16 and R17 gave the
+  same figures); other counts were not checked beyond one ECO trial at 6
+  threads in R14's record.
 
 ## Using the repository
 
@@ -119,15 +142,17 @@ its results kept apart.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bank-place`, `make top-place` | runs each level through placement in `build/flow` |
 | `make bank-final`, `make top-final` | runs each level through clock tree, routing, fill and GDS |
-| `make signoff` | rebuilds both levels to GDS and through the ECO stage, then runs `signoff run` at each level and the project's own scripts |
+| `make signoff` | rebuilds both levels to GDS and through the ECO stage, then runs `signoff run` at each level, with the figures compared to `runs/signoff.csv`, and the project's own scripts (`RECORD=1` writes the figures instead) |
 | `make -f flow.mk bank-eco`, `top-eco` | the ECO stage on each routed level in two rounds, written as the `eco` variant that sign-off reads |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF at three corners, netlist, DEF and the mode SDC of both levels, and the converter's views, checked and listed in `build/handoff/manifest.txt` |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF at three corners, netlist and DEF of both levels, a stand-alone SDC for each level, mode and corner, the converter's views and the flat timing reports, checked and listed in `build/handoff/manifest.txt` |
+| `make handoff-sdc-check` | times every port of both levels under the flow's and the stand-alone SDCs, in every mode at three corners, and fails beyond 1 ps |
 | `make reset-sim`, `make reset-sim-gate` | four-state reset simulation of the RTL, or of the final netlists |
 | `make scan-sim` | shifts patterns through every scan chain of both final netlists |
-| `make -f flow.mk flat-timing`, `clock-report` | flat timing across both levels, insertion delay and boundary skew |
+| `make -f flow.mk flat-timing`, `clock-report` | flat timing across both levels with its comparison to the hierarchical timing, insertion delay and boundary skew |
 | `make -f flow.mk layout-checks` | utilization, channel widths, VDDA current density and the bank buses' routed lengths |
 | `make -f flow.mk top-trial-route` | global route of the placed top with the bank-bus detours and the nets across the neck |
 | `make floorplan-check` | holds the placed databases to the floorplan and scan targets |
+| `make -f flow.mk top-image bank-image` | draws each level's final ECO database, cells shaded by unit and macros named, into `runs/` |
 
 `signoff run signoff/rch_top.toml --only lock,design,bench` runs the bench as
 sign-off does, and `-D flow=DIR` points sign-off at another flow folder. Each
