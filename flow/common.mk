@@ -36,8 +36,9 @@ export HOLD_SLACK_MARGIN ?= 0.05
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = flow/repair_placed.tcl
 
-# Scan chains, stitched by location after global placement
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+# Scan chains, stitched by location after global placement, then the spare
+# cells, which stay off the chains
+export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 
 # Clock tree: the fanout limit of 8 binds the leaves, and the repair after
 # the tree runs in the hook on propagated clocks

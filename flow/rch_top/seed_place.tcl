@@ -192,5 +192,5 @@ foreach {placed held x0 x1} [list $west_cells $east_cells $split [$die xMax] $ea
 }
 estimate_parasitics -placement
 
-# Stitch the scan chains on the placed cells
-source flow/scan_stitch.tcl
+# Stitch the scan chains on the placed cells, then add the spare cells
+source flow/post_global_place.tcl
