@@ -17,6 +17,7 @@ PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
 CHAINS = {"rch_bank": 4, "rch_top": 16}
 WRONG_ORDER = os.environ.get("SCAN_SIM_WRONG") == "order"
 FLOP_PREFIX = "sg13g2_sdf"
+SPARE_PREFIX = "spare_"
 BUFFER_PREFIXES = ("sg13g2_buf_", "sg13g2_dlygate")
 INVERTER_PREFIX = "sg13g2_inv_"
 
@@ -418,10 +419,14 @@ def trace_level(netlist, level, bank_chains):
             raise ScanError(f"chain {chain} holds no flop")
         chains.append(found)
 
-    # Hold every scan flop to a chain
-    loose = [flop for flop in netlist.flops() if flop not in used]
+    # Hold every scan flop to a chain, except the spare flops, which the
+    # flow leaves off the chains with their inputs tied
+    spares = [flop for flop in netlist.flops() if flop.startswith(SPARE_PREFIX)]
+    loose = [flop for flop in netlist.flops() if flop not in used and not flop.startswith(SPARE_PREFIX)]
     if loose:
         raise ScanError(f"{len(loose)} scan flops are on no chain, for example {loose[0]}")
+    chained = sum(1 for flop in spares if flop in used)
+    log(f"{level}: {len(spares) - chained} spare flops skipped, on no chain; {chained} spare flops on chains")
     return chains
 
 
