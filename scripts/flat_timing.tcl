@@ -124,20 +124,30 @@ proc outside_time {path bank direction side bank_mean} {
     return [expr {$bank_mean - ($required - $after)}]
 }
 
-# Take the mean clock arrival over a bank's registers, midway between early and late
+# Take the mean clock arrival over a bank's registers, midway between early
+# and late. Pins without a finite arrival are left out and counted: the spare
+# flip-flops have their clocks tied low.
 proc bank_mean_arrival {bank} {
     set sum 0.0
     set count 0
+    set unclocked 0
     foreach pin [all_registers -clock_pins] {
-        if {[string match $bank/* [name_of $pin]]} {
-            set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-            incr count
+        if {![string match $bank/* [name_of $pin]]} {
+            continue
         }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
+            incr unclocked
+            continue
+        }
+        set sum [expr {$sum + ($early + $late) / 2.0}]
+        incr count
     }
     if {!$count} {
-        give_up "$bank has no register clock pin"
+        give_up "$bank has no register clock pin with a clock arrival ($unclocked without)"
     }
-    return [expr {$sum / $count}]
+    return [list [expr {$sum / $count}] $count $unclocked]
 }
 set clock_period [get_property [get_clocks clk_core] period]
 
@@ -153,8 +163,9 @@ set table [open $boundary w]
 puts $table [join {mode corner bank group direction pins endpoints setup_ns setup_path wire_max_ns outside_max_ns hold_ns hold_path wire_min_ns outside_min_ns} \t]
 foreach bank $banks {
     set sides {}
-    set bank_mean [bank_mean_arrival $bank]
-    note [format "%-7s mean clock arrival %.3f ns over its registers" $bank $bank_mean]
+    lassign [bank_mean_arrival $bank] bank_mean clocked unclocked
+    note [format "%-7s mean clock arrival %.3f ns over its registers (%d clock pins, %d unclocked left out)" \
+        $bank $bank_mean $clocked $unclocked]
     set grouped 0
     foreach {group patterns} $port_groups {
         set pins {}
