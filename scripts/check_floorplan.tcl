@@ -138,6 +138,64 @@ proc pin_layers {block sig_types} {
 check "scan flops" [expr {$scan_flops > 0 && ![llength $plain_flops]}] \
     "$scan_flops scan flops, [llength $plain_flops] plain [lrange $plain_flops 0 2]"
 
+# Spare cells: count, share and spread, as scripts/check_spares.tcl measures them
+set spare_target [expr {$wrong ? 50.0 : 150.0}]
+set spare_groups [dict create]
+set spare_gates 0
+set spare_ties 0
+set level_points {}
+set level_names {}
+foreach inst $cells {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {[regexp {^spare_([^_]+)_} [$inst getName] -> group]} {
+        dict lappend spare_groups $group $x $y
+        if {[string match sg13g2_tie* [$master getName]]} {
+            incr spare_ties
+        } else {
+            incr spare_gates
+        }
+        continue
+    }
+    lappend level_points $x $y
+    lappend level_names [$inst getName]
+}
+set spare_share [expr {[llength $level_names] ? 100.0 * $spare_gates / [llength $level_names] : 0.0}]
+check "spare cells 1% to 2%" [expr {$spare_share >= 1.0 && $spare_share <= 2.0}] \
+    [format "%d spares and %d tie cells in %d groups, %.2f%% of %d cells" \
+        $spare_gates $spare_ties [dict size $spare_groups] $spare_share [llength $level_names]]
+set centres {}
+dict for {group points} $spare_groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach {x y} $points {
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [expr {[llength $points] / 2}]
+    lappend centres [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+set farthest -1.0
+set farthest_name ""
+foreach {x y} $level_points name $level_names {
+    set nearest Inf
+    foreach {centre_x centre_y} $centres {
+        set nearest [expr {min($nearest, hypot($x - $centre_x, $y - $centre_y))}]
+    }
+    if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_name $name
+    }
+}
+set farthest [expr {$farthest / [$block getDbUnitsPerMicron]}]
+check "spare group within [format %.0f $spare_target] um" [expr {[llength $centres] && $farthest <= $spare_target}] \
+    [expr {[llength $centres] ? [format "farthest cell %.1f um from a group (%s)" $farthest $farthest_name] : "no spare group"}]
+
 if {$level eq "rch_bank"} {
     # Utilization and outline, long side north-south
     set target [expr {$wrong ? 80.0 : 53.0}]
