@@ -9,11 +9,15 @@ import pya
 
 # Group the cells of each level by hierarchical instance name, first match
 # wins. A unit's colour includes the buffers that repair placed inside it.
+# The spare cells come first, since the bank's last group takes every
+# name without a hierarchy.
+SPARES = ("spare cells", "spare_*", "#000000", r"^spare_")
 CLOCK_TREE = ("clock tree", "clkbuf*, delaybuf*", "#5a5a5a", r"^(clkbuf|clkload|delaybuf)")
 REPAIR = ("buffers, ties, antenna cells", "outside the units", "#b4b4b4",
           r"^(ANTENNA_|fanout|wire|input|output|hold|eco_hold|max_cap|max_length|load_slew|split|rebuffer|scan_in_buffer|scan_out_buffer)")
 GROUPS = {
     "rch_top": [
+        SPARES,
         CLOCK_TREE,
         ("front end", "u_frontend", "#1f77b4", r"^u_frontend/"),
         ("code generator", "u_codegen", "#ff7f0e", r"^u_codegen/"),
@@ -25,6 +29,7 @@ GROUPS = {
         ("reset synchronizer", "u_reset_sync", "#e377c2", r"^u_reset_sync/"),
     ],
     "rch_bank": [
+        SPARES,
         CLOCK_TREE,
         ("lanes", "u_lanes", "#2ca02c", r"^u_lanes/"),
         ("replica taps", "u_taps", "#ff7f0e", r"^u_taps/"),
@@ -52,6 +57,7 @@ MACROS = {
 
 # Size the picture in pixels
 MACRO_FILL = "#ececec"
+SPARE_MARK = 7
 WIDTH = int(os.environ.get("IMAGE_WIDTH", "900"))
 MARGIN = 12
 TITLE_BAND = 46
@@ -95,6 +101,7 @@ print("layout_image: read %d cells and %d macros of %s" % (len(cells), len(macro
 groups = GROUPS[level]
 patterns = [re.compile(pattern) for _, _, _, pattern in groups]
 members = [[] for _ in groups]
+spare_groups = {}
 for name, box in cells:
     for index, pattern in enumerate(patterns):
         if pattern.search(name):
@@ -102,6 +109,20 @@ for name, box in cells:
             break
     else:
         fail("cell %s matches no group" % name)
+    match = re.match(r"spare_([^_]+)_", name)
+    if match:
+        spare_groups.setdefault(match.group(1), []).append(box.center())
+
+# Find the centre of each spare group, and the farthest cell from them all
+spare_centres = [pya.DPoint(sum(point.x for point in points) / len(points),
+                            sum(point.y for point in points) / len(points))
+                 for points in spare_groups.values()]
+farthest = 0.0
+for name, box in cells:
+    if not name.startswith("spare_") and spare_centres:
+        centre = box.center()
+        farthest = max(farthest, min(centre.distance(point) for point in spare_centres))
+print("layout_image: %d spare groups, farthest cell %.1f um from a group" % (len(spare_centres), farthest))
 
 # Require cells in every unit; a placed level has no clock tree yet
 for group, boxes in zip(groups, members):
@@ -125,6 +146,9 @@ if len(labels) != len(macros):
 # Size the canvas: legend below a wide outline, beside a tall one
 entries = [(label, "%s, %s cells" % (detail, format(len(boxes), ",")), colour)
            for (label, detail, colour, _), boxes in zip(groups, members)]
+spare_index = groups.index(SPARES)
+entries[spare_index] = ("spare cells, %d groups" % len(spare_centres),
+                        "%d cells, farthest cell %.0f um" % (len(members[spare_index]), farthest), SPARES[2])
 legend_beside = die.width() / die.height() < 1.3
 if legend_beside:
     scale = die.width() / (WIDTH - 2 * MARGIN - LEGEND_COLUMN - 16)
@@ -165,8 +189,12 @@ def add_layer(number, name, fill, frame, width, solid=True):
     return index
 
 
-group_layers = [add_layer(10 + index, label, colour, colour, 1)
-                for index, (label, _, colour, _) in enumerate(groups)]
+# Paint the spare groups last, over the cells around them
+group_layers = [None] * len(groups)
+for index in sorted(range(len(groups)), key=lambda index: groups[index] is SPARES):
+    label, _, colour, _ = groups[index]
+    frame = "#ffffff" if groups[index] is SPARES else colour
+    group_layers[index] = add_layer(10 + index, label, colour, frame, 1)
 die_layer = add_layer(1, "outline", None, "#404040", 1, solid=False)
 macro_layer = add_layer(2, "macro", MACRO_FILL, MACRO_FILL, 0)
 macro_frame = add_layer(3, "macro outline", None, "#000000", 2, solid=False)
@@ -180,9 +208,15 @@ def write(string, x, y, centred=False):
     top.shapes(text_layer).insert(text)
 
 
-# Draw the standard cells and the outline
-for layer, boxes in zip(group_layers, members):
+# Draw the standard cells and the outline, and each spare group as a square
+# large enough to see at this scale
+for group, layer, boxes in zip(groups, group_layers, members):
     shapes = top.shapes(layer)
+    if group is SPARES:
+        half = SPARE_MARK * scale / 2
+        for centre in spare_centres:
+            shapes.insert(pya.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+        continue
     for box in boxes:
         shapes.insert(box)
 top.shapes(die_layer).insert(die)
@@ -198,7 +232,7 @@ for name, kind, master, box in labels:
 # Write the title
 variant = os.path.basename(os.path.dirname(source))
 stage = os.path.splitext(os.path.basename(source))[0]
-write("%s, %s variant, stage %s: cells shaded by unit" % (level, variant, stage),
+write("%s, %s variant, stage %s: cells shaded by unit, spare groups marked" % (level, variant, stage),
       die.left, die.top + 30 * scale)
 write("Generated by flow/layout_image.py from %s; no fill, no power grid"
       % "/".join(source.split("/")[-3:]), die.left, die.top + 13 * scale)
