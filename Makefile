@@ -4,6 +4,7 @@
 
 include flow.mk
 include flow/handoff.mk
+include flow/gds_compare.mk
 
 .PHONY: help bench cases check-cases ci lock design-check reset-sim reset-sim-bad reset-sim-gate scan-sim scan-sim-bad
 
@@ -18,6 +19,8 @@ help:
 	@echo "make top-final    top level through clock tree, routing, fill and GDS"
 	@echo "make reset-sim    four-state reset simulation of the RTL in Icarus"
 	@echo "make layout-checks utilization, channel widths, VDDA current density and routed bank bus lengths"
+	@echo "make spares-check the spare cells of both final databases: contents, ties, share and distance"
+	@echo "make spares-check-bad the same check with a 50 um distance target, which must fail at both levels"
 	@echo "make scan-sim     shift patterns through every scan chain of both final netlists"
 	@echo "make signoff      both levels from the sources to GDS, then every sign-off check and script,"
 	@echo "                  with the figures compared to runs/signoff.csv (RECORD=1 writes them there)"
@@ -27,6 +30,9 @@ help:
 	@echo "                  an outside file and a flat timing report from other parasitics, which must fail"
 	@echo "make handoff-sdc-check the ports of both levels timed under the flow's and the stand-alone SDCs, within 1 ps"
 	@echo "make handoff-sdc-bad the same comparison on a stand-alone SDC whose reference is 5 ps off, which must fail"
+	@echo "make gds-compare  the ECO's GDS against the base's, layer by layer; differences only on metal and vias pass"
+	@echo "make gds-compare-bad the comparison on copies of the base with an Activ shape moved, which must fail,"
+	@echo "                  and with a Metal2 shape moved, which must pass"
 
 # Function
 bench:
@@ -90,7 +96,8 @@ signoff:
 	for step in "signoff run signoff/rch_bank.toml $(SIGNOFF_ARGS)" \
 	            "signoff run signoff/rch_top.toml $(SIGNOFF_ARGS)" \
 	            "$(MAKE) reset-sim" "$(MAKE) reset-sim-gate" "$(MAKE) scan-sim" \
-	            "$(MAKE) -f flow.mk layout-checks" "$(MAKE) -f flow.mk flat-timing" "$(MAKE) -f flow.mk clock-report"; do \
+	            "$(MAKE) -f flow.mk layout-checks" "$(MAKE) -f flow.mk spares-check" \
+	            "$(MAKE) -f flow.mk flat-timing" "$(MAKE) -f flow.mk clock-report"; do \
 	  echo "signoff: $$step"; \
 	  $$step || { echo "signoff: FAILED $$step"; failed=$$((failed + 1)); }; \
 	done; \

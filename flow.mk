@@ -110,7 +110,7 @@ top-route: top-place
 top-final: top-route
 	$(TOP_FLOW) finish
 
-# Floorplan and scan targets on the placed databases
+# Floorplan, scan and spare cell targets on the placed databases
 floorplan-check:
 	CHECK_LEVEL=rch_bank CHECK_ODB=$(BANK_RESULTS)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 	CHECK_LEVEL=rch_top CHECK_ODB=$(TOP_RESULTS)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
@@ -162,6 +162,27 @@ layout-checks-bad:
 	! CHECK_WRONG=1 CHECK_ODB=$(FINAL_TOP)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_channels.tcl
 	! CHECK_WRONG=1 CHECK_DIR=$(CHECK_DIR) CHECK_ODB=$(FINAL_TOP)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_vdda_em.tcl
 	! CHECK_WRONG=1 CHECK_DIR=$(CHECK_DIR) CHECK_ODB=$(FINAL_TOP)/$(LAYOUT_STAGE).odb openroad -python -no_init scripts/check_bank_buses.py
+
+# Spare cells of both final databases: group contents, ties, share and spread
+.PHONY: spares-check spares-check-bad
+
+spares-check:
+	CHECK_ODB=$(FINAL_BANK)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_spares.tcl
+	CHECK_ODB=$(FINAL_TOP)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_spares.tcl
+
+# Ask for groups within 50 um, which must fail on the distance at both
+# levels; a check that stops for another reason does not count
+spares-check-bad:
+	mkdir -p $(CHECK_DIR)
+	for odb in $(FINAL_BANK)/$(LAYOUT_STAGE).odb $(FINAL_TOP)/$(LAYOUT_STAGE).odb; do \
+	  log=$(CHECK_DIR)/spares_bad_$$(basename $$(dirname $$(dirname $$odb))).log; \
+	  if CHECK_WRONG=1 CHECK_ODB=$$odb openroad -no_init -exit scripts/check_spares.tcl > $$log 2>&1; then \
+	    echo "spares-check-bad: $$odb passed a 50 um target"; exit 1; \
+	  fi; \
+	  grep '^FAIL distance to a group at most 50 um' $$log || \
+	    { tail -n 5 $$log; echo "spares-check-bad: $$odb did not fail on the distance"; exit 1; }; \
+	done
+	@echo "spares-check-bad: PASS, both levels fail a 50 um target"
 
 # Trial global route of a placed level, with overflow allowed, for reading
 # the congestion before the clock tree
