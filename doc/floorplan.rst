@@ -299,7 +299,7 @@ placement therefore runs without iterations, and
 ``flow/rch_top/seed_place.tcl``, the hook after it, scatters each cell over
 its unit's part of the band with a fixed seed. It then places the whole
 design again from there, routability-driven, with the flow's density and
-padding, and stitches the scan chains.
+padding, stitches the scan chains and adds the spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -493,6 +493,239 @@ Yosys merged the chip count's low bits into a ROM read port and added 33
 registers of its own, which equivalence with the RTL could not pair. The top
 has those 33 flip-flops fewer.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells in their base layers, so that a
+functional fix found after the base layers are frozen changes only metal and
+vias. ``flow/spare_cells.tcl`` inserts them after global placement, and the
+flow's repair and detailed placement then legalize them with the rest of
+the level. The hook after global placement, ``flow/post_global_place.tcl``,
+stitches the scan chains first and then adds the spares. The chains
+therefore never take a spare flip-flop, because stitching takes every
+``sg13g2_sdf*`` flip-flop that it finds. The bank runs that hook as the
+flow's ``POST_GLOBAL_PLACE_TCL``, and the top runs it at the end of its
+seeded placement.
+
+Every spare is named ``spare_<group>_<kind>``, for example
+``spare_g07_nand2``, so that you can find each group and each kind by name.
+
+Group contents
+~~~~~~~~~~~~~~
+
+A group holds the ten gates that the usual small fixes need, and the tie
+cells that hold their inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Use in a fix
+   * - ``flop0``, ``flop1``
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a new register with asynchronous reset, or both stages of a synchronizer
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - 1
+     - an inversion, or a small repeater
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 1
+     - a buffer for a new load or a long new net
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - gating and decoding
+   * - ``aoi21``, ``oai21``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an AND-OR or OR-AND term in one stage, such as a condition with its override
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - a controlled inversion, a compare or a parity bit
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - a choice between an old and a new value, or a register's hold path
+   * - ``tielo0`` to ``tielo3``
+     - ``sg13g2_tielo``
+     - 4
+     - the low level on every spare input
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+     - 1
+     - a high level for a fix, its output left open
+
+The flip-flops are the scan twin with reset, since every register of the
+design is a scan flip-flop. A register that a fix adds can then join a scan
+chain in metal, or serve as a plain register with its scan enable held low.
+The script checks every cell against the kit's LEF and Liberty and against
+the flow's ``DONT_USE_CELLS``, and stops if one is missing or barred.
+
+Ties and outputs
+~~~~~~~~~~~~~~~~
+
+Every input of a spare is tied low, the clock and reset of the flip-flops
+included, and every output is left open. A spare flip-flop is therefore held
+in reset with its clock low, and its output is a steady 0. The four
+``sg13g2_tielo`` cells of a group are shared among whole spares, each with
+at most eight inputs, the fanout limit of the cells' Liberty views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tie cell
+     - Loads
+     - Inputs
+   * - ``tielo0``
+     - ``flop0``, ``inv``, ``buf``
+     - 7
+   * - ``tielo1``
+     - ``flop1``, ``nand2``
+     - 7
+   * - ``tielo2``
+     - ``nor2``, ``aoi21``, ``oai21``
+     - 8
+   * - ``tielo3``
+     - ``xor2``, ``mux2``
+     - 5
+
+The combinational spares carry ``dont_touch``, so that the repairs of the
+later stages neither resize nor remove them. A fix that uses one clears its
+``dont_touch`` first. The flip-flops and the tie cells carry none, because
+the tree builder stops with ODB-0370 on a ``dont_touch`` flip-flop.
+
+With its clock tied low, a spare flip-flop is no clock sink. The tree
+builder leaves it alone, and OpenSTA lists its clock pin as unclocked (68
+pins in the bank). The project's scripts allow for both:
+
+- ``scripts/scan_shift.py`` leaves the ``spare_*`` flip-flops out of its
+  rule that every scan flip-flop lies on a chain, and prints how many it
+  skipped.
+- Flat timing's mean clock arrival of each bank, the clock report and the
+  stand-alone constraints average only the clock pins that have an arrival,
+  and print how many they left out.
+
+Placement of the groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The script finds the standard-cell area from the rows, less every macro with
+its halo and every placement blockage, and reads the place of every
+standard cell from global placement. It then places the groups in three
+steps.
+
+#. It covers the area with the fewest tiles whose half diagonal is at most
+   140 um, so that a group in the middle of a tile reaches its corners with
+   10 um left for legalization and the repairs that follow. Every tile that
+   holds cells gets one group, at the centre of its cells, moved to the
+   nearest free row.
+#. It splits the tile with the most cells in two, across its longer side at
+   its median cell, until the groups reach 1.5% of the level's cells. The
+   groups then follow the cell density. A group whose tile holds less than
+   half the cells that a group serves on average stands there only to keep
+   the distance, and does not count toward the 1.5%.
+#. While any cell lies more than 140 um from every group, it splits that
+   cell's tile too, up to 2% of the level's cells. If a cell still lies
+   more than 150 um from the nearest placed group, the script stops with an
+   error.
+
+Each group is laid out in three short lines on free rows next to its point,
+every tie cell beside its loads. The distance is measured in a straight line
+from the centre of each standard cell to the centre of the nearest group's
+cells. The ``RCH_SPARE_DISTANCE`` variable sets the 150 um target.
+
+Checks and picture
+~~~~~~~~~~~~~~~~~~
+
+``scripts/check_spares.tcl`` reads a placed or final database and counts the
+``spare_*`` cells by kind and group. It checks that every group holds the
+same cells and every kind above, that every spare input is driven by a tie
+cell alone and every spare output is open, that no tie cell drives more than
+eight inputs or anything but spares, that ``dont_touch`` is set on the
+combinational spares and not on the flip-flops, that the spares are 1% to
+2% of the level's other cells, and that no standard cell lies more than
+150 um from the nearest group. It prints one line for each check and exits
+with 1 if any fails.
+
+.. code-block:: console
+
+   $ CHECK_ODB=build/flow/results/ihp-sg13g2/rch_bank/base/3_place.odb \
+       openroad -no_init -exit scripts/check_spares.tcl
+
+``make -f flow.mk spares-check`` runs it on the final database of both
+levels, and ``make signoff`` runs that target with the other project
+scripts. ``make -f flow.mk spares-check-bad`` asks for groups within 50 um,
+and passes only if both levels fail on the distance. The floorplan check
+checks the share and the farthest cell of each placed level as well. The
+layout picture marks each group with a black square, and its legend gives
+the number of groups and spare cells and the distance of the farthest
+cell.
+
+Figures
+~~~~~~~
+
+The figures below were measured in a trial on copies of the placed databases
+of the release run R15, after global placement. The script was sourced
+inside a procedure, as the flow sources a hook, and each level was then
+legalized with ``detailed_placement`` and checked with ``check_placement``.
+They are not sign-off results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rch_bank``
+     - ``rch_top``
+   * - Standard-cell area free of macros and blockages
+     - 0.647 mm2 within 718.56 x 1,077.30 um
+     - 0.948 mm2 within 3,176.16 x 396.90 um
+   * - Tiles for 140 um
+     - 4 x 6 of 179.64 x 179.55 um, 22 with cells
+     - 17 x 2 of 186.83 x 198.45 um, 25 with cells
+   * - Groups
+     - 34 (one added for distance)
+     - 32
+   * - Cells of the level at global placement
+     - 21,002
+     - 16,756
+   * - Spare gates
+     - 340 (1.62%)
+     - 320 (1.91%)
+   * - Tie cells
+     - 170
+     - 160
+   * - Cells of the level in a group's tile
+     - 96 to 1,065, median 572
+     - 1 to 1,026, median 594
+   * - Largest distance after legalization
+     - 115.5 um (157.9 um Manhattan)
+     - 132.0 um (186.2 um Manhattan)
+   * - Spares moved by legalization
+     - mean 3.86 um, at most 11.88 um
+     - mean 3.35 um, at most 13.38 um
+   * - ``check_placement`` after legalization
+     - no violation
+     - no violation
+   * - Run time of the script
+     - 1.1 s
+     - 0.7 s
+
+At the top, 16 groups serve 560 to 605 cells each and five serve 850 to
+1,026. The east end holds little beside the telemetry registers, and its
+five groups, with 1 to 101 cells in their tiles, stand there for the
+distance alone.
+
+The bank was also taken through the flow's placement with the hook in
+place. Its placed database holds the same 34 groups, and after the repairs
+the 340 spare gates are 1.47% of the bank's 23,144 other cells, with the
+farthest cell 114.6 um from a group. The share falls further at the later
+stages, which add buffers while the number of spares stays fixed. The top
+has not yet been placed with the hook.
+
 Running the flow
 ----------------
 
@@ -524,6 +757,8 @@ flow's own ``do-STAGE`` target. ``FLOW_WORK`` sets the flow's folder
      - the floorplan and scan check on both placed databases, and the same check against deliberately wrong targets, which must fail
    * - ``layout-checks``, ``layout-checks-bad``
      - utilization, channel widths and VDDA current density on the final databases, and each against a wrong database
+   * - ``spares-check``, ``spares-check-bad``
+     - the spare check on both final databases, and the same check with a 50 um distance target, which must fail
    * - ``flat-timing``, ``clock-report``
      - flat timing of the whole chip on extracted parasitics, and insertion delay and boundary skew
 
@@ -555,7 +790,7 @@ check and exits with 1 if any fails.
    * - Level
      - Checks
    * - both
-     - every flip-flop is a scan flip-flop (the chains are stitched later)
+     - every flip-flop is a scan flip-flop (the chains are stitched later), the spare gates 1% to 2% of the level's other cells, no standard cell more than 150 um from a spare group
    * - ``rch_bank``
      - utilization within 7 points of 53%, core between 1:1.4 and 1:1.6 with the long side north-south, every signal pin on the south edge, the pins' span centred within a tenth of the edge, signal pins on Metal2 and Metal4, each store with its pins south, its top within 4 um of the core's north edge and no cell within 5 um, ``MAX_ROUTING_LAYER`` Metal4, supply pins on TopMetal1
    * - ``rch_top``
@@ -563,5 +798,6 @@ check and exits with 1 if any fails.
 
 ``make -f flow.mk floorplan-check-bad`` expects the bank's pins on the west
 edge at 80% utilization, and the top's packet ports on the east edge with
-``u_bank0`` mirrored and a die goal of 4.5 mm2. It passes only if the check
+``u_bank0`` mirrored and a die goal of 4.5 mm2. At both levels it wants
+every cell within 50 um of a spare group. It passes only if the check
 fails on both levels.
