@@ -162,12 +162,28 @@ progress "annotated $base_spef at [join $::env(CORNERS) {, }] with sign-off's co
 
 # Stop on parasitics that do not fit the database. The flow's own SPEF
 # leaves the dummy clock loads without parasitics, under 1% of the nets.
+# Outputs left open, such as the spare cells', have no net to annotate and
+# are left out of the count.
 with_output_to_variable annotation {
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
 }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found \d+ partially unannotated drivers} $annotation -> listed names]} {
     error "eco: no annotation count from report_parasitic_annotation"
 }
+set unannotated 0
+set open 0
+foreach name [split [string trim $names] \n] {
+    set pin [get_pins -quiet [string trim $name]]
+    if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
+        incr open
+    } else {
+        incr unannotated
+    }
+}
+if {$unannotated + $open != $listed} {
+    error "eco: report_parasitic_annotation counts $listed unannotated drivers but lists [expr {$unannotated + $open}]"
+}
+progress "$unannotated drivers without parasitics, $open open outputs left out"
 set nets [llength [signal_nets $block]]
 if {$unannotated > 0.02 * $nets} {
     error "eco: $base_spef leaves $unannotated of $nets nets unannotated"
