@@ -57,7 +57,9 @@ ADDRESS = {
     'DWELL_CYCLES': 0x18,
 }
 NAME = {address: name for name, address in ADDRESS.items()}
-ID_VALUE = 0x52434801
+# Layout revision 2, the metal-only ECO on the base layout (revision 1)
+LAYOUT_REVISION = 0x02
+ID_VALUE = 0x52434800 | LAYOUT_REVISION
 NOMINAL_RATE = 0x06DBD0A6
 
 # Writable fields and reset values

@@ -1,6 +1,8 @@
 // Packet unit
 
-module rch_packet (
+module rch_packet #(
+  parameter logic [7:0] LAYOUT_REVISION = 8'h02
+) (
   input  logic        clk_core,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -83,7 +85,9 @@ module rch_packet (
   );
 
   // Hold the registers and status
-  rch_regfile u_registers (
+  rch_regfile #(
+    .LAYOUT_REVISION (LAYOUT_REVISION)
+  ) u_registers (
     .clk_core            (clk_core),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
