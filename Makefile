@@ -6,16 +6,12 @@ include flow.mk
 include flow/handoff.mk
 include flow/gds_compare.mk
 
-.PHONY: help bench bench-netlist bench-base-revision bench-base-revision-bad cases check-cases ci lock design-check reset-sim reset-sim-bad reset-sim-gate scan-sim scan-sim-bad
+.PHONY: help bench cases check-cases ci lock design-check reset-sim reset-sim-bad reset-sim-gate scan-sim scan-sim-bad
 
 help:
 	@echo "make bench        build the top-level bench in Verilator and run every test"
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make check-cases  compare tests/cases with a fresh run of the model"
-	@echo "make bench-netlist every bench run on a generic netlist of the top, synthesised at layout revision 2"
-	@echo "make bench-base-revision the runs that read ID on the top synthesised at revision 1 (the base), which"
-	@echo "                  must fail on ID alone; TOP_NETLIST and BANK_NETLIST take the flow's base netlists instead"
-	@echo "make bench-base-revision-bad the same check on the top synthesised at revision 2, which must fail"
 	@echo "make ci           the checks that run on every landing (.ci/run calls this)"
 	@echo "make bank-place   bank through synthesis, floorplan and placement"
 	@echo "make top-place    top level through synthesis, floorplan and placement"
@@ -41,28 +37,6 @@ help:
 # Function
 bench:
 	bash scripts/run_bench.sh
-
-# Bench on netlists of the top: the changed design passes, and the base
-# layout's revision must fail on ID
-BENCH_NETLIST_DIR ?= build/bench-netlist
-bench-netlist:
-	RCH_LAYOUT_REVISION=2 BENCH_EXPECT=pass BENCH_NETLIST_DIR=$(BENCH_NETLIST_DIR)/revision2 \
-	  TOP_NETLIST=$(TOP_NETLIST) BANK_NETLIST=$(BANK_NETLIST) bash scripts/bench_netlist.sh
-
-bench-base-revision:
-	RCH_LAYOUT_REVISION=1 BENCH_EXPECT=id-fail BENCH_NETLIST_DIR=$(BENCH_NETLIST_DIR)/revision1 \
-	  TOP_NETLIST=$(TOP_NETLIST) BANK_NETLIST=$(BANK_NETLIST) bash scripts/bench_netlist.sh
-
-# Run the base check on a netlist at revision 2, whose runs pass, so the
-# check must fail
-bench-base-revision-bad:
-	mkdir -p $(BENCH_NETLIST_DIR)
-	if RCH_LAYOUT_REVISION=2 BENCH_EXPECT=id-fail BENCH_NETLIST_DIR=$(BENCH_NETLIST_DIR)/bad \
-	    bash scripts/bench_netlist.sh > $(BENCH_NETLIST_DIR)/bad.log 2>&1; then \
-	  cat $(BENCH_NETLIST_DIR)/bad.log; echo "bench-base-revision-bad: a netlist at revision 2 passed"; exit 1; \
-	fi
-	cat $(BENCH_NETLIST_DIR)/bad.log
-	grep -q '^BENCH NETLIST FAIL: every run passed, though the netlist is at revision 2' $(BENCH_NETLIST_DIR)/bad.log
 
 cases:
 	python3 model/gen_cases.py

@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=${BENCH_DIR:-build/bench}
+build=build/bench
 mkdir -p "$build"
 
 # Take the RTL list from design.json, else the rtl folder with the package first
