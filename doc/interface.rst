@@ -144,8 +144,8 @@ Register map
    * - ``0x00``
      - ``ID``
      - RO
-     - ``0x52434802``
-     - identification, bits 7:0 the layout revision
+     - ``0x52434801``
+     - identification
    * - ``0x01``
      - ``CTRL``
      - RW
@@ -268,12 +268,6 @@ Register map
      - bits 15:0, cycles of the last dwell, from its swap edge to the edge at which the sequencer saw every bank idle after the last replay, wrapping above 65,535
 
 Register bits outside the fields read as 0 and are ignored on write.
-
-``ID``
-  Bits 31:8 read ``0x524348`` in every revision. Bits 7:0 hold the layout
-  revision, which is ``0x01`` in the base layout and ``0x02`` after the
-  metal-only ECO on it. Nothing else that you can see at the ports differs
-  between the two, so software reads ``ID`` to tell them apart.
 
 ``STATUS`` bits
   .. list-table::

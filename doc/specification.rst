@@ -489,13 +489,6 @@ The command stream carries register writes and reads, and the status stream
 carries read responses and search results. The packet formats, the register
 map and the cycle of each effect are given in the interface description.
 
-The low byte of ``ID`` is the layout revision, set by the top's parameter
-``LAYOUT_REVISION``. The base layout is revision 1 (``0x52434801``), and the
-metal-only ECO on that base is revision 2 (``0x52434802``), which is the
-RTL's default. The base build sets revision 1 in synthesis
-(``RCH_LAYOUT_REVISION`` in the top's flow settings). Software reads ``ID``
-to tell the two layouts apart.
-
 Reset
 -----
 

@@ -57,9 +57,7 @@ ADDRESS = {
     'DWELL_CYCLES': 0x18,
 }
 NAME = {address: name for name, address in ADDRESS.items()}
-# Layout revision 2, the metal-only ECO on the base layout (revision 1)
-LAYOUT_REVISION = 0x02
-ID_VALUE = 0x52434800 | LAYOUT_REVISION
+ID_VALUE = 0x52434801
 NOMINAL_RATE = 0x06DBD0A6
 
 # Writable fields and reset values

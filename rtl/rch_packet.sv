@@ -1,8 +1,6 @@
 // Packet unit
 
-module rch_packet #(
-  parameter logic [7:0] LAYOUT_REVISION = 8'h02
-) (
+module rch_packet (
   input  logic        clk_core,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -85,9 +83,7 @@ module rch_packet #(
   );
 
   // Hold the registers and status
-  rch_regfile #(
-    .LAYOUT_REVISION (LAYOUT_REVISION)
-  ) u_registers (
+  rch_regfile u_registers (
     .clk_core            (clk_core),
     .rst_n               (rst_n),
     .scan_en             (scan_en),

@@ -2,9 +2,7 @@
 
 module rch_regfile
   import rch_pkg::*;
-#(
-  parameter logic [7:0] LAYOUT_REVISION = 8'h02
-) (
+(
   input  logic        clk_core,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -82,7 +80,7 @@ module rch_regfile
   localparam logic [7:0] ADDR_DAC_AMP      = 8'h17;
   localparam logic [7:0] ADDR_DWELL_CYCLES = 8'h18;
 
-  localparam logic [31:0] ID_VALUE = {24'h524348, LAYOUT_REVISION};
+  localparam logic [31:0] ID_VALUE = 32'h52434801;
   localparam logic [31:0] CODE_RATE_RESET = 32'h06DBD0A6;
   localparam logic [31:0] TRK_CFG_RESET = 32'h08C60400;
   localparam logic [17:0] CHIP_LIMIT = 18'(CODE_LEN - 1);

@@ -1,9 +1,6 @@
 // Charlock-RCH ranging channel
 
-module rch_top #(
-  // Layout revision, the low byte of ID
-  parameter logic [7:0] LAYOUT_REVISION = 8'h02
-) (
+module rch_top (
   input  logic        clk_core,
   input  logic        rst_n,
   input  logic        pkt_in_valid,
@@ -292,9 +289,7 @@ module rch_top #(
   );
 
   // Packets and registers
-  rch_packet #(
-    .LAYOUT_REVISION (LAYOUT_REVISION)
-  ) u_packet (
+  rch_packet u_packet (
     .clk_core            (clk_core),
     .rst_n               (rst_core_n),
     .scan_en             (scan_en),

@@ -51,12 +51,6 @@ export SYNTH_CANONICALIZE_TCL = flow/rch_top/canonicalize.tcl
 export SDC_FILE = constraints/rch_top_flow.sdc
 export RCH_SDC = $(SDC_FILE)
 
-# Build the base layout at layout revision 1. The RTL's default is revision 2,
-# which the metal-only ECO makes on this base, so the base sets its own value
-# to stay reproducible from the checkout.
-export RCH_LAYOUT_REVISION ?= 1
-export VERILOG_TOP_PARAMS = LAYOUT_REVISION $(RCH_LAYOUT_REVISION)
-
 # Hardened banks and the converter, read through their views
 BANK_VIEWS = $(WORK_HOME)/results/$(PLATFORM)/rch_bank/$(FLOW_VARIANT)
 export SYNTH_BLACKBOXES = rch_bank
