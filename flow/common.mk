@@ -37,7 +37,9 @@ export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = flow/repair_placed.tcl
 
 # Scan chains, stitched by location after global placement, then the spare
-# cells, which stay off the chains
+# cells, which stay off the chains. Spares are inserted only with
+# RCH_SPARES=1; at 0 the hook stitches the chains and nothing else.
+export RCH_SPARES ?= 0
 export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 
 # Clock tree: the fanout limit of 8 binds the leaves, and the repair after

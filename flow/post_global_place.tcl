@@ -3,4 +3,10 @@
 # Stitch the chains before the spares exist, because stitching takes every
 # sg13g2_sdf* flip-flop of the level, and the spare flip-flops stay off the chains
 source flow/scan_stitch.tcl
-source flow/spare_cells.tcl
+
+# Add the spare cells when the build asks for them
+if {$::env(RCH_SPARES)} {
+    source flow/spare_cells.tcl
+} else {
+    puts "spare cells: none, insertion off (RCH_SPARES=0)"
+}

@@ -192,5 +192,6 @@ foreach {placed held x0 x1} [list $west_cells $east_cells $split [$die xMax] $ea
 }
 estimate_parasitics -placement
 
-# Stitch the scan chains on the placed cells, then add the spare cells
+# Stitch the scan chains on the placed cells, then add the spare cells if
+# RCH_SPARES is set
 source flow/post_global_place.tcl
