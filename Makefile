@@ -19,11 +19,14 @@ help:
 	@echo "make top-final    top level through clock tree, routing, fill and GDS"
 	@echo "make reset-sim    four-state reset simulation of the RTL in Icarus"
 	@echo "make layout-checks utilization, channel widths, VDDA current density and routed bank bus lengths"
-	@echo "make spares-check the spare cells of both final databases: contents, ties, share and distance"
-	@echo "make spares-check-bad the same check with a 50 um distance target, which must fail at both levels"
+	@echo "make spares-check the spare cells of both final databases: contents, ties, share and distance;"
+	@echo "                  not applicable on a level without spares unless RCH_SPARES=1"
+	@echo "make spares-check-bad the same check with RCH_SPARES=1 and a 50 um distance target, which must fail"
+	@echo "                  at both levels, on the distance or on missing spares"
 	@echo "make scan-sim     shift patterns through every scan chain of both final netlists"
 	@echo "make signoff      both levels from the sources to GDS, then every sign-off check and script,"
 	@echo "                  with the figures compared to runs/signoff.csv (RECORD=1 writes them there)"
+	@echo "                  RCH_SPARES=1 inserts spare cells at both levels and adds the spare check"
 	@echo "make handoff      views of both levels and the converter, stand-alone constraints and flat timing"
 	@echo "                  reports, checked, with a manifest, in build/handoff"
 	@echo "make handoff-bad  the hand-off check on a copy with a view removed, one emptied, an SDC that sources"
@@ -84,11 +87,13 @@ scan-sim-bad:
 # stage, the sign-off command at each level, and the project's own scripts.
 # Each step runs even when an earlier one fails, and the target fails if any
 # did. Sign-off compares the main figures with runs/signoff.csv; RECORD=1
-# writes them there instead, for a run that moves them on purpose.
+# writes them there instead, for a run that moves them on purpose. The spare
+# check runs only with RCH_SPARES=1, which the flow reads to insert them.
 .PHONY: signoff
 SIGNOFF_JOBS ?= 8
 RECORD ?= 0
 SIGNOFF_ARGS = -D flow=$(FLOW_WORK) -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record)
+SPARE_STEP = $(if $(filter 1,$(RCH_SPARES)),"$(MAKE) -f flow.mk spares-check")
 signoff:
 	$(MAKE) -f flow.mk top-eco
 	$(MAKE) -f flow.mk conv-views-built
@@ -96,7 +101,7 @@ signoff:
 	for step in "signoff run signoff/rch_bank.toml $(SIGNOFF_ARGS)" \
 	            "signoff run signoff/rch_top.toml $(SIGNOFF_ARGS)" \
 	            "$(MAKE) reset-sim" "$(MAKE) reset-sim-gate" "$(MAKE) scan-sim" \
-	            "$(MAKE) -f flow.mk layout-checks" "$(MAKE) -f flow.mk spares-check" \
+	            "$(MAKE) -f flow.mk layout-checks" $(SPARE_STEP) \
 	            "$(MAKE) -f flow.mk flat-timing" "$(MAKE) -f flow.mk clock-report"; do \
 	  echo "signoff: $$step"; \
 	  $$step || { echo "signoff: FAILED $$step"; failed=$$((failed + 1)); }; \

@@ -170,19 +170,23 @@ spares-check:
 	CHECK_ODB=$(FINAL_BANK)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_spares.tcl
 	CHECK_ODB=$(FINAL_TOP)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_spares.tcl
 
-# Ask for groups within 50 um, which must fail on the distance at both
-# levels; a check that stops for another reason does not count
+# Run the check with RCH_SPARES=1 and a 50 um distance target, which must
+# fail at both levels: on the distance where the level holds spares, and on
+# their absence where it holds none. A check that stops for another reason
+# does not count.
 spares-check-bad:
 	mkdir -p $(CHECK_DIR)
 	for odb in $(FINAL_BANK)/$(LAYOUT_STAGE).odb $(FINAL_TOP)/$(LAYOUT_STAGE).odb; do \
 	  log=$(CHECK_DIR)/spares_bad_$$(basename $$(dirname $$(dirname $$odb))).log; \
-	  if CHECK_WRONG=1 CHECK_ODB=$$odb openroad -no_init -exit scripts/check_spares.tcl > $$log 2>&1; then \
-	    echo "spares-check-bad: $$odb passed a 50 um target"; exit 1; \
+	  if RCH_SPARES=1 CHECK_WRONG=1 CHECK_ODB=$$odb openroad -no_init -exit scripts/check_spares.tcl > $$log 2>&1; then \
+	    echo "spares-check-bad: $$odb passed"; exit 1; \
 	  fi; \
-	  grep '^FAIL distance to a group at most 50 um' $$log || \
-	    { tail -n 5 $$log; echo "spares-check-bad: $$odb did not fail on the distance"; exit 1; }; \
+	  if grep -q '^level .*, 0 spare_\* cells' $$log; then expected='^FAIL spare cells present'; \
+	  else expected='^FAIL distance to a group at most 50 um'; fi; \
+	  grep "$$expected" $$log || \
+	    { tail -n 5 $$log; echo "spares-check-bad: $$odb did not fail as expected ($$expected)"; exit 1; }; \
 	done
-	@echo "spares-check-bad: PASS, both levels fail a 50 um target"
+	@echo "spares-check-bad: PASS, both levels fail"
 
 # Trial global route of a placed level, with overflow allowed, for reading
 # the congestion before the clock tree

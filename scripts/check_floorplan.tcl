@@ -5,6 +5,7 @@ source flow/pin_side.tcl
 set level $::env(CHECK_LEVEL)
 set odb_file $::env(CHECK_ODB)
 set wrong [expr {[info exists ::env(CHECK_WRONG)] && $::env(CHECK_WRONG)}]
+set spares_on [expr {[info exists ::env(RCH_SPARES)] && $::env(RCH_SPARES)}]
 set failures 0
 
 proc check {name ok detail} {
@@ -165,36 +166,42 @@ foreach inst $cells {
     lappend level_points $x $y
     lappend level_names [$inst getName]
 }
-set spare_share [expr {[llength $level_names] ? 100.0 * $spare_gates / [llength $level_names] : 0.0}]
-check "spare cells 1% to 2%" [expr {$spare_share >= 1.0 && $spare_share <= 2.0}] \
-    [format "%d spares and %d tie cells in %d groups, %.2f%% of %d cells" \
-        $spare_gates $spare_ties [dict size $spare_groups] $spare_share [llength $level_names]]
-set centres {}
-dict for {group points} $spare_groups {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach {x y} $points {
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+
+# Skip the spare targets only in a build that inserts none
+if {![dict size $spare_groups] && !$spares_on} {
+    puts "spare cells: none, insertion off (RCH_SPARES=0)"
+} else {
+    set spare_share [expr {[llength $level_names] ? 100.0 * $spare_gates / [llength $level_names] : 0.0}]
+    check "spare cells 1% to 2%" [expr {$spare_share >= 1.0 && $spare_share <= 2.0}] \
+        [format "%d spares and %d tie cells in %d groups, %.2f%% of %d cells" \
+            $spare_gates $spare_ties [dict size $spare_groups] $spare_share [llength $level_names]]
+    set centres {}
+    dict for {group points} $spare_groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach {x y} $points {
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [expr {[llength $points] / 2}]
+        lappend centres [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     }
-    set count [expr {[llength $points] / 2}]
-    lappend centres [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    set farthest -1.0
+    set farthest_name ""
+    foreach {x y} $level_points name $level_names {
+        set nearest Inf
+        foreach {centre_x centre_y} $centres {
+            set nearest [expr {min($nearest, hypot($x - $centre_x, $y - $centre_y))}]
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_name $name
+        }
+    }
+    set farthest [expr {$farthest / [$block getDbUnitsPerMicron]}]
+    check "spare group within [format %.0f $spare_target] um" [expr {[llength $centres] && $farthest <= $spare_target}] \
+        [expr {[llength $centres] ? [format "farthest cell %.1f um from a group (%s)" $farthest $farthest_name] : "no spare group"}]
 }
-set farthest -1.0
-set farthest_name ""
-foreach {x y} $level_points name $level_names {
-    set nearest Inf
-    foreach {centre_x centre_y} $centres {
-        set nearest [expr {min($nearest, hypot($x - $centre_x, $y - $centre_y))}]
-    }
-    if {$nearest > $farthest} {
-        set farthest $nearest
-        set farthest_name $name
-    }
-}
-set farthest [expr {$farthest / [$block getDbUnitsPerMicron]}]
-check "spare group within [format %.0f $spare_target] um" [expr {[llength $centres] && $farthest <= $spare_target}] \
-    [expr {[llength $centres] ? [format "farthest cell %.1f um from a group (%s)" $farthest $farthest_name] : "no spare group"}]
 
 if {$level eq "rch_bank"} {
     # Utilization and outline, long side north-south

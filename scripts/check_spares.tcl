@@ -2,6 +2,7 @@
 
 set odb_file $::env(CHECK_ODB)
 set wrong [expr {[info exists ::env(CHECK_WRONG)] && $::env(CHECK_WRONG)}]
+set spares_on [expr {[info exists ::env(RCH_SPARES)] && $::env(RCH_SPARES)}]
 set distance_target [expr {$wrong ? 50.0 : 150.0}]
 set share_low 1.0
 set share_high 2.0
@@ -67,7 +68,16 @@ foreach inst [$block getInsts] {
 }
 set cell_count [llength $cell_names]
 puts "level [$block getName]: $cell_count standard cells besides the spares, [llength $spares] spare_* cells in [dict size $groups] groups"
-check "spare cells present" [expr {[llength $spares] > 0 && $cell_count > 0}] "[llength $spares] spare_* cells"
+
+# Stop here in a build that inserts no spares; with RCH_SPARES=1 a level
+# without them fails
+if {![llength $spares] && !$spares_on} {
+    puts "spare cells: none, insertion off (RCH_SPARES=0)"
+    puts "spare check: not applicable"
+    exit 0
+}
+check "spare cells present" [expr {[llength $spares] > 0 && $cell_count > 0}] \
+    "[llength $spares] spare_* cells, RCH_SPARES=[expr {$spares_on ? 1 : 0}]"
 
 # Count the spares by kind
 set kinds [dict create]
