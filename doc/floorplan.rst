@@ -299,7 +299,8 @@ placement therefore runs without iterations, and
 ``flow/rch_top/seed_place.tcl``, the hook after it, scatters each cell over
 its unit's part of the band with a fixed seed. It then places the whole
 design again from there, routability-driven, with the flow's density and
-padding, stitches the scan chains and adds the spare cells.
+padding, stitches the scan chains and, with ``RCH_SPARES=1``, adds the spare
+cells.
 
 .. list-table::
    :header-rows: 1
@@ -507,6 +508,15 @@ therefore never take a spare flip-flop, because stitching takes every
 flow's ``POST_GLOBAL_PLACE_TCL``, and the top runs it at the end of its
 seeded placement.
 
+Insertion is off by default. The hook adds the spares only when you set
+``RCH_SPARES=1`` on the make command line or in the environment. With the
+default of 0 it stitches the chains and nothing else, so each level is
+placed exactly as it was before the spare cells existed.
+
+.. code-block:: console
+
+   $ make -f flow.mk bank-place RCH_SPARES=1
+
 Every spare is named ``spare_<group>_<kind>``, for example
 ``spare_g07_nand2``, so that you can find each group and each kind by name.
 
@@ -657,13 +667,21 @@ with 1 if any fails.
        openroad -no_init -exit scripts/check_spares.tcl
 
 ``make -f flow.mk spares-check`` runs it on the final database of both
-levels, and ``make signoff`` runs that target with the other project
-scripts. ``make -f flow.mk spares-check-bad`` asks for groups within 50 um,
-and passes only if both levels fail on the distance. The floorplan check
-checks the share and the farthest cell of each placed level as well. The
-layout picture marks each group with a black square, and its legend gives
-the number of groups and spare cells and the distance of the farthest
-cell.
+levels, and ``make signoff RCH_SPARES=1`` runs that target with the other
+project scripts. Without ``RCH_SPARES=1``, ``make signoff`` leaves the
+target out. ``make -f flow.mk spares-check-bad`` sets ``RCH_SPARES=1`` and
+asks for groups within 50 um. It passes only if both levels fail, on the
+distance where a level holds spares and on their absence where it holds
+none. The floorplan check checks the share and the farthest cell of each
+placed level as well. The layout picture marks each group with a black
+square, and its legend gives the number of groups and spare cells and the
+distance of the farthest cell.
+
+A level without ``spare_*`` cells is accepted only while ``RCH_SPARES`` is 0.
+The spare check, the floorplan check and the layout picture then print
+``spare cells: none, insertion off (RCH_SPARES=0)`` and go on without the
+spare targets, and the picture has no squares. With ``RCH_SPARES=1`` each of
+them fails on such a level.
 
 Figures
 ~~~~~~~
@@ -758,7 +776,7 @@ flow's own ``do-STAGE`` target. ``FLOW_WORK`` sets the flow's folder
    * - ``layout-checks``, ``layout-checks-bad``
      - utilization, channel widths and VDDA current density on the final databases, and each against a wrong database
    * - ``spares-check``, ``spares-check-bad``
-     - the spare check on both final databases, and the same check with a 50 um distance target, which must fail
+     - the spare check on both final databases, and the same check with ``RCH_SPARES=1`` and a 50 um distance target, which must fail
    * - ``flat-timing``, ``clock-report``
      - flat timing of the whole chip on extracted parasitics, and insertion delay and boundary skew
 
@@ -790,7 +808,7 @@ check and exits with 1 if any fails.
    * - Level
      - Checks
    * - both
-     - every flip-flop is a scan flip-flop (the chains are stitched later), the spare gates 1% to 2% of the level's other cells, no standard cell more than 150 um from a spare group
+     - every flip-flop is a scan flip-flop (the chains are stitched later), the spare gates 1% to 2% of the level's other cells, no standard cell more than 150 um from a spare group (not applicable to a level without spares while ``RCH_SPARES`` is 0)
    * - ``rch_bank``
      - utilization within 7 points of 53%, core between 1:1.4 and 1:1.6 with the long side north-south, every signal pin on the south edge, the pins' span centred within a tenth of the edge, signal pins on Metal2 and Metal4, each store with its pins south, its top within 4 um of the core's north edge and no cell within 5 um, ``MAX_ROUTING_LAYER`` Metal4, supply pins on TopMetal1
    * - ``rch_top``
@@ -798,6 +816,6 @@ check and exits with 1 if any fails.
 
 ``make -f flow.mk floorplan-check-bad`` expects the bank's pins on the west
 edge at 80% utilization, and the top's packet ports on the east edge with
-``u_bank0`` mirrored and a die goal of 4.5 mm2. At both levels it wants
-every cell within 50 um of a spare group. It passes only if the check
-fails on both levels.
+``u_bank0`` mirrored and a die goal of 4.5 mm2. At a level with spares it
+wants every cell within 50 um of a group. It passes only if the check fails
+on both levels.
