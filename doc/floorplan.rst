@@ -785,8 +785,14 @@ The bank was also taken through the flow's placement with the hook in
 place. Its placed database holds the same 34 groups, and after the repairs
 the 340 spare gates are 1.47% of the bank's 23,144 other cells, with the
 farthest cell 114.6 um from a group. The share falls further at the later
-stages, which add buffers while the number of spares stays fixed. The top
-has not yet been placed with the hook.
+stages, which add buffers while the number of spares stays fixed.
+
+Run R18 took both levels through the whole flow and sign-off with spares.
+On the final databases the spares are 1.40% of the bank's cells and 1.55%
+of the top's, and the bank's farthest cell is 114.7 um from a group. At the
+top a clock buffer that the tree builder placed at the south edge lies
+317 um from the nearest group, so the top misses the 150 um target there
+(``runs/r18_spare_cells_trial.rst``).
 
 Running the flow
 ----------------

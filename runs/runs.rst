@@ -350,3 +350,23 @@ marks a figure that the run did not produce.
      - 0
      - 0
      - 20,591 cells, 4.890 mm2
+   * - R18
+     - ``523718c``, ECO stage on ``b270ac0``
+     - rch_bank
+     - trial with spare cells, sign-off whole (SIGNOFF PASS)
+     - 0.102
+     - 0
+     - 0.047
+     - 0
+     - 0
+     - 24,740 cells, 340 spares
+   * - R18
+     - ``523718c``, ECO stage on ``b270ac0``
+     - rch_top
+     - trial with spare cells, sign-off whole (fails slack and LVS)
+     - -0.095
+     - -0.095
+     - 0.049
+     - 0
+     - 0
+     - 21,159 cells, 320 spares

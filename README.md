@@ -125,6 +125,14 @@ Open: nothing stands in `signoff/pending`. What is known and not closed:
 - Runs repeat exactly at the pinned thread counts (R16 and R17 gave the
   same figures); other counts were not checked beyond one ECO trial at 6
   threads in R14's record.
+- Spare cells and a metal-only ECO are not in this release. Spare groups
+  can be inserted after global placement with `RCH_SPARES=1` (off by
+  default, so the release's layout is unchanged), and
+  `scripts/compare_gds_layers.py` compares a base's GDS with an ECO's layer
+  by layer. A trial of both levels with spares (run R18) passed the bank's
+  sign-off and left the top with one setup miss of 0.095 ns, one short in
+  LVS and a clock buffer 317 um from the nearest group. The metal-only ECO
+  stage itself is not written yet.
 
 ## Using the repository
 
@@ -152,6 +160,8 @@ its results kept apart.
 | `make -f flow.mk layout-checks` | utilization, channel widths, VDDA current density and the bank buses' routed lengths |
 | `make -f flow.mk top-trial-route` | global route of the placed top with the bank-bus detours and the nets across the neck |
 | `make floorplan-check` | holds the placed databases to the floorplan and scan targets |
+| `make -f flow.mk spares-check` | with `RCH_SPARES=1`: the spare groups of both final databases, their ties, share and distance |
+| `make gds-compare` | a base's GDS against an ECO's, layer by layer; only metal, via and fill may differ |
 | `make -f flow.mk top-image bank-image` | draws each level's final ECO database, cells shaded by unit and macros named, into `runs/` |
 
 `signoff run signoff/rch_top.toml --only lock,design,bench` runs the bench as
