@@ -101,7 +101,9 @@ and stand-alone constraints for the hand-off; the flow of both levels to
 GDS in floorplan revision 2, with the ECO stage in two rounds; the
 project's own scripts; `make signoff` with the record check, `make handoff`
 and CI; sign-off of both levels, and the release bars, in the release run
-R17.
+R17. Release 1.2 is commit `d4876a2`; the commits after it add the spare
+cells as an option, off by default, which leaves the release's layout as it
+is.
 
 Open: nothing stands in `signoff/pending`. What is known and not closed:
 
@@ -113,7 +115,7 @@ Open: nothing stands in `signoff/pending`. What is known and not closed:
   the drivers' slews differ. Flat timing accepts the converter interface
   on the lower of the two readings (`runs/r17_compare_timing.rst`).
 - In shift mode the top spends more than the bank's budgets allow on
-  `scan_in` (11.9 ns against 3.0 ns) and on `rst_n` (12.3 ns against
+  `scan_in` (11.8 ns against 3.0 ns) and on `rst_n` (12.3 ns against
   11.7 ns), counted from the bank's mean clock arrival (R17's boundary
   table). The bank's shift constraints keep its own functional budgets for
   these inputs, so they do not bound the top's 10 ns shift budget; the
