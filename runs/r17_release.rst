@@ -114,9 +114,10 @@ The table, with each difference split into its parts, is
 ``runs/r17_compare_timing.rst``.
 
 - Of the 80 worst-endpoint paths, 46 agree within 1 ps. The other 34 differ
-  by -34 to +10 ps, and every difference lies in the clock arrival at the
+  by -34 to +10 ps. Each difference lies in the clock arrival at the
   launching or capturing register, on clock nets that also feed a bank's
-  clock pin (chiefly the converter's branch).
+  clock pin (chiefly the converter's branch); the data part differs by
+  2 ps at most.
 - The 72 converter paths differ by -34 to +37 ps, in the same way.
 - The cause is the bank's timing view, which gives its clock pin as one
   capacitance, where the flat session sees the bank's input wire and
