@@ -80,7 +80,12 @@ module rch_regfile
   localparam logic [7:0] ADDR_DAC_AMP      = 8'h17;
   localparam logic [7:0] ADDR_DWELL_CYCLES = 8'h18;
 
-  localparam logic [31:0] ID_VALUE = 32'h52434801;
+  // Layout revision in the low byte of ID, which a build of the base layers sets
+`ifndef RCH_LAYOUT_REVISION
+`define RCH_LAYOUT_REVISION 2
+`endif
+  localparam logic [7:0] LAYOUT_REVISION = 8'(`RCH_LAYOUT_REVISION);
+  localparam logic [31:0] ID_VALUE = {24'h524348, LAYOUT_REVISION};
   localparam logic [31:0] CODE_RATE_RESET = 32'h06DBD0A6;
   localparam logic [31:0] TRK_CFG_RESET = 32'h08C60400;
   localparam logic [17:0] CHIP_LIMIT = 18'(CODE_LEN - 1);

@@ -47,6 +47,11 @@ export FASTROUTE_TCL = flow/rch_top/fastroute.tcl
 # The bank comes in through its views, so its own module is left out
 export VERILOG_FILES ?= $(filter-out rtl/rch_bank.sv,$(sort $(wildcard rtl/*.sv))) views/rch_conv.v
 export SYNTH_HDL_FRONTEND = slang
+
+# Build the base layers at layout revision 1, which the ID register reads
+# back. The metal-only change resynthesises at the RTL's own revision.
+export RCH_LAYOUT_REVISION ?= 1
+export VERILOG_DEFINES += -D RCH_LAYOUT_REVISION=$(RCH_LAYOUT_REVISION)
 export SYNTH_CANONICALIZE_TCL = flow/rch_top/canonicalize.tcl
 export SDC_FILE = constraints/rch_top_flow.sdc
 export RCH_SDC = $(SDC_FILE)
