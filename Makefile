@@ -83,29 +83,37 @@ scan-sim-bad:
 	fi
 	grep "where the wrong order wants" build/scan-sim/bad_order.log
 
-# Full sign-off: both levels from the sources to GDS and through the ECO
-# stage, the sign-off command at each level, and the project's own scripts.
-# Each step runs even when an earlier one fails, and the target fails if any
-# did. Sign-off compares the main figures with runs/signoff.csv; RECORD=1
-# writes them there instead, for a run that moves them on purpose. The spare
-# check runs only with RCH_SPARES=1, which the flow reads to insert them.
+# Full sign-off: both levels from the sources to GDS and through the timing
+# ECO stage, which gives the base layers, then the top's metal-only change
+# on that base. The sign-off command judges the bank, the top's base and the
+# changed top, and the project's own scripts run on the bank and on both
+# tops. Each step runs even when an earlier one fails, and the target fails
+# if any did. Sign-off compares the main figures with runs/signoff.csv;
+# RECORD=1 writes them there instead, for a run that moves them on purpose.
+# The spare check runs only with RCH_SPARES=1, which the flow reads to
+# insert them.
 .PHONY: signoff
 SIGNOFF_JOBS ?= 8
 RECORD ?= 0
-SIGNOFF_ARGS = -D flow=$(FLOW_WORK) -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record)
-SPARE_STEP = $(if $(filter 1,$(RCH_SPARES)),"$(MAKE) -f flow.mk spares-check")
+SIGNOFF_ARGS = -D flow=$(FLOW_WORK) -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record)
+SIGNOFF_TOPS = $(ECO_VARIANT) $(MECO_VARIANT)
+signoff_top_steps = "$(MAKE) reset-sim-gate TOP_VARIANT=$(1)" "$(MAKE) scan-sim TOP_VARIANT=$(1)" \
+    "$(MAKE) -f flow.mk layout-checks TOP_VARIANT=$(1)" \
+    $(if $(filter 1,$(RCH_SPARES)),"$(MAKE) -f flow.mk spares-check TOP_VARIANT=$(1)") \
+    "$(MAKE) -f flow.mk flat-timing TOP_VARIANT=$(1) FLAT_REPORT_DIR=$(call flat_dir,$(1))" \
+    "$(MAKE) -f flow.mk clock-report TOP_VARIANT=$(1) FLAT_REPORT_DIR=$(call flat_dir,$(1))"
+flat_dir = $(if $(filter $(MECO_VARIANT),$(1)),build/flat-timing,build/flat-timing-$(1))
 signoff:
-	$(MAKE) -f flow.mk top-eco
+	$(MAKE) -f flow.mk top-meco
 	$(MAKE) -f flow.mk conv-views-built
 	@failed=0; \
 	for step in "signoff run signoff/rch_bank.toml $(SIGNOFF_ARGS)" \
+	            "signoff run signoff/rch_top_base.toml $(SIGNOFF_ARGS)" \
 	            "signoff run signoff/rch_top.toml $(SIGNOFF_ARGS)" \
-	            "$(MAKE) reset-sim" "$(MAKE) reset-sim-gate" "$(MAKE) scan-sim" \
-	            "$(MAKE) -f flow.mk layout-checks" $(SPARE_STEP) \
-	            "$(MAKE) -f flow.mk flat-timing" "$(MAKE) -f flow.mk clock-report"; do \
+	            "$(MAKE) reset-sim" $(foreach top,$(SIGNOFF_TOPS),$(call signoff_top_steps,$(top))) \
+	            "$(MAKE) gds-compare" "$(MAKE) bench-base-revision"; do \
 	  echo "signoff: $$step"; \
 	  $$step || { echo "signoff: FAILED $$step"; failed=$$((failed + 1)); }; \
 	done; \
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
-

@@ -8,13 +8,17 @@ TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=flow/rch_top/config.mk
 BANK_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rch_bank/$(FLOW_VARIANT)
 TOP_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rch_top/$(FLOW_VARIANT)
 
-# Sign-off, the project's checks and the hand-off read the databases after
-# the ECO stage
+# Sign-off, the project's checks and the hand-off read the bank after the
+# timing ECO and the top after the metal-only change. TOP_VARIANT=eco reads
+# the top's base layers before the change.
 ECO_VARIANT ?= eco
-SIGNOFF_VARIANT ?= $(ECO_VARIANT)
-FINAL_BANK = $(FLOW_WORK)/results/ihp-sg13g2/rch_bank/$(SIGNOFF_VARIANT)
-FINAL_TOP = $(FLOW_WORK)/results/ihp-sg13g2/rch_top/$(SIGNOFF_VARIANT)
-HANDOFF_VARIANT ?= $(SIGNOFF_VARIANT)
+MECO_VARIANT ?= meco
+BANK_VARIANT ?= $(ECO_VARIANT)
+TOP_VARIANT ?= $(MECO_VARIANT)
+FINAL_BANK = $(FLOW_WORK)/results/ihp-sg13g2/rch_bank/$(BANK_VARIANT)
+FINAL_TOP = $(FLOW_WORK)/results/ihp-sg13g2/rch_top/$(TOP_VARIANT)
+HANDOFF_BANK_VARIANT ?= $(BANK_VARIANT)
+HANDOFF_TOP_VARIANT ?= $(TOP_VARIANT)
 
 .PHONY: conv-views conv-views-built conv-check bank-synth bank-outline bank-floorplan bank-place bank-route bank-final bank-abstract \
         top-synth top-outline top-floorplan top-place top-route top-final floorplan-check floorplan-check-bad \
@@ -129,12 +133,13 @@ top-report:
 
 # Layout pictures of the databases that sign-off reads; the final ones are
 # copied into runs/ (IMAGE_STAGE=3_place for the placed ones)
-IMAGE_VARIANT ?= $(SIGNOFF_VARIANT)
+IMAGE_VARIANT_bank ?= $(BANK_VARIANT)
+IMAGE_VARIANT_top ?= $(TOP_VARIANT)
 IMAGE_STAGE ?= 6_final
 IMAGE_DIR ?= $(FLOW_WORK)/images
 bank-image top-image: %-image:
 	mkdir -p $(IMAGE_DIR)
-	IMAGE_ODB=$(FLOW_WORK)/results/ihp-sg13g2/rch_$*/$(IMAGE_VARIANT)/$(IMAGE_STAGE).odb IMAGE_CELLS=$(IMAGE_DIR)/rch_$*.cells \
+	IMAGE_ODB=$(FLOW_WORK)/results/ihp-sg13g2/rch_$*/$(IMAGE_VARIANT_$*)/$(IMAGE_STAGE).odb IMAGE_CELLS=$(IMAGE_DIR)/rch_$*.cells \
 	  openroad -no_init -exit flow/layout_image.tcl
 	IMAGE_CELLS=$(IMAGE_DIR)/rch_$*.cells IMAGE_PNG=$(IMAGE_DIR)/rch_$*.png \
 	  klayout -zz -r flow/layout_image.py
@@ -219,5 +224,7 @@ flat-timing-bad:
 clock-report-bad:
 	$(FLAT_INPUTS) scripts/flat_timing.sh clock-bad
 
-# ECO stage on the routed databases of both levels
+# ECO stage on the routed databases of both levels, and the top's
+# metal-only change on its base
 include flow/eco.mk
+include flow/meco.mk

@@ -1,11 +1,11 @@
 # GDS layer comparison of a base and its metal-only ECO
 
 FLOW_WORK ?= build/flow
-FLOW_VARIANT ?= base
 ECO_VARIANT ?= eco
+MECO_VARIANT ?= meco
 GDS_TOP ?= rch_top
-GDS_BASE ?= $(FLOW_WORK)/results/ihp-sg13g2/$(GDS_TOP)/$(FLOW_VARIANT)/6_final.gds
-GDS_ECO ?= $(FLOW_WORK)/results/ihp-sg13g2/$(GDS_TOP)/$(ECO_VARIANT)/6_final.gds
+GDS_BASE ?= $(FLOW_WORK)/results/ihp-sg13g2/$(GDS_TOP)/$(ECO_VARIANT)/6_final.gds
+GDS_ECO ?= $(FLOW_WORK)/results/ihp-sg13g2/$(GDS_TOP)/$(MECO_VARIANT)/6_final.gds
 GDS_COMPARE_BUILD ?= $(FLOW_WORK)/gds-compare
 GDS_COMPARE = klayout -b -r scripts/compare_gds_layers.py -rd top=$(GDS_TOP)
 

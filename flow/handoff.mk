@@ -8,9 +8,11 @@ HANDOFF_VARIANT ?= $(FLOW_VARIANT)
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func capture shift
 HANDOFF_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2
-HANDOFF_TOP_RESULTS = $(HANDOFF_RESULTS)/rch_top/$(HANDOFF_VARIANT)
-HANDOFF_BANK_RESULTS = $(HANDOFF_RESULTS)/rch_bank/$(HANDOFF_VARIANT)
-HANDOFF_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(HANDOFF_VARIANT)
+HANDOFF_TOP_VARIANT ?= $(HANDOFF_VARIANT)
+HANDOFF_BANK_VARIANT ?= $(HANDOFF_VARIANT)
+HANDOFF_TOP_RESULTS = $(HANDOFF_RESULTS)/rch_top/$(HANDOFF_TOP_VARIANT)
+HANDOFF_BANK_RESULTS = $(HANDOFF_RESULTS)/rch_bank/$(HANDOFF_BANK_VARIANT)
+HANDOFF_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK)
 
 # Flat timing of the same run, and the stand-alone constraints' build folder
 HANDOFF_FLAT ?= build/flat-timing
@@ -70,7 +72,8 @@ HANDOFF_TOP_VIEWS = $(HANDOFF_TOP_RESULTS)/rch_top.lef \
 $(HANDOFF_TOP_VIEWS) &: $(HANDOFF_TOP_RESULTS)/views.sha256
 	rm -f $(HANDOFF_TOP_VIEWS)
 	for corner in $(HANDOFF_CORNERS); do \
-	  RCH_TIMING_VIEW=1 $(HANDOFF_FLOW) DESIGN_CONFIG=flow/rch_top/config.mk run \
+	  RCH_TIMING_VIEW=1 $(HANDOFF_FLOW) FLOW_VARIANT=$(HANDOFF_TOP_VARIANT) BANK_VIEWS=$(HANDOFF_BANK_RESULTS) \
+	    DESIGN_CONFIG=flow/rch_top/config.mk run \
 	    RUN_SCRIPT=flow/rch_top/views.tcl VIEWS_CORNER=$$corner RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	@for view in $(HANDOFF_TOP_VIEWS); do \
@@ -84,7 +87,7 @@ HANDOFF_BANK_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK_RESULTS)
 $(HANDOFF_BANK_SPEFS) &: $(HANDOFF_BANK_RESULTS)/views.sha256
 	rm -f $(HANDOFF_BANK_SPEFS)
 	for corner in $(HANDOFF_CORNERS); do \
-	  VIEWS=spef $(HANDOFF_FLOW) DESIGN_CONFIG=flow/rch_bank/config.mk run \
+	  VIEWS=spef $(HANDOFF_FLOW) FLOW_VARIANT=$(HANDOFF_BANK_VARIANT) DESIGN_CONFIG=flow/rch_bank/config.mk run \
 	    RUN_SCRIPT=flow/rch_top/views.tcl VIEWS_CORNER=$$corner RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	@for view in $(HANDOFF_BANK_SPEFS); do \
@@ -93,7 +96,7 @@ $(HANDOFF_BANK_SPEFS) &: $(HANDOFF_BANK_RESULTS)/views.sha256
 
 # Copy every view whose content differs, check the folder, and list it
 handoff: $(HANDOFF_TOP_VIEWS) $(HANDOFF_BANK_SPEFS)
-	@echo "handoff: $(HANDOFF) from $(HANDOFF_RESULTS), variant $(HANDOFF_VARIANT)"
+	@echo "handoff: $(HANDOFF) from $(HANDOFF_RESULTS), top $(HANDOFF_TOP_VARIANT), bank $(HANDOFF_BANK_VARIANT)"
 	@rm -f $(HANDOFF)/manifest.txt
 	@for view in $(HANDOFF_BANK_RESULTS)/rch_bank.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK_RESULTS)/rch_bank_$(corner).lib); do \
 	  test $$view -nt $(HANDOFF_BANK_RESULTS)/6_final.odb || { echo "handoff: $$view is missing or older than the routed bank (make -f flow.mk bank-abstract)"; exit 1; }; \
@@ -102,7 +105,8 @@ handoff: $(HANDOFF_TOP_VIEWS) $(HANDOFF_BANK_SPEFS)
 	@for level in rch_top rch_bank; do \
 	  for file in 6_final.gds 6_final.def 6_final.v $$level.lef $(foreach corner,$(HANDOFF_CORNERS),$${level}_$(corner).lib $${level}_$(corner).spef); do \
 	    case $$file in 6_final.*) name=$$level.$${file#6_final.} ;; *) name=$$file ;; esac; \
-	    source=$(HANDOFF_RESULTS)/$$level/$(HANDOFF_VARIANT)/$$file; \
+	    case $$level in rch_top) variant=$(HANDOFF_TOP_VARIANT) ;; *) variant=$(HANDOFF_BANK_VARIANT) ;; esac; \
+	    source=$(HANDOFF_RESULTS)/$$level/$$variant/$$file; \
 	    cmp -s $$source $(HANDOFF)/$$level/$$name || { echo "copy $$source"; cp $$source $(HANDOFF)/$$level/$$name; } || exit 1; \
 	  done; \
 	done
@@ -128,7 +132,7 @@ handoff: $(HANDOFF_TOP_VIEWS) $(HANDOFF_BANK_SPEFS)
 	done
 	@$(MAKE) --no-print-directory -f $(HANDOFF_MK) handoff-check HANDOFF_CHECK_DIR=$(HANDOFF)
 	@cd $(HANDOFF) && { \
-	  echo "# Hand-off of Charlock-RCH from $(HANDOFF_RESULTS), variant $(HANDOFF_VARIANT), written by make handoff"; \
+	  echo "# Hand-off of Charlock-RCH from $(HANDOFF_RESULTS), top $(HANDOFF_TOP_VARIANT), bank $(HANDOFF_BANK_VARIANT), written by make handoff"; \
 	  echo "# file, size in bytes, sha256"; \
 	  find . -type f ! -name 'manifest.txt*' | sed 's|^\./||' | LC_ALL=C sort | while read file; do \
 	    echo "$$file $$(stat -c %s $$file) $$(sha256sum < $$file | cut -c1-64)"; \

@@ -293,6 +293,35 @@ proc spare_farthest {points} {
     return [list [spare_microns [expr {sqrt($worst)}]] $worst_index]
 }
 
+# Split each group into three short lines, each tie cell ahead of its loads
+set layout {}
+for {set index 0} {$index < [llength $tie_groups]} {incr index} {
+    lappend layout [list tielo$index $tie_low]
+    foreach kind [lindex $tie_groups $index] {
+        lappend layout [list $kind [dict get $spare_kinds $kind]]
+    }
+}
+lappend layout [list tiehi $tie_high]
+set group_width 0
+foreach entry $layout {
+    incr group_width [[dict get $spare_masters [lindex $entry 1]] getWidth]
+}
+set line_limit [expr {int(ceil(double($group_width) / 3 / $site_width)) * $site_width}]
+set lines {}
+set line {}
+set line_width 0
+foreach entry $layout {
+    set width [[dict get $spare_masters [lindex $entry 1]] getWidth]
+    if {$line ne {} && $line_width + $width > $line_limit} {
+        lappend lines [list $line_width $line]
+        set line {}
+        set line_width 0
+    }
+    lappend line $entry
+    incr line_width $width
+}
+lappend lines [list $line_width $line]
+
 # Cover the area with the fewest tiles whose half diagonal is within the
 # planned distance, which leaves 10 um for legalization and the repairs
 set plan_distance [expr {max(0.5 * $distance_target, $distance_target - 10.0)}]
@@ -394,37 +423,115 @@ while {1} {
 }
 puts [format "spare_cells: groups added for distance: %d, largest planned distance %.1f um" $added $distance]
 
-# Lay out each group in three short lines on free row stretches near its
-# point, each tie cell ahead of its loads. Detailed placement legalizes
-# them with the rest.
-set layout {}
-for {set index 0} {$index < [llength $tie_groups]} {incr index} {
-    lappend layout [list tielo$index $tie_low]
-    foreach kind [lindex $tie_groups $index] {
-        lappend layout [list $kind [dict get $spare_kinds $kind]]
+# Sample the free rows every 20 um, so that the cells that the tree and the
+# repairs add later lie near a group as well. A stretch too short for one
+# line of a group is a pocket, and takes no group.
+set line_need 0
+foreach line $lines {
+    set line_need [expr {max($line_need, [lindex $line 0])}]
+}
+set sample_step [expr {int(20 * $::spare_dbu)}]
+set area_samples {}
+set pockets {}
+foreach y $row_levels {
+    set row_y [expr {$y + $row_height / 2.0}]
+    foreach stretch [dict get $row_free $y] {
+        lassign $stretch a b
+        set samples {}
+        for {set x $a} {$x < $b} {incr x $sample_step} {
+            lappend samples $x $row_y
+        }
+        lappend samples $b $row_y
+        if {$b - $a < $line_need} {
+            lappend pockets [list $y $a $b $samples]
+        } else {
+            lappend area_samples {*}$samples
+        }
     }
 }
-lappend layout [list tiehi $tie_high]
-set group_width 0
-foreach entry $layout {
-    incr group_width [[dict get $spare_masters [lindex $entry 1]] getWidth]
-}
-set line_limit [expr {int(ceil(double($group_width) / 3 / $site_width)) * $site_width}]
-set lines {}
-set line {}
-set line_width 0
-foreach entry $layout {
-    set width [[dict get $spare_masters [lindex $entry 1]] getWidth]
-    if {$line ne {} && $line_width + $width > $line_limit} {
-        lappend lines [list $line_width $line]
-        set line {}
-        set line_width 0
-    }
-    lappend line $entry
-    incr line_width $width
-}
-lappend lines [list $line_width $line]
 
+proc spare_farthest_sample {samples points} {
+    set worst -1.0
+    set worst_point {}
+    foreach {x y} $samples {
+        set nearest Inf
+        foreach {point_x point_y} $points {
+            set distance [expr {($x - $point_x) * ($x - $point_x) + ($y - $point_y) * ($y - $point_y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_point [list $x $y]
+        }
+    }
+    return [list [spare_microns [expr {sqrt($worst)}]] $worst_point]
+}
+
+# Add a group on the farthest sample while it lies beyond the plan, within
+# the share's upper bound
+set area_added 0
+while {1} {
+    lassign [spare_farthest_sample $area_samples $points] area_distance area_point
+    if {$area_distance <= $plan_distance || [llength $tiles] >= $group_limit} {
+        break
+    }
+    lassign $area_point x y
+    lappend tiles [list $x $y $x $y {}]
+    lappend points $x $y
+    incr area_added
+}
+puts [format "spare_cells: groups added for the free rows: %d, largest planned distance from a free row %.1f um, %d pockets under %.2f um" \
+    $area_added $area_distance [llength $pockets] [spare_microns $line_need]]
+
+# Block every stretch of free row that lies beyond the plan from every
+# group, pockets included, so that no cell is placed where no group can
+# follow. The tree and the repairs add their cells after this point.
+set half_step [expr {$sample_step / 2}]
+set blocked_area 0.0
+set blocked_boxes 0
+set displaced 0
+foreach y $row_levels {
+    set row_y [expr {$y + $row_height / 2.0}]
+    foreach stretch [dict get $row_free $y] {
+        lassign $stretch a b
+        set far {}
+        for {set x $a} {$x <= $b} {incr x $sample_step} {
+            lassign [spare_farthest_sample [list $x $row_y] $points] sample_distance
+            if {$sample_distance > $plan_distance} {
+                lappend far [expr {max($a, $x - $half_step)}] [expr {min($b, $x + $half_step)}]
+            }
+        }
+        if {$b - $a < $line_need && [llength $far]} {
+            set far [list $a $b]
+        }
+        set merged {}
+        foreach {x0 x1} $far {
+            if {[llength $merged] && [lindex $merged end] >= $x0} {
+                lset merged end $x1
+            } else {
+                lappend merged $x0 $x1
+            }
+        }
+        foreach {x0 x1} $merged {
+            odb::dbBlockage_create $block $x0 $y $x1 [expr {$y + $row_height}]
+            set blocked_area [expr {$blocked_area + double($x1 - $x0) * $row_height}]
+            incr blocked_boxes
+            foreach {cell_x cell_y} $::spare_points {
+                if {$cell_x >= $x0 && $cell_x < $x1 && $cell_y >= $y && $cell_y < $y + $row_height} {
+                    incr displaced
+                }
+            }
+        }
+    }
+}
+puts [format "spare_cells: free rows beyond %.0f um blocked: %d boxes, %.1f um2 (%.2f%% of the free area), %d placed cells to move out" \
+    $plan_distance $blocked_boxes [expr {$blocked_area / $::spare_dbu / $::spare_dbu}] \
+    [expr {100.0 * $blocked_area / $free_area}] $displaced]
+
+# Place each group's lines on free row stretches near its point. Detailed
+# placement legalizes them with the rest.
 set digits [expr {max(2, [string length [expr {[llength $tiles] - 1}]])}]
 set off_row 0
 set tie_count 0

@@ -1,0 +1,64 @@
+# Metal-only ECO of the top on its routed base
+
+MECO_MK := $(lastword $(MAKEFILE_LIST))
+FLOW_WORK ?= build/flow
+ECO_VARIANT ?= eco
+MECO_VARIANT ?= meco
+
+# The base is the top after the timing ECO; the change is resynthesised at
+# the RTL's own layout revision
+MECO_REVISION ?= 2
+MECO_BASE = $(FLOW_WORK)/results/ihp-sg13g2/rch_top/$(ECO_VARIANT)
+MECO_BASE_SYNTH = $(FLOW_WORK)/results/ihp-sg13g2/rch_top/base/1_2_yosys.v
+MECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rch_top/$(MECO_VARIANT)
+MECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/rch_top/$(MECO_VARIANT)
+MECO_BANK = $(FLOW_WORK)/results/ihp-sg13g2/rch_bank/$(ECO_VARIANT)
+MECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) \
+    DESIGN_CONFIG=flow/rch_top/config.mk BANK_VIEWS=$(MECO_BANK) FLOW_VARIANT=$(MECO_VARIANT) \
+    RCH_LAYOUT_REVISION=$(MECO_REVISION)
+STDCELL_SLOW_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MECO_LIBS = $(STDCELL_SLOW_LIB) $(MECO_BANK)/rch_bank_slow.lib views/rch_conv_slow.lib \
+    $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+MECO_INPUTS = $(MECO_BASE)/6_final.odb $(MECO_BASE)/6_final.spef $(MECO_BASE_SYNTH) \
+    $(sort $(wildcard rtl/*.sv)) flow/meco.tcl scripts/meco_patch.py $(MECO_BANK)/rch_bank_slow.lib
+
+.PHONY: top-meco meco-inputs meco-bad
+
+top-meco: top-eco
+	$(MAKE) --no-print-directory -f $(MECO_MK) $(MECO_RESULTS)/6_final.gds
+
+# Fingerprint the inputs by content, as the timing ECO does
+meco-inputs:
+
+$(MECO_RESULTS)/meco_inputs.sha256: meco-inputs
+	@mkdir -p $(@D)
+	@sha256sum $(MECO_INPUTS) > $@.new
+	@sed -i 's| .*/| |' $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "meco: inputs changed"; fi
+
+# Resynthesise, find the patch, wire it into the base's spares and route
+# it, then write the final database, netlist, parasitics and layout with the
+# flow's own final steps
+$(MECO_RESULTS)/6_final.gds: $(MECO_RESULTS)/meco_inputs.sha256
+	rm -f $(@D)/1_* $(@D)/6_* $(@D)/meco_patch.json
+	cp $(MECO_BASE)/outline.mk $(@D)/
+	$(MECO_FLOW) synth
+	python3 scripts/meco_patch.py --top rch_top --base $(MECO_BASE_SYNTH) --new $(@D)/1_2_yosys.v \
+	    $(foreach lib,$(MECO_LIBS),--liberty $(lib)) --work $(@D)/patch --output $(@D)/meco_patch.json \
+	    > $(MECO_LOGS)/meco_patch.log 2>&1 || { cat $(MECO_LOGS)/meco_patch.log; exit 1; }
+	cat $(MECO_LOGS)/meco_patch.log
+	$(MECO_FLOW) run RUN_SCRIPT=flow/meco.tcl RUN_LOG_NAME_STEM=meco ECO_BASE=$(MECO_BASE) MECO_PATCH=$(@D)/meco_patch.json
+	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
+	$(MECO_FLOW) do-6_report do-gds
+	test -s $@
+
+# Spoil the patch on purpose, which the patch's own proof must refuse
+meco-bad:
+	@mkdir -p $(MECO_RESULTS)/patch-bad
+	! python3 scripts/meco_patch.py --wrong --top rch_top --base $(MECO_BASE_SYNTH) --new $(MECO_RESULTS)/1_2_yosys.v \
+	    $(foreach lib,$(MECO_LIBS),--liberty $(lib)) --work $(MECO_RESULTS)/patch-bad --output $(MECO_RESULTS)/patch-bad/patch.json \
+	    > $(MECO_RESULTS)/patch-bad/patch.log 2>&1
+	grep "wrong patch on purpose" $(MECO_RESULTS)/patch-bad/patch.log
+	grep "^meco_patch: FAIL .*unproven" $(MECO_RESULTS)/patch-bad/patch.log
+	@echo "meco-bad: PASS, the spoiled patch fails its proof"
