@@ -5,6 +5,7 @@
 include flow.mk
 include flow/handoff.mk
 include flow/gds_compare.mk
+include bench.mk
 
 .PHONY: help bench cases check-cases ci lock design-check reset-sim reset-sim-bad reset-sim-gate scan-sim scan-sim-bad
 
@@ -12,6 +13,12 @@ help:
 	@echo "make bench        build the top-level bench in Verilator and run every test"
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make check-cases  compare tests/cases with a fresh run of the model"
+	@echo "make bench-netlist one bench test (BENCH_TEST, default reset) on TOP_NETLIST and BANK_NETLIST,"
+	@echo "                  the final netlists unless given, with the bench at layout revision BENCH_REVISION"
+	@echo "                  (empty: no define, revision 2)"
+	@echo "make bench-base-revision the same test, expecting revision 2, on the base netlists (BASE_TOP_NETLIST,"
+	@echo "                  BASE_BANK_NETLIST), which must fail on reads of ID alone; prints the failing line"
+	@echo "make bench-base-revision-bad that check on the top's RTL at revision 2, which must fail"
 	@echo "make ci           the checks that run on every landing (.ci/run calls this)"
 	@echo "make bank-place   bank through synthesis, floorplan and placement"
 	@echo "make top-place    top level through synthesis, floorplan and placement"
@@ -20,20 +27,20 @@ help:
 	@echo "make reset-sim    four-state reset simulation of the RTL in Icarus"
 	@echo "make layout-checks utilization, channel widths, VDDA current density and routed bank bus lengths"
 	@echo "make spares-check the spare cells of both final databases: contents, ties, share and distance;"
-	@echo "                  not applicable on a level without spares unless RCH_SPARES=1"
-	@echo "make spares-check-bad the same check with RCH_SPARES=1 and a 50 um distance target, which must fail"
+	@echo "                  not applicable on a level built with RCH_SPARES=0"
+	@echo "make spares-check-bad the same check with a 50 um distance target, which must fail"
 	@echo "                  at both levels, on the distance or on missing spares"
 	@echo "make scan-sim     shift patterns through every scan chain of both final netlists"
-	@echo "make signoff      both levels from the sources to GDS, then every sign-off check and script,"
+	@echo "make signoff      both levels from the sources to GDS with spare cells, the top's metal-only change,"
+	@echo "                  then every sign-off check and script on the bank, the top's base and the changed top,"
 	@echo "                  with the figures compared to runs/signoff.csv (RECORD=1 writes them there)"
-	@echo "                  RCH_SPARES=1 inserts spare cells at both levels and adds the spare check"
 	@echo "make handoff      views of both levels and the converter, stand-alone constraints and flat timing"
 	@echo "                  reports, checked, with a manifest, in build/handoff"
 	@echo "make handoff-bad  the hand-off check on a copy with a view removed, one emptied, an SDC that sources"
 	@echo "                  an outside file and a flat timing report from other parasitics, which must fail"
 	@echo "make handoff-sdc-check the ports of both levels timed under the flow's and the stand-alone SDCs, within 1 ps"
 	@echo "make handoff-sdc-bad the same comparison on a stand-alone SDC whose reference is 5 ps off, which must fail"
-	@echo "make gds-compare  the ECO's GDS against the base's, layer by layer; differences only on metal and vias pass"
+	@echo "make gds-compare  the changed top's GDS against the base's, layer by layer; differences only on metal and vias pass"
 	@echo "make gds-compare-bad the comparison on copies of the base with an Activ shape moved, which must fail,"
 	@echo "                  and with a Metal2 shape moved, which must pass"
 
@@ -90,8 +97,7 @@ scan-sim-bad:
 # tops. Each step runs even when an earlier one fails, and the target fails
 # if any did. Sign-off compares the main figures with runs/signoff.csv;
 # RECORD=1 writes them there instead, for a run that moves them on purpose.
-# The spare check runs only with RCH_SPARES=1, which the flow reads to
-# insert them.
+# The spare check is left out with RCH_SPARES=0, which builds no spares.
 .PHONY: signoff
 SIGNOFF_JOBS ?= 8
 RECORD ?= 0

@@ -1,6 +1,11 @@
 # Flow targets
 
 FLOW_WORK ?= build/flow
+
+# Spare cells in the base layers of both levels. RCH_SPARES=0 builds the
+# levels without them, as release 1.2 was built.
+RCH_SPARES ?= 1
+export RCH_SPARES
 FLOW_VARIANT ?= base
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT)
 BANK_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=flow/rch_bank/config.mk

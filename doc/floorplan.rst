@@ -299,7 +299,7 @@ placement therefore runs without iterations, and
 ``flow/rch_top/seed_place.tcl``, the hook after it, scatters each cell over
 its unit's part of the band with a fixed seed. It then places the whole
 design again from there, routability-driven, with the flow's density and
-padding, stitches the scan chains and, with ``RCH_SPARES=1``, adds the spare
+padding, stitches the scan chains and, unless ``RCH_SPARES=0``, adds the spare
 cells.
 
 .. list-table::
@@ -552,14 +552,14 @@ therefore never take a spare flip-flop, because stitching takes every
 flow's ``POST_GLOBAL_PLACE_TCL``, and the top runs it at the end of its
 seeded placement.
 
-Insertion is off by default. The hook adds the spares only when you set
-``RCH_SPARES=1`` on the make command line or in the environment. With the
-default of 0 it stitches the chains and nothing else, so each level is
-placed exactly as it was before the spare cells existed.
+Insertion is on by default, and the base layers of release 1.3 hold the
+spares at both levels. ``RCH_SPARES=0`` on the make command line or in the
+environment leaves them out, so that the hook stitches the chains and
+nothing else and each level is placed as it was in release 1.2.
 
 .. code-block:: console
 
-   $ make -f flow.mk bank-place RCH_SPARES=1
+   $ make -f flow.mk bank-place RCH_SPARES=0
 
 Every spare is named ``spare_<group>_<kind>``, for example
 ``spare_g07_nand2``, so that you can find each group and each kind by name.
@@ -683,9 +683,21 @@ steps.
    half the cells that a group serves on average stands there only to keep
    the distance, and does not count toward the 1.5%.
 #. While any cell lies more than 140 um from every group, it splits that
-   cell's tile too, up to 2% of the level's cells. If a cell still lies
-   more than 150 um from the nearest placed group, the script stops with an
-   error.
+   cell's tile too, up to 2% of the level's cells.
+#. It samples the free rows every 20 um and adds a group on the farthest
+   sample while one lies more than 140 um from every group, within the same
+   2%. The clock tree and the repairs add their cells after this point, and
+   these cells must find a group near them as well.
+#. It blocks every stretch of free row that still lies more than 140 um
+   from every group, and every pocket too short for one line of a group
+   (21.12 um) that lies so far, so that no later cell is placed where no
+   group can follow. Detailed placement moves any cell that global placement
+   left there. If a cell still lies more than 150 um from the nearest placed
+   group, the script stops with an error.
+
+In the trial run R18, which had no such blockages, a clock buffer placed
+after the spares in a 13.88 um gap between a sample store and the converter
+came out 317 um from the nearest group.
 
 Each group is laid out in three short lines on free rows next to its point,
 every tie cell beside its loads. The distance is measured in a straight line
@@ -711,15 +723,15 @@ with 1 if any fails.
        openroad -no_init -exit scripts/check_spares.tcl
 
 ``make -f flow.mk spares-check`` runs it on the final database of both
-levels, and ``make signoff RCH_SPARES=1`` runs that target with the other
-project scripts. Without ``RCH_SPARES=1``, ``make signoff`` leaves the
-target out. ``make -f flow.mk spares-check-bad`` sets ``RCH_SPARES=1`` and
-asks for groups within 50 um. It passes only if both levels fail, on the
-distance where a level holds spares and on their absence where it holds
-none. The floorplan check checks the share and the farthest cell of each
-placed level as well. The layout picture marks each group with a black
-square, and its legend gives the number of groups and spare cells and the
-distance of the farthest cell.
+levels, and ``make signoff`` runs that target with the other project
+scripts, on the bank, the top's base and the changed top. With
+``RCH_SPARES=0``, ``make signoff`` leaves the target out. ``make -f flow.mk
+spares-check-bad`` asks for groups within 50 um, and passes only if both
+levels fail, on the distance where a level holds spares and on their
+absence where it holds none. The floorplan check checks the share and the
+farthest cell of each placed level as well. The layout picture marks each
+group with a black square, and its legend gives the number of groups and
+spare cells and the distance of the farthest cell.
 
 A level without ``spare_*`` cells is accepted only while ``RCH_SPARES`` is 0.
 The spare check, the floorplan check and the layout picture then print
@@ -826,7 +838,11 @@ flow's own ``do-STAGE`` target. ``FLOW_WORK`` sets the flow's folder
    * - ``layout-checks``, ``layout-checks-bad``
      - utilization, channel widths and VDDA current density on the final databases, and each against a wrong database
    * - ``spares-check``, ``spares-check-bad``
-     - the spare check on both final databases, and the same check with ``RCH_SPARES=1`` and a 50 um distance target, which must fail
+     - the spare check on both final databases, and the same check with a 50 um distance target, which must fail
+   * - ``top-meco``, ``meco-patch``, ``meco-bad``
+     - the top's metal-only change on its base (Metal-only changes in the integration notes), the patch alone, and the patch spoiled on purpose, whose proof must fail
+   * - ``gds-compare``, ``gds-compare-bad``
+     - the changed top's GDS against the base's, layer by layer, and copies with an Activ shape moved, which must fail, and with a Metal2 shape moved, which must pass
    * - ``flat-timing``, ``clock-report``
      - flat timing of the whole chip on extracted parasitics, and insertion delay and boundary skew
 

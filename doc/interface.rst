@@ -144,8 +144,8 @@ Register map
    * - ``0x00``
      - ``ID``
      - RO
-     - ``0x52434801``
-     - identification
+     - ``0x52434802``
+     - bits 31:8 ``0x524348``, bits 7:0 layout revision (see below)
    * - ``0x01``
      - ``CTRL``
      - RW
@@ -268,6 +268,26 @@ Register map
      - bits 15:0, cycles of the last dwell, from its swap edge to the edge at which the sequencer saw every bank idle after the last replay, wrapping above 65,535
 
 Register bits outside the fields read as 0 and are ignored on write.
+
+``ID`` layout revision
+  Bits 7:0 of ``ID`` give the layout revision, so that software can tell a
+  metal-only change from the base layers that it was made on. The revision
+  is fixed when the design is built, by the Verilog define
+  ``RCH_LAYOUT_REVISION``, and is 2 when the define is not given. The reset
+  value in the table is that of the RTL.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Layers
+       - Revision
+       - ``ID``
+     * - Base layers of release 1.3, and every earlier release
+       - 1
+       - ``0x52434801``
+     * - Release 1.3 after its metal-only change
+       - 2
+       - ``0x52434802``
 
 ``STATUS`` bits
   .. list-table::

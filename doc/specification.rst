@@ -489,6 +489,11 @@ The command stream carries register writes and reads, and the status stream
 carries read responses and search results. The packet formats, the register
 map and the cycle of each effect are given in the interface description.
 
+``ID`` (address ``0x00``) holds ``0x524348`` in bits 31:8 and the layout
+revision in bits 7:0. The revision is 1 in the base layers of release 1.3
+and of every earlier release, and 2 after the metal-only change of release
+1.3, which is also the RTL's own revision.
+
 Reset
 -----
 

@@ -28,6 +28,23 @@ You can regenerate the cases with ``make cases`` and confirm that the
 committed files equal a fresh run with ``make check-cases``, which CI runs
 at every landing.
 
+Layout revision
+---------------
+
+The bench expects ``ID`` at its own layout revision, which the define
+``RCH_LAYOUT_REVISION`` sets as it does for the RTL, 2 when it is not given.
+Every read of ``ID`` that the bench compares is checked against that value,
+which for a read in a case takes the place of the bytes in ``expect.txt``.
+The cases are written at the RTL's revision 2, so the same cases serve a
+build at any revision, and a bench built at the design's revision passes. A
+bench that expects another revision fails on each read with a line that
+names the value read and the value expected::
+
+  BENCH FAIL edge 17: after power-up, read of ID: ID reads 0x52434801 (layout revision 1), expected 0x52434802 (layout revision 2)
+
+The base layers of release 1.3 are built at revision 1, and its metal-only
+change raises the revision to 2.
+
 Runs
 ----
 
@@ -69,7 +86,14 @@ Running the bench
 -----------------
 
 ``make bench`` builds the bench in Verilator and runs the eight tests, and
-ends with a line of the form ``8 passed, 0 failed``. Sign-off runs the same
+ends with a line of the form ``8 passed, 0 failed``. Three variables change
+the build. ``RCH_DEFINES`` gives defines to the RTL and the bench together,
+``RCH_RTL_DEFINES`` gives them to the RTL alone, and ``BENCH_BUILD``
+replaces the build folder ``build/bench``. For example, ``RCH_DEFINES="-DRCH_LAYOUT_REVISION=1" make bench`` tests a
+build of the base layers, and ``RCH_RTL_DEFINES="-DRCH_LAYOUT_REVISION=1"
+make bench`` runs the bench that expects revision 2 on the RTL at revision
+1, where ``replays``, ``reset``, ``backpressure`` and ``chip_limit`` must
+fail on ``ID`` and the other four pass. Sign-off runs the same
 bench with ``signoff run signoff/rch_top.toml --only lock,design,bench``,
 and also measures line and branch coverage and the mutation score (``--only
 coverage,mutants``). CI runs all of these at every landing. The figures of
@@ -84,12 +108,33 @@ eleven or more full-scale dwells and is reached only by the bank author's
 unit bench, which is not part of the project. Clearing and setting ``RUN``
 again during a search is not in any case. The order rule for a read response
 and a result that become ready in the same cycle is not reached by a case.
+
 Gate level, scan and reset
 --------------------------
 
 Sign-off runs the bench on the bank's synthesized and final netlists, each
 in place of ``dut.u_bank0`` inside the RTL of the top, and on the top's own
-netlists. The project adds two short simulations of its own.
+netlists. The project adds three short simulations of its own.
+
+``make bench-netlist`` (``scripts/bench_netlist.sh``) builds the bench in
+Verilator on a top netlist and a bank netlist (``TOP_NETLIST`` and
+``BANK_NETLIST``, the final netlists unless given) and runs one test,
+``reset`` unless ``BENCH_TEST`` names another. ``reset`` reads ``ID`` first
+(its response ends at edge 17) and again after each of its resets. The bench
+is built at the layout revision ``BENCH_REVISION``, or with no define when it
+is empty. The cell models are written from the kit's Liberty with Yosys, the
+clock gate's model is the one in ``tb/cells``, and the memories use the
+kit's models. The kit's Verilog cell models are not used, because Verilator
+ignores the timing checks whose delayed nets drive their logic. A run takes
+about 3 minutes, most of it in the build.
+
+``make bench-base-revision`` runs the same test with no define, so expecting
+revision 2, on the final netlists of the base layers (``BASE_TOP_NETLIST``
+and ``BASE_BANK_NETLIST``). It passes only when the run fails, every failing
+line is a read of ``ID`` that gives ``0x52434801`` where ``0x52434802`` is
+expected, and at least one such line is seen, and it prints the first of
+them. ``make bench-base-revision-bad`` gives that check the top's RTL at its
+own revision 2 with the base bank netlist, on which it must fail.
 
 ``make reset-sim`` (``scripts/reset_sim.py``) turns the RTL into plain
 Verilog with Yosys, starts every register unknown in Icarus Verilog, holds

@@ -37,9 +37,9 @@ export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = flow/repair_placed.tcl
 
 # Scan chains, stitched by location after global placement, then the spare
-# cells, which stay off the chains. Spares are inserted only with
-# RCH_SPARES=1; at 0 the hook stitches the chains and nothing else.
-export RCH_SPARES ?= 0
+# cells, which stay off the chains. RCH_SPARES=0 leaves the spares out, as
+# release 1.2 was built, and the hook then stitches the chains alone.
+export RCH_SPARES ?= 1
 export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 
 # Clock tree: the fanout limit of 8 binds the leaves, and the repair after

@@ -23,3 +23,20 @@ proc write_corner_spef {nominal corner corner_spef} {
     close $stream
     file rename -force $partial $corner_spef
 }
+
+# Read a nominal SPEF at each corner of the session with that corner's factor
+proc read_corner_spefs {spef} {
+    foreach corner $::env(CORNERS) {
+        set corner_spef [file rootname $spef]_$corner.spef
+        write_corner_spef $spef $corner $corner_spef
+        read_spef -corner $corner $corner_spef
+    }
+}
+
+# Extract the routed level, and annotate it at each corner
+proc extract_corner_parasitics {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_corner_spefs $spef
+}

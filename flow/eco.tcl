@@ -60,13 +60,6 @@ proc net_pins {net} {
 # stage 0.23 ns better in setup than sign-off found it, and hold misses at
 # the fast corner went unseen.
 source flow/corner_spef.tcl
-proc read_corner_spefs {spef} {
-    foreach corner $::env(CORNERS) {
-        set corner_spef [file rootname $spef]_$corner.spef
-        write_corner_spef $spef $corner $corner_spef
-        read_spef -corner $corner $corner_spef
-    }
-}
 
 # Find a pin by its reported name. A macro's bus pin is found as written,
 # and a register whose name holds brackets only with them escaped.
@@ -472,10 +465,7 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 progress "wrote $::env(RESULTS_DIR)/6_1_fill.odb"
 
 # Time the routed result on freshly extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/eco_route.spef
-read_corner_spefs $::env(OBJECTS_DIR)/eco_route.spef
+extract_corner_parasitics $::env(OBJECTS_DIR)/eco_route.spef
 set after [violations after]
 write_summary $before $repaired $after [dict create "added cells" $added "resized cells" $resized "removed cells" $removed \
     "hold delay cells" $delay_cells "changed nets" $changed "rerouted nets" $rerouted "routing violations" $drc_count]

@@ -23,7 +23,7 @@ MECO_LIBS = $(STDCELL_SLOW_LIB) $(MECO_BANK)/rch_bank_slow.lib views/rch_conv_sl
 MECO_INPUTS = $(MECO_BASE)/6_final.odb $(MECO_BASE)/6_final.spef $(MECO_BASE_SYNTH) \
     $(sort $(wildcard rtl/*.sv)) flow/meco.tcl scripts/meco_patch.py $(MECO_BANK)/rch_bank_slow.lib
 
-.PHONY: top-meco meco-inputs meco-bad
+.PHONY: top-meco meco-inputs meco-patch meco-bad
 
 top-meco: top-eco
 	$(MAKE) --no-print-directory -f $(MECO_MK) $(MECO_RESULTS)/6_final.gds
@@ -37,17 +37,23 @@ $(MECO_RESULTS)/meco_inputs.sha256: meco-inputs
 	@sed -i 's| .*/| |' $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "meco: inputs changed"; fi
 
-# Resynthesise, find the patch, wire it into the base's spares and route
-# it, then write the final database, netlist, parasitics and layout with the
-# flow's own final steps
-$(MECO_RESULTS)/6_final.gds: $(MECO_RESULTS)/meco_inputs.sha256
-	rm -f $(@D)/1_* $(@D)/6_* $(@D)/meco_patch.json
-	cp $(MECO_BASE)/outline.mk $(@D)/
+# Resynthesise at the new revision, and find and prove the patch
+meco-patch:
+	mkdir -p $(MECO_RESULTS)
+	rm -f $(MECO_RESULTS)/1_* $(MECO_RESULTS)/meco_patch.json
+	cp $(MECO_BASE)/outline.mk $(MECO_RESULTS)/ 2>/dev/null || true
 	$(MECO_FLOW) synth
-	python3 scripts/meco_patch.py --top rch_top --base $(MECO_BASE_SYNTH) --new $(@D)/1_2_yosys.v \
-	    $(foreach lib,$(MECO_LIBS),--liberty $(lib)) --work $(@D)/patch --output $(@D)/meco_patch.json \
+	python3 scripts/meco_patch.py --top rch_top --base $(MECO_BASE_SYNTH) --new $(MECO_RESULTS)/1_2_yosys.v \
+	    $(foreach lib,$(MECO_LIBS),--liberty $(lib)) --work $(MECO_RESULTS)/patch --output $(MECO_RESULTS)/meco_patch.json \
 	    > $(MECO_LOGS)/meco_patch.log 2>&1 || { cat $(MECO_LOGS)/meco_patch.log; exit 1; }
 	cat $(MECO_LOGS)/meco_patch.log
+
+# Wire the patch into the base's spares and route it, then write the final
+# database, netlist, parasitics and layout with the flow's own final steps
+$(MECO_RESULTS)/6_final.gds: $(MECO_RESULTS)/meco_inputs.sha256
+	rm -f $(@D)/6_*
+	$(MAKE) --no-print-directory -f $(MECO_MK) meco-patch
+	cp $(MECO_BASE)/outline.mk $(@D)/
 	$(MECO_FLOW) run RUN_SCRIPT=flow/meco.tcl RUN_LOG_NAME_STEM=meco ECO_BASE=$(MECO_BASE) MECO_PATCH=$(@D)/meco_patch.json
 	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
 	$(MECO_FLOW) do-6_report do-gds

@@ -33,13 +33,6 @@ proc slack_figures {} {
 }
 
 source flow/corner_spef.tcl
-proc read_corner_spefs {spef} {
-    foreach corner $::env(CORNERS) {
-        set corner_spef [file rootname $spef]_$corner.spef
-        write_corner_spef $spef $corner $corner_spef
-        read_spef -corner $corner $corner_spef
-    }
-}
 
 # Find an instance by its netlist name, whose brackets the database escapes
 proc find_inst {block name} {
@@ -436,10 +429,7 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 progress "wrote $::env(RESULTS_DIR)/6_1_fill.odb"
 
 # Time the result on freshly extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/meco_route.spef
-read_corner_spefs $::env(OBJECTS_DIR)/meco_route.spef
+extract_corner_parasitics $::env(OBJECTS_DIR)/meco_route.spef
 set after [slack_figures]
 
 # Write the summary

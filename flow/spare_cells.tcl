@@ -271,12 +271,14 @@ proc spare_split {tile} {
     return [list [list $x0 $y0 $x1 $cut $low] [list $x0 $cut $x1 $y1 $high]]
 }
 
-# Largest distance from a cell to its nearest point, and that cell
-proc spare_farthest {points} {
+# Largest distance from a sample to its nearest point, that sample and its
+# index
+proc spare_farthest_sample {samples points} {
     set worst -1.0
+    set worst_point {}
     set worst_index -1
     set index 0
-    foreach {x y} $::spare_points {
+    foreach {x y} $samples {
         set nearest Inf
         foreach {point_x point_y} $points {
             set distance [expr {($x - $point_x) * ($x - $point_x) + ($y - $point_y) * ($y - $point_y)}]
@@ -286,11 +288,18 @@ proc spare_farthest {points} {
         }
         if {$nearest > $worst} {
             set worst $nearest
+            set worst_point [list $x $y]
             set worst_index $index
         }
         incr index
     }
-    return [list [spare_microns [expr {sqrt($worst)}]] $worst_index]
+    return [list [spare_microns [expr {sqrt($worst)}]] $worst_point $worst_index]
+}
+
+# Largest distance from a cell to its nearest point, and that cell
+proc spare_farthest {points} {
+    lassign [spare_farthest_sample $::spare_points $points] distance point index
+    return [list $distance $index]
 }
 
 # Split each group into three short lines, each tie cell ahead of its loads
@@ -448,25 +457,6 @@ foreach y $row_levels {
             lappend area_samples {*}$samples
         }
     }
-}
-
-proc spare_farthest_sample {samples points} {
-    set worst -1.0
-    set worst_point {}
-    foreach {x y} $samples {
-        set nearest Inf
-        foreach {point_x point_y} $points {
-            set distance [expr {($x - $point_x) * ($x - $point_x) + ($y - $point_y) * ($y - $point_y)}]
-            if {$distance < $nearest} {
-                set nearest $distance
-            }
-        }
-        if {$nearest > $worst} {
-            set worst $nearest
-            set worst_point [list $x $y]
-        }
-    }
-    return [list [spare_microns [expr {sqrt($worst)}]] $worst_point]
 }
 
 # Add a group on the farthest sample while it lies beyond the plan, within

@@ -57,8 +57,12 @@ ADDRESS = {
     'DWELL_CYCLES': 0x18,
 }
 NAME = {address: name for name, address in ADDRESS.items()}
-ID_VALUE = 0x52434801
 NOMINAL_RATE = 0x06DBD0A6
+
+# ID holds the layout revision in bits 7:0. The RTL is at revision 2, and a
+# model of a build at another revision gives it to Channel as layout_revision.
+ID_PREFIX = 0x524348
+LAYOUT_REVISION = 2
 
 # Writable fields and reset values
 FIELD = {
@@ -235,7 +239,10 @@ class Channel:
     # Cycle model of the channel. The state "after edge e" is what the
     # registers hold in the cycle that follows edge e.
 
-    def __init__(self, adc, last_edge):
+    def __init__(self, adc, last_edge, layout_revision=LAYOUT_REVISION):
+        if not 0 <= layout_revision <= 0xFF:
+            raise ModelError(f'layout revision {layout_revision} does not fit in 8 bits')
+        self.id_value = (ID_PREFIX << 8) | layout_revision
         self.last_edge = last_edge
         size = last_edge + 8
         self.adc = np.zeros(size, dtype=np.int64)
@@ -611,7 +618,7 @@ class Channel:
         if name is None or name in ('SRCH_START', 'TRK_ARM'):
             return 0
         if name == 'ID':
-            return ID_VALUE
+            return self.id_value
         if name == 'STATUS':
             return self.status_at(e)
         if name in ('CAR_FREQ', 'CODE_LIVE', 'TRK_PROMPT') and self.is_unsure(name, e):

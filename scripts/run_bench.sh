@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build"
 
 # Take the RTL list from design.json, else the rtl folder with the package first
@@ -31,6 +31,35 @@ bench=(
   tb/rch_tb.sv
 )
 
+# Defines for the RTL and the bench together (RCH_DEFINES) and for the RTL
+# alone (RCH_RTL_DEFINES), each as -DNAME or -DNAME=VALUE words
+read -r -a defines <<< "${RCH_DEFINES:-}"
+read -r -a rtl_defines <<< "${RCH_RTL_DEFINES:-}"
+for word in "${defines[@]}" "${rtl_defines[@]}"; do
+  if ! [[ "$word" =~ ^-D[A-Za-z_][A-Za-z0-9_]*(=[^[:space:]]*)?$ ]]; then
+    echo "Bench build failed: $word is not of the form -DNAME or -DNAME=VALUE"
+    exit 1
+  fi
+done
+
+# Set the RTL-only defines in a header before the RTL and clear them after
+# it, because Verilator reads every file as one compilation unit
+if [ ${#rtl_defines[@]} -gt 0 ]; then
+  : > "$build/rtl_defines.vh"
+  : > "$build/rtl_undefines.vh"
+  for word in "${rtl_defines[@]}"; do
+    name=${word#-D}
+    name=${name%%=*}
+    value=1
+    if [[ "$word" == *=* ]]; then
+      value=${word#*=}
+    fi
+    echo "\`define $name $value" >> "$build/rtl_defines.vh"
+    echo "\`undef $name" >> "$build/rtl_undefines.vh"
+  done
+  rtl=("$build/rtl_defines.vh" "${rtl[@]}" "$build/rtl_undefines.vh")
+fi
+
 # Leave out bench files that the list already holds
 kept=()
 for file in "${bench[@]}"; do
@@ -48,7 +77,10 @@ fi
 
 # Build
 echo "Building the bench in $build/obj (log in $build/build.log)"
-if ! verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL \
+if [ ${#defines[@]} -gt 0 ] || [ ${#rtl_defines[@]} -gt 0 ]; then
+  echo "Defines: ${defines[*]:-none} for the RTL and the bench, ${rtl_defines[*]:-none} for the RTL alone"
+fi
+if ! verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL "${defines[@]}" \
     --top-module rch_tb -Mdir "$build/obj" -o rch_tb \
     "${models[@]}" "${rtl[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
   grep -E '%Error' "$build/build.log" | head -20
