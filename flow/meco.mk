@@ -23,7 +23,7 @@ MECO_LIBS = $(STDCELL_SLOW_LIB) $(MECO_BANK)/rch_bank_slow.lib views/rch_conv_sl
 MECO_INPUTS = $(MECO_BASE)/6_final.odb $(MECO_BASE)/6_final.spef $(MECO_BASE_SYNTH) \
     $(sort $(wildcard rtl/*.sv)) flow/meco.tcl scripts/meco_patch.py $(MECO_BANK)/rch_bank_slow.lib
 
-.PHONY: top-meco meco-inputs meco-patch meco-bad
+.PHONY: top-meco meco-inputs meco-patch meco-bad meco-image
 
 top-meco: top-eco
 	$(MAKE) --no-print-directory -f $(MECO_MK) $(MECO_RESULTS)/6_final.gds
@@ -68,3 +68,10 @@ meco-bad:
 	grep "wrong patch on purpose" $(MECO_RESULTS)/patch-bad/patch.log
 	grep "^meco_patch: FAIL .*unproven" $(MECO_RESULTS)/patch-bad/patch.log
 	@echo "meco-bad: PASS, the spoiled patch fails its proof"
+
+# Picture of the area that the change touches, copied into runs/
+meco-image:
+	mkdir -p $(FLOW_WORK)/images
+	klayout -zz -r scripts/gds_change_picture.py -rd base=$(MECO_BASE)/6_final.gds -rd eco=$(MECO_RESULTS)/6_final.gds \
+	    -rd top=rch_top -rd png=$(FLOW_WORK)/images/rch_top_meco_change.png
+	cp $(FLOW_WORK)/images/rch_top_meco_change.png runs/rch_top_meco_change.png
