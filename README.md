@@ -101,9 +101,17 @@ and stand-alone constraints for the hand-off; the flow of both levels to
 GDS in floorplan revision 2, with the ECO stage in two rounds; the
 project's own scripts; `make signoff` with the record check, `make handoff`
 and CI; sign-off of both levels, and the release bars, in the release run
-R17. Release 1.2 is commit `d4876a2`; the commits after it add the spare
-cells as an option, off by default, which leaves the release's layout as it
-is.
+R17. Release 1.2 is commit `d4876a2`.
+
+The commits after release 1.2 prepare release 1.3, which is not recorded
+yet. The flow now inserts spare cells at both levels by default
+(`RCH_SPARES=0` builds release 1.2's layout), the base layers carry layout
+revision 1 in the `ID` register, and `make -f flow.mk top-meco` raises the
+revision to 2 as a metal-only change on the top's base. `make signoff`
+builds the base, applies the change and signs off the bank, the top's base
+and the changed top. Until a release run records them, the figures in the
+table below are release 1.2's, and `make signoff` without `RECORD=1` fails
+its record check on the new layout.
 
 Open: nothing stands in `signoff/pending`. What is known and not closed:
 
@@ -127,14 +135,12 @@ Open: nothing stands in `signoff/pending`. What is known and not closed:
 - Runs repeat exactly at the pinned thread counts (R16 and R17 gave the
   same figures); other counts were not checked beyond one ECO trial at 6
   threads in R14's record.
-- Spare cells and a metal-only ECO are not in this release. Spare groups
-  can be inserted after global placement with `RCH_SPARES=1` (off by
-  default, so the release's layout is unchanged), and
-  `scripts/compare_gds_layers.py` compares a base's GDS with an ECO's layer
-  by layer. A trial of both levels with spares (run R18) passed the bank's
-  sign-off and left the top with one setup miss of 0.095 ns, one short in
-  LVS and a clock buffer 317 um from the nearest group. The metal-only ECO
-  stage itself is not written yet.
+- Release 1.3 (spare cells in the base layers, and the layout revision
+  raised in metal and vias only) is built by the flow but not yet recorded
+  in a release run. The trial run R18 of spare cells left the top with one
+  setup miss of 0.095 ns, one short in LVS and a clock buffer 317 um from
+  the nearest group; the spare groups now also cover the free rows, and
+  block the rows that no group reaches.
 
 ## Using the repository
 
@@ -152,8 +158,9 @@ its results kept apart.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bank-place`, `make top-place` | runs each level through placement in `build/flow` |
 | `make bank-final`, `make top-final` | runs each level through clock tree, routing, fill and GDS |
-| `make signoff` | rebuilds both levels to GDS and through the ECO stage, then runs `signoff run` at each level, with the figures compared to `runs/signoff.csv`, and the project's own scripts (`RECORD=1` writes the figures instead) |
-| `make -f flow.mk bank-eco`, `top-eco` | the ECO stage on each routed level in two rounds, written as the `eco` variant that sign-off reads |
+| `make signoff` | rebuilds both levels to GDS with spare cells and through the timing ECO stage (the base layers), applies the top's metal-only change, then runs `signoff run` on the bank, the top's base and the changed top, with the figures compared to `runs/signoff.csv`, and the project's own scripts on both tops (`RECORD=1` writes the figures instead) |
+| `make -f flow.mk bank-eco`, `top-eco` | the timing ECO stage on each routed level in two rounds, written as the `eco` variant, the base layers |
+| `make -f flow.mk top-meco` | the metal-only change of the top on its base: resynthesis, the patch and its proof, spare cells wired and the changed nets rerouted, written as the `meco` variant |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF at three corners, netlist and DEF of both levels, a stand-alone SDC for each level, mode and corner, the converter's views and the flat timing reports, checked and listed in `build/handoff/manifest.txt` |
 | `make handoff-sdc-check` | times every port of both levels under the flow's and the stand-alone SDCs, in every mode at three corners, and fails beyond 1 ps |
 | `make reset-sim`, `make reset-sim-gate` | four-state reset simulation of the RTL, or of the final netlists |
@@ -162,9 +169,10 @@ its results kept apart.
 | `make -f flow.mk layout-checks` | utilization, channel widths, VDDA current density and the bank buses' routed lengths |
 | `make -f flow.mk top-trial-route` | global route of the placed top with the bank-bus detours and the nets across the neck |
 | `make floorplan-check` | holds the placed databases to the floorplan and scan targets |
-| `make -f flow.mk spares-check` | with `RCH_SPARES=1`: the spare groups of both final databases, their ties, share and distance |
-| `make gds-compare` | a base's GDS against an ECO's, layer by layer; only metal, via and fill may differ |
-| `make -f flow.mk top-image bank-image` | draws each level's final ECO database, cells shaded by unit and macros named, into `runs/` |
+| `make -f flow.mk spares-check` | the spare groups of both final databases, their ties, share and distance |
+| `make gds-compare` | the changed top's GDS against the base's, layer by layer; only metal, via and fill may differ |
+| `make bench-base-revision` | the bench's reset test, expecting layout revision 2, on the base's netlists, which must fail on the read of `ID` |
+| `make -f flow.mk top-image bank-image`, `meco-image` | draws each level's final database, cells shaded by unit and macros named, and the area that the metal-only change touches, into `runs/` |
 
 `signoff run signoff/rch_top.toml --only lock,design,bench` runs the bench as
 sign-off does, and `-D flow=DIR` points sign-off at another flow folder. Each
