@@ -178,7 +178,8 @@ layout-checks-bad:
 
 spares-check:
 	CHECK_ODB=$(FINAL_BANK)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_spares.tcl
-	CHECK_ODB=$(FINAL_TOP)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_spares.tcl
+	SPARES_WIRED=$(wildcard $(FINAL_TOP)/meco_spares.txt) CHECK_ODB=$(FINAL_TOP)/$(LAYOUT_STAGE).odb \
+	  openroad -no_init -exit scripts/check_spares.tcl
 
 # Run the check with RCH_SPARES=1 and a 50 um distance target, which must
 # fail at both levels: on the distance where the level holds spares, and on

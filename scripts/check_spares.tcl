@@ -41,6 +41,23 @@ proc signal_iterms {inst io_type} {
     return $found
 }
 
+# Spare and tie cells that a metal-only change wired, which are checked as
+# wired instead of as tied
+set wired {}
+if {[info exists ::env(SPARES_WIRED)] && $::env(SPARES_WIRED) ne ""} {
+    if {![file readable $::env(SPARES_WIRED)]} {
+        puts "FAIL list of wired spares $::env(SPARES_WIRED) is missing"
+        exit 1
+    }
+    set stream [open $::env(SPARES_WIRED)]
+    foreach line [split [read $stream] "\n"] {
+        if {[string trim $line] ne "" && ![string match "#*" $line]} {
+            lappend wired [string trim $line]
+        }
+    }
+    close $stream
+}
+
 puts "checking spare cells in $odb_file"
 read_db $odb_file
 set block [ord::get_db_block]
@@ -130,14 +147,40 @@ foreach {family patterns} {
 check "kinds in a group" [expr {$first_contents ne {} && ![llength $missing]}] \
     [expr {[llength $missing] ? "missing: [join $missing {, }]" : "every kind"}]
 
-# Hold every input to a tie cell and every spare output open
+# Hold every input to a tie cell and every spare output open, except on
+# the cells that a metal-only change wired, whose outputs must drive a load
 set loose_inputs {}
 set driven_outputs {}
 set bad_ties {}
 set touch_errors {}
+set idle_wired {}
+foreach name $wired {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match spare_* $name]} {
+        lappend idle_wired "$name is no spare cell of the level"
+        continue
+    }
+    set loads 0
+    foreach iterm [signal_iterms $inst OUTPUT] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+    }
+    if {!$loads} {
+        lappend idle_wired "$name drives nothing"
+    }
+}
+if {[llength $wired]} {
+    check "spares wired by the change" [expr {![llength $idle_wired]}] \
+        "[llength $wired] listed in $::env(SPARES_WIRED)[expr {[llength $idle_wired] ? ", [lrange $idle_wired 0 4]" : ""}]"
+}
 foreach inst $spares {
     set master [$inst getMaster]
     set name [$inst getName]
+    if {$name in $wired} {
+        continue
+    }
     if {[is_tie $master]} {
         foreach iterm [signal_iterms $inst OUTPUT] {
             set net [$iterm getNet]
