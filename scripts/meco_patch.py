@@ -2,26 +2,36 @@
 """Functional patch for a metal-only ECO
 
 Compares the base's synthesised netlist with the netlist of the changed RTL,
-module by module, and writes the gates that turn the base's function into the
-new one, in the spare cells' kinds, for flow/meco.tcl to wire up.
+module by module, and writes the gates and pin moves that turn the base's
+function into the new one, in the spare cells' kinds, for flow/meco.tcl to
+wire up. Yosys then proves the patched base equal to the new netlist.
 
 What it maps:
 - changes to the next state of registers that both netlists hold under the
-  same instance name, and to the inputs of submodules and macros, inside
-  modules whose instances keep their paths;
-- the changed logic down to the nearest nets that the base already holds with
-  the same function (found by simulation, proved by Yosys afterwards), so
-  that only the gates in between are new;
-- gates in the kinds that every spare group holds: inverter, buffer, NAND2,
-  NOR2, AOI21, OAI21, XOR2 and MUX2 (ABC maps the patch onto them), and
-  constants, which take the groups' tie cells.
+  same instance name, and to the inputs of submodules and macros, inside a
+  module with one instance whose path is the same in both;
+- first by moving single gate pins of the base: to a constant (a tie cell),
+  to a net that the base already has, or to an inversion or a two-input
+  function of the pin's net and such a net (one or two spare gates), as
+  long as every register and submodule input downstream then matches;
+- then, for what is left, by the new gates between the nearest base nets of
+  the same function and the changed register, mapped by ABC onto the kinds
+  that every spare group holds: inverter, buffer, NAND2, NOR2, AOI21,
+  OAI21, XOR2 and MUX2.
+
+Nets are matched by simulation of both netlists on 65,536 random input
+vectors, so a match is only a candidate, and the proof decides.
 
 What it refuses, with the reason:
-- a register, submodule or macro that only one netlist holds, a changed clock
-  or reset pin, or a register whose kind changes, since the stage uses no
-  spare flip-flops;
+- a register, submodule or macro that only one netlist holds, a register
+  whose kind changes, and a change on a clock, reset or enable pin, since
+  the stage wires no spare flip-flop;
 - a change that reaches a module's output port through logic alone;
-- a module that only one netlist holds, or whose instance path changes.
+- a module that only one netlist holds, that has several instances, or
+  whose instance path changes.
+It reads the synthesised netlists, not the routed one: a gate that the
+base's repairs cloned or split between synthesis and routing is not seen,
+and sign-off's equivalence check of the final netlist is what catches it.
 """
 
 import argparse
