@@ -48,26 +48,32 @@ $(ECO_SUMS): $(ECO_RESULTS)/eco_inputs.sha256: eco-inputs
 	@sed -i 's| .*/| |' $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: inputs of rch_$* changed"; fi
 
-# Repair and route in two rounds, then write the final database, netlist,
+# Repair and route in three rounds, then write the final database, netlist,
 # parasitics and layout with the flow's own final steps. The first round
-# works in the variant ECO_VARIANT-round1 from the routed database; the
-# second repairs what the first round's routing and extraction still show,
-# and passes the database through unchanged when nothing misses. In the
-# release run R14 one round left the top at -0.151 ns of setup and one
-# memory output over its load limit, on buffers that it had added and
-# sized on estimated wires.
+# works in the variant ECO_VARIANT-round1 from the routed database, and each
+# later round repairs what the round before still shows after its routing
+# and extraction, or passes the database through unchanged when nothing
+# misses. In the release run R14 one round left the top at -0.151 ns of
+# setup and one memory output over its load limit, on buffers that it had
+# added and sized on estimated wires; in run R19 the second
+# round still left the top at -0.535 ns, which a third round with the
+# buffers on heavy nets mended.
 ECO_ROUND1 = $(ECO_VARIANT)-round1
+ECO_ROUND2 = $(ECO_VARIANT)-round2
 $(ECO_FINALS): $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/eco_inputs.sha256
-	rm -f $(@D)/6_* $(@D)-round1/6_*
-	mkdir -p $(@D)-round1
-	cp $(subst %,$*,$(ECO_BASE_RESULTS))/outline.mk $(@D)/
-	cp $(subst %,$*,$(ECO_BASE_RESULTS))/outline.mk $(@D)-round1/
+	rm -f $(@D)/6_* $(@D)-round1/6_* $(@D)-round2/6_*
+	mkdir -p $(@D)-round1 $(@D)-round2
+	for dir in $(@D) $(@D)-round1 $(@D)-round2; do cp $(subst %,$*,$(ECO_BASE_RESULTS))/outline.mk $$dir/; done
 	$(ECO_FLOW_$*) FLOW_VARIANT=$(ECO_ROUND1) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 	    ECO_BASE=$(subst %,$*,$(ECO_BASE_RESULTS))
 	cp $(@D)-round1/6_1_fill.sdc $(@D)-round1/6_final.sdc
 	$(ECO_FLOW_$*) FLOW_VARIANT=$(ECO_ROUND1) do-6_report
-	$(ECO_FLOW_$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	$(ECO_FLOW_$*) FLOW_VARIANT=$(ECO_ROUND2) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 	    ECO_BASE=$(@D)-round1
+	cp $(@D)-round2/6_1_fill.sdc $(@D)-round2/6_final.sdc
+	$(ECO_FLOW_$*) FLOW_VARIANT=$(ECO_ROUND2) do-6_report
+	$(ECO_FLOW_$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	    ECO_BASE=$(@D)-round2
 	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
 	$(ECO_FLOW_$*) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	test -s $@

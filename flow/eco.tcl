@@ -318,6 +318,53 @@ foreach line [split $report "\n"] {
     incr slew_buffered
 }
 progress "$slew_buffered nets over their slew limit buffered at their drivers"
+
+# Buffer the heavy stages of each failing setup path beside their drivers,
+# where a combinational cell drives more than RCH_ECO_DRIVE_CAP fF (0 leaves
+# this out). repair_timing sizes such a cell up where the library has a
+# stronger one and buffers nothing here, since the level leaves the buffer
+# move out. In the release run R19 an sg13g2_nand3_1, which has no stronger
+# size, drove 100 fF over a correlator net that the router had taken round
+# a detour, and took 1.1 ns of the path at the slow corner.
+set drive_cap [expr {[info exists ::env(RCH_ECO_DRIVE_CAP)] ? $::env(RCH_ECO_DRIVE_CAP) / 1000.0 : 0.0}]
+set drive_buffered 0
+if {$drive_cap > 0} {
+    with_output_to_variable report {
+        report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0 \
+            -fields {fanout cap} -digits 4
+    }
+    set heavy_nets {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^\s+\d+\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+\s+[v^]\s+(\S+)\s+\((\S+)\)} $line -> cap name cell]} {
+            continue
+        }
+        if {$cap <= $drive_cap || [regexp {^sg13g2_(buf|inv|dly|sdf|df|dl|lgcp|slgcp)} $cell]} {
+            continue
+        }
+        set pin [find_pin $name]
+        if {![llength $pin] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        if {![llength $net] || [get_full_name $net] in $heavy_nets} {
+            continue
+        }
+        lappend heavy_nets [get_full_name $net]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        set driver_inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set driver_iterm [$driver_inst findITerm [get_property $pin lib_pin_name]]
+        lassign [$driver_iterm getAvgXY] found x y
+        set name_index [free_index $block eco_drive_buffer_ $drive_buffered]
+        insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_8] 0] -load_pins $loads \
+            -buffer_name eco_drive_buffer_$name_index -net_name eco_drive_net_$name_index
+        set load [lindex $loads 0]
+        set load_iterm [[$block findInst [get_full_name [get_cells -of_objects $load]]] findITerm [get_property $load lib_pin_name]]
+        [[[$load_iterm getNet] getFirstOutput] getInst] setLocation $x $y
+        progress [format "drive buffer on %s: %s (%s) drives %.1f fF" [get_full_name $net] $name $cell [expr {$cap * 1000}]]
+        incr drive_buffered
+    }
+}
+progress "$drive_buffered heavy nets on failing paths buffered at their drivers (over [expr {$drive_cap * 1000}] fF)"
 repair_timing_helper -setup -skip_buffer_removal
 progress "setup repair done"
 

@@ -37,6 +37,11 @@ export RCH_MEMORY_CLOCK_LEVELS = 4
 # ECO stage: in the release run R14 a read data net estimated under the
 # limit was 73.5 fF (limit 64 fF) once routed
 export RCH_ECO_MEMORY_CAP_MARGIN = 20
+
+# Buffer combinational drivers of over 60 fF on failing paths in the ECO
+# stage (flow/eco.tcl), which repair_timing leaves where the cell has no
+# stronger size
+export RCH_ECO_DRIVE_CAP = 60
 include flow/common.mk
 
 # Pin the top's thread count, at which its runs repeat exactly, so that it
