@@ -93,33 +93,51 @@ scan-sim-bad:
 # Full sign-off: both levels from the sources to GDS and through the timing
 # ECO stage, which gives the base layers, then the top's metal-only change
 # on that base. The sign-off command judges the bank, the top's base and the
-# changed top, and the project's own scripts run on the bank and on both
-# tops. Each step runs even when an earlier one fails, and the target fails
-# if any did. Sign-off compares the main figures with runs/signoff.csv;
-# RECORD=1 writes them there instead, for a run that moves them on purpose.
-# The spare check is left out with RCH_SPARES=0, which builds no spares.
+# changed top one after the other, since the top's level check reads the
+# bank's result and each run with RECORD=1 writes runs/signoff.csv, while
+# the project's own scripts run beside them on the bank and on both tops.
+# Each step runs even when an earlier one fails, and the target fails if any
+# did. Sign-off compares the main figures with runs/signoff.csv; RECORD=1
+# writes them there instead, for a run that moves them on purpose. The spare
+# check is left out with RCH_SPARES=0, which builds no spares.
 .PHONY: signoff
 SIGNOFF_JOBS ?= 8
 RECORD ?= 0
 SIGNOFF_ARGS = -D flow=$(FLOW_WORK) -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record)
 SIGNOFF_TOPS = $(ECO_VARIANT) $(MECO_VARIANT)
+SIGNOFF_LOGS = build/signoff-steps
 signoff_top_steps = "$(MAKE) reset-sim-gate TOP_VARIANT=$(1)" "$(MAKE) scan-sim TOP_VARIANT=$(1)" \
     "$(MAKE) -f flow.mk layout-checks TOP_VARIANT=$(1)" \
     $(if $(filter 1,$(RCH_SPARES)),"$(MAKE) -f flow.mk spares-check TOP_VARIANT=$(1)") \
     "$(MAKE) -f flow.mk flat-timing TOP_VARIANT=$(1) FLAT_REPORT_DIR=$(call flat_dir,$(1))" \
     "$(MAKE) -f flow.mk clock-report TOP_VARIANT=$(1) FLAT_REPORT_DIR=$(call flat_dir,$(1))"
 flat_dir = $(if $(filter $(MECO_VARIANT),$(1)),build/flat-timing,build/flat-timing-$(1))
+SIGNOFF_RUNS = "signoff run signoff/rch_bank.toml $(SIGNOFF_ARGS)" \
+    "signoff run signoff/rch_top_base.toml $(SIGNOFF_ARGS)" \
+    "signoff run signoff/rch_top.toml $(SIGNOFF_ARGS)"
+SIGNOFF_SCRIPTS = "$(MAKE) reset-sim" $(foreach top,$(SIGNOFF_TOPS),$(call signoff_top_steps,$(top))) \
+    "$(MAKE) gds-compare" "$(MAKE) bench-base-revision"
+
+# Run a list of steps in order into a log of its own, and count the failures
+signoff_group = ( failed=0; for step in $(2); do \
+      echo "signoff: $$step"; \
+      $$step || { echo "signoff: FAILED $$step"; failed=$$((failed + 1)); }; \
+    done; echo $$failed > $(SIGNOFF_LOGS)/$(1).failed ) > $(SIGNOFF_LOGS)/$(1).log 2>&1
+
 signoff:
 	$(MAKE) -f flow.mk top-meco
 	$(MAKE) -f flow.mk conv-views-built
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: sign-off runs in $(SIGNOFF_LOGS)/runs.log, project scripts in $(SIGNOFF_LOGS)/scripts.log"
+	@$(call signoff_group,runs,$(SIGNOFF_RUNS)) & \
+	$(call signoff_group,scripts,$(SIGNOFF_SCRIPTS)) & \
+	wait
 	@failed=0; \
-	for step in "signoff run signoff/rch_bank.toml $(SIGNOFF_ARGS)" \
-	            "signoff run signoff/rch_top_base.toml $(SIGNOFF_ARGS)" \
-	            "signoff run signoff/rch_top.toml $(SIGNOFF_ARGS)" \
-	            "$(MAKE) reset-sim" $(foreach top,$(SIGNOFF_TOPS),$(call signoff_top_steps,$(top))) \
-	            "$(MAKE) gds-compare" "$(MAKE) bench-base-revision"; do \
-	  echo "signoff: $$step"; \
-	  $$step || { echo "signoff: FAILED $$step"; failed=$$((failed + 1)); }; \
+	for group in runs scripts; do \
+	  cat $(SIGNOFF_LOGS)/$$group.log; \
+	  count=$$(cat $(SIGNOFF_LOGS)/$$group.failed 2>/dev/null || echo 1); \
+	  failed=$$((failed + count)); \
 	done; \
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0

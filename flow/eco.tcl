@@ -71,6 +71,15 @@ proc find_pin {name} {
     return $pin
 }
 
+# Find an instance by its timing name, whose brackets the database escapes
+proc db_inst {block name} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    return $inst
+}
+
 # First free index for a cell name, since a second round of this stage
 # meets the cells that the first one added
 proc free_index {block prefix index} {
@@ -351,15 +360,24 @@ if {$drive_cap > 0} {
         }
         lappend heavy_nets [get_full_name $net]
         set loads [get_pins -of_objects $net -filter "direction == input"]
-        set driver_inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set driver_inst [db_inst $block [get_full_name [get_cells -of_objects $pin]]]
+        if {![llength $loads] || $driver_inst eq "NULL"} {
+            progress "drive buffer on [get_full_name $net]: no loads or no driver in the database, left"
+            continue
+        }
         set driver_iterm [$driver_inst findITerm [get_property $pin lib_pin_name]]
         lassign [$driver_iterm getAvgXY] found x y
         set name_index [free_index $block eco_drive_buffer_ $drive_buffered]
         insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_8] 0] -load_pins $loads \
             -buffer_name eco_drive_buffer_$name_index -net_name eco_drive_net_$name_index
         set load [lindex $loads 0]
-        set load_iterm [[$block findInst [get_full_name [get_cells -of_objects $load]]] findITerm [get_property $load lib_pin_name]]
-        [[[$load_iterm getNet] getFirstOutput] getInst] setLocation $x $y
+        set load_inst [db_inst $block [get_full_name [get_cells -of_objects $load]]]
+        if {$load_inst eq "NULL"} {
+            error "eco: load [get_full_name $load] of the new drive buffer is not in the database"
+        }
+        set load_iterm [$load_inst findITerm [get_property $load lib_pin_name]]
+        set buffer [[[$load_iterm getNet] getFirstOutput] getInst]
+        $buffer setLocation $x $y
         progress [format "drive buffer on %s: %s (%s) drives %.1f fF" [get_full_name $net] $name $cell [expr {$cap * 1000}]]
         incr drive_buffered
     }
