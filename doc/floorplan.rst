@@ -806,6 +806,16 @@ top a clock buffer that the tree builder placed at the south edge lies
 317 um from the nearest group, so the top misses the 150 um target there
 (``runs/r18_spare_cells_trial.rst``).
 
+The release run R21 builds the base layers of release 1.3 with the free
+rows covered and blocked as described above. The bank takes three more
+groups for its free rows (37 in all), none of its rows lie beyond the plan,
+and its final 370 spares are 1.50% of its 24,620 other cells, with the
+farthest cell 116.3 um from a group. The top keeps its 33 groups, since
+the share's bound of 2% stops a 34th. Its free rows reach 173.2 um from the
+nearest group at global placement, so 119 stretches of row, 2.53% of the
+free area and holding no placed cell, are blocked, and the farthest final
+cell lies 133.1 um from a group.
+
 Running the flow
 ----------------
 

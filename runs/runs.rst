@@ -370,3 +370,53 @@ marks a figure that the run did not produce.
      - 0
      - 0
      - 21,159 cells, 320 spares
+   * - R19
+     - ``ab65bfa``
+     - rch_bank
+     - release try of 1.3 with spares, sign-off whole (SIGNOFF PASS)
+     - 0.028
+     - 0
+     - 0.049
+     - 0
+     - 0
+     - 25,194 cells, 370 spares
+   * - R19
+     - ``ab65bfa``
+     - rch_top
+     - base and metal-only change, sign-off whole (both fail slack only)
+     - -0.535
+     - -2.644
+     - 0.064
+     - 0
+     - 0
+     - 21,142 cells, 330 spares
+   * - R20
+     - ``40b788c``
+     - rch_top
+     - release try, stopped in the ECO stage's first round
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R21
+     - ``a1d03e8``
+     - rch_bank
+     - release 1.3, sign-off whole (SIGNOFF PASS)
+     - 0.028
+     - 0
+     - 0.049
+     - 0
+     - 0
+     - 25,194 cells, 370 spares
+   * - R21
+     - ``a1d03e8``
+     - rch_top
+     - release 1.3, base and metal-only change, sign-off whole with ``frozen`` (SIGNOFF PASS at both)
+     - 0.048
+     - 0
+     - 0.029
+     - 0
+     - 0
+     - 21,149 cells, 330 spares, 4.890 mm2

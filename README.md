@@ -11,9 +11,51 @@ stores and the converter macro. The search bank `rch_bank` (48 lanes, a 256x16
 replica store and a 512x32 energy store) is hardened once and placed four
 times, in one row over the band that holds the top's units.
 
-![Routed top level, cells shaded by unit, macros outlined and named (release run R17)](runs/rch_top_routed.png)
+![Routed top level after the metal-only change, cells shaded by unit, macros outlined and named, spare groups marked (release run R21)](runs/rch_top_routed.png)
 
-## Release 1.2
+## Release 1.3
+
+**Release 1.3 is the commit that records run R21**, which ran `make signoff
+RECORD=1` once on a clean checkout of commit `a1d03e8` with an empty
+`build/`. Its record is `runs/r21_release.rst`. Release 1.3 puts spare
+cells into the base layers of both levels and raises the layout revision in
+the `ID` register from 1 to 2 as a metal-only change of the top, made and
+checked by a scripted stage.
+
+- **The base** (both levels with spare cells, through the timing ECO
+  stage): SIGNOFF PASS at `rch_bank` (28 checks) and at the top's base
+  `rch_top_base` (31 checks, LVS, DRC and the level check included), with
+  `ID` at revision 1. The bank holds 37 spare groups (370 spare gates,
+  1.50% of its cells, farthest cell 116.3 um from a group) and the top 33
+  (330, 1.61%, 133.1 um). Against release 1.2 the bank's setup slack is
+  +0.028 ns (was +0.081) and the top's +0.048 ns (was +0.273).
+- **The metal-only change** (`make -f flow.mk top-meco`): the patch script
+  finds the changed register file, mends it by tying one gate pin high and
+  moving another to a spare XOR2, and proves the result equal to the
+  resynthesised netlist. The changed top `rch_top` gets SIGNOFF PASS (32
+  checks) with `frozen` against the base's final database (base layers,
+  ports, pins and outline unchanged; 1 cell counted as added, 0 removed,
+  resized or moved, 46 nets rerouted), `equiv` against the resynthesised
+  netlist and `rtl` against the new RTL. Setup +0.048 ns, hold +0.029 ns,
+  as on the base.
+- **The layer comparison** passes: 9 layers differ, all of them metal or
+  via (Metal1 to Metal5, Via1 to Via4), and every base layer is equal
+  (`make gds-compare`; picture of the change in `runs/rch_top_meco_change.png`).
+- **Every project script passes** on the bank and on both tops, in the same
+  run: reset simulation, scan shift, layout checks, the spare check, flat
+  timing with its comparison and the clock report.
+- **The bench** passes with `ID` at `0x52434802` in every sign-off run, and
+  its reset test, built for revision 2, fails on the base's netlists at
+  `ID reads 0x52434801 (layout revision 1), expected 0x52434802 (layout
+  revision 2)` (`make bench-base-revision`).
+
+The runs R19 and R20 were earlier tries of this release. R19 left the
+top's base 0.535 ns short of setup on a correlator net that the router had
+taken round a detour, which led to drive buffers in the timing ECO stage
+and a third ECO round; R20 stopped in that stage on an escaped name
+(`runs/r19_release_try.rst`, `runs/r20_release_try.rst`).
+
+## Release 1.2 (before the spare cells)
 
 **Release 1.2 is the commit that records run R17**, which ran `make signoff`
 once on a clean checkout of commit `2fa5265` with an empty `build/`,
@@ -50,44 +92,48 @@ What changed since release 1.1 (run R15):
 
 ## Targets and results
 
-Each row names its run (table in `runs/runs.rst`). Figures of R17 come from
-commit `2fa5265`; R16 gave the same figures from commit `94443f9`.
+Each row names its run (table in `runs/runs.rst`). Figures of R21 come from
+commit `a1d03e8`, and those of R17 from commit `2fa5265` (release 1.2,
+without spare cells).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench on RTL (8 runs) | pass | pass, at both levels' sign-off | R17 |
-| Gate-level bench, final netlists | pass | 16 of 16 runs pass | R17 |
-| Line and branch coverage | 90% | bank 99.6% of lines, 97.9% of branches; top 99.9%, 99.3% | R17 |
-| Mutants caught | 85%, 70% in control | bank 100%, 95% in control; top 96.7%, 100% in control | R17 |
+| Bench on RTL (8 runs) | pass | pass, in all three sign-off runs (the base's at layout revision 1) | R21 |
+| Gate-level bench, final netlists | pass | passes from four start states in all three sign-off runs | R21 |
+| Line and branch coverage | 90% | bank 99.6% of lines, 97.9% of branches; top 99.9%, 99.3% | R21 |
+| Mutants caught | 85%, 70% in control | bank 100%, 95% in control; top 96.7%, 100% in control | R21 |
 | Dwell length (`bench_dwell_cycles`) | at most 24,000 cycles | 21,715 cycles | R17 |
 | Lanes per bank | 48 to 80 | 48 | R01 |
-| Bank cells | 21,723 after synthesis at 48 lanes (first estimate 17,000) | 21,723 after synthesis, 24,580 placed | R17 |
-| Top cells | about 14,000 (estimate) | 16,920 after synthesis, banks as black boxes; 20,591 placed | R17 |
+| Bank cells | 21,723 after synthesis at 48 lanes (first estimate 17,000) | 21,723 after synthesis, 25,194 placed with 370 spares and 185 tie cells (24,580 in R17, no spares) | R21 |
+| Top cells | about 14,000 (estimate) | 16,920 after synthesis, banks as black boxes; 21,149 placed with 330 spares and 165 tie cells (20,591 in R17) | R21 |
 | Bank outline | 1:1.5, long side north-south, 53% start | 754.08 x 1,115.10 um, 53% at the start, 61.0% at the end | R17 |
 | Die | at most 4.90 mm2 | 3,176.16 x 1,539.72 um, 4.890 mm2 | R17 |
 | Channels between macros | at most 40 um | 39.84 um between banks, 39.20 um beside the converter | R17 |
 | Nets across the neck over the converter | at most about half its tracks | 159 nets, 22% of 714 tracks | R17 |
 | Bank buses | within 1.3 times their pins' half perimeter, no overflow | no overflow; on the routed wires all 231 bank nets within 1.20 times; at global route, in the router's 7.2 um gcells, 17 of 211 nets of 50 um or more over 1.3 times | R17 |
-| Setup and hold, bank, every mode and corner | met | setup +0.081 ns, hold +0.053 ns | R17 |
-| DRC and LVS, bank | clean | clean | R17 |
-| Setup and hold, top, every mode and corner | met | setup +0.273 ns, hold +0.051 ns | R17 |
-| DRC, LVS and level check, top | clean | clean, the bank taken from its own passed sign-off | R17 |
-| Top equivalence and RTL comparison | pass | pass | R17 |
-| Electrical limits, both levels | met | met | R17 |
-| Sign-off record and release bars | figures within 2% of the record; release bars pass | record check passes at both levels (R16's figures exactly); `--release` passes at both levels | R17 |
-| Flat timing on extracted parasitics | met | setup +0.273 ns (slow), hold +0.051 ns (fast), at each corner's capacitance | R17 |
+| Setup and hold, bank, every mode and corner | met | setup +0.028 ns, hold +0.049 ns (R17: +0.081, +0.053) | R21 |
+| DRC and LVS, bank | clean | clean | R21 |
+| Setup and hold, top, every mode and corner | met | base setup +0.048 ns, hold +0.029 ns; after the change the same (R17: +0.273, +0.051) | R21 |
+| DRC, LVS and level check, top | clean | clean at the base and after the change, the bank taken from its own passed sign-off | R21 |
+| Top equivalence and RTL comparison | pass | pass at the base (revision 1) and after the change, against the resynthesised netlist and the new RTL | R21 |
+| Electrical limits, both levels | met | met | R21 |
+| Sign-off record and release bars | figures within 2% of the record; release bars pass | R21 wrote the record of all three sign-off runs; the release bars were not run on R21 (R17: pass at both levels) | R21 |
+| Flat timing on extracted parasitics | met | base and changed top: setup +0.032 ns (slow), hold +0.025 ns (fast), at each corner's capacitance | R21 |
 | Flat against hierarchical timing, 80 worst paths and 72 converter paths | as pessimistic as sign-off where both time | 46 of 80 within 1 ps; the rest -34 to +37 ps in clock arrival on nets that feed a bank clock pin (stated below) | R17 |
-| Converter interface in flat timing | met | `adc_data` setup +1.598 ns, hold +0.125 ns; `dac_data` setup +0.370 ns, hold +0.101 ns; lower of flat and hierarchical +0.090 ns (`dac_data[3]` hold) | R17 |
+| Converter interface in flat timing | met | `adc_data` setup +0.917 ns, hold +0.145 ns; `dac_data` setup +0.054 ns, hold +0.051 ns; lower of flat and hierarchical +0.046 ns (`dac_data[7]` hold) | R21 |
 | Broadcast latency from the SRAM read | at most 4 cycles, equal in all banks | 3 cycles in every bank | R17 |
 | Code epoch to the DAC pins | at most 6 cycles, fixed | 5 cycles on every path | R17 |
-| Insertion delay (slow) | 3.0 ns at top registers, 5.1 ns in banks | top 2.637 to 2.927 ns, banks 2.559 to 3.064 ns | R17 |
-| Boundary skew (slow) | at most 0.5 ns | -0.202 to +0.188 ns | R17 |
-| Clock slew (typical) | at most 150 ps | bank 55.2 ps, top 77.8 ps; port skew 0.139 ns and 0.186 ns | R17 |
-| Memories clocked before their capture registers | every memory | all ten, by 0.103 to 0.395 ns | R17 |
-| Scan shift, every chain | pass | 4 bank chains of 567 to 568, 16 top chains of 727 to 729 flops, bank chain first | R17 |
-| Four-state reset, RTL and final netlists | no control unknown | pass, 97 of 97 controls | R17 |
-| Static IR drop | 1.0% per level | bank 0.038%, top 0.104% | R17 |
-| Power (sign-off's workload) | estimate | bank 9.77 mW, top 75.78 mW with the banks | R17 |
+| Insertion delay (slow) | 3.0 ns at top registers, 5.1 ns in banks | top 2.430 to 2.904 ns, banks 2.400 to 2.948 ns | R21 |
+| Boundary skew (slow) | at most 0.5 ns | -0.340 to +0.178 ns | R21 |
+| Clock slew (typical) | at most 150 ps | bank 53.3 ps, top 98.0 ps; port skew 0.141 ns and 0.276 ns | R21 |
+| Memories clocked before their capture registers | every memory | all ten, by 0.123 to 0.376 ns | R21 |
+| Scan shift, every chain | pass | pass on both tops, spare flip-flops on no chain | R21 |
+| Four-state reset, RTL and final netlists | no control unknown | pass on the RTL and on both tops | R21 |
+| Static IR drop | 1.0% per level | bank 0.041%, top 0.104% | R21 |
+| Power (sign-off's workload) | estimate | bank 9.79 mW, top 75.72 mW with the banks | R21 |
+| Spare cells | 1% to 2% of each level, no cell over about 150 um from a group | bank 37 groups, 1.50%, farthest cell 116.3 um; top 33 groups, 1.61%, 133.1 um | R21 |
+| Metal-only change of `ID` to revision 2 | base layers, ports, pins and outline frozen; only metal and vias differ | `frozen` passes; 9 metal and via layers differ, no base layer; 1 spare XOR2 and 1 tie cell wired, 2 pins moved | R21 |
+| `ID` test on the base netlists, expecting revision 2 | fails | fails at edge 17 on the read of `ID` | R21 |
 | VDDA and VSSA current density | technology LEF's DC limits | 0.864 mA/um against 16 mA/um on TopMetal2, by a bound | R17 |
 
 ## What is closed and what is open
@@ -101,17 +147,13 @@ and stand-alone constraints for the hand-off; the flow of both levels to
 GDS in floorplan revision 2, with the ECO stage in two rounds; the
 project's own scripts; `make signoff` with the record check, `make handoff`
 and CI; sign-off of both levels, and the release bars, in the release run
-R17. Release 1.2 is commit `d4876a2`.
-
-The commits after release 1.2 prepare release 1.3, which is not recorded
-yet. The flow now inserts spare cells at both levels by default
-(`RCH_SPARES=0` builds release 1.2's layout), the base layers carry layout
-revision 1 in the `ID` register, and `make -f flow.mk top-meco` raises the
-revision to 2 as a metal-only change on the top's base. `make signoff`
-builds the base, applies the change and signs off the bank, the top's base
-and the changed top. Until a release run records them, the figures in the
-table below are release 1.2's, and `make signoff` without `RECORD=1` fails
-its record check on the new layout.
+R17 (release 1.2, commit `d4876a2`). Since then: spare cells in the base
+layers of both levels, the layout revision in `ID`, the metal-only ECO
+stage with its patch proof, the spare check of wired spares, the layer
+comparison and the picture of the change, the bench on netlists, drive
+buffers and a third round in the timing ECO stage, and sign-off of the
+bank, the top's base and the changed top in the release run R21
+(release 1.3).
 
 Open: nothing stands in `signoff/pending`. What is known and not closed:
 
@@ -135,12 +177,25 @@ Open: nothing stands in `signoff/pending`. What is known and not closed:
 - Runs repeat exactly at the pinned thread counts (R16 and R17 gave the
   same figures); other counts were not checked beyond one ECO trial at 6
   threads in R14's record.
-- Release 1.3 (spare cells in the base layers, and the layout revision
-  raised in metal and vias only) is built by the flow but not yet recorded
-  in a release run. The trial run R18 of spare cells left the top with one
-  setup miss of 0.095 ns, one short in LVS and a clock buffer 317 um from
-  the nearest group; the spare groups now also cover the free rows, and
-  block the rows that no group reaches.
+- The figures in the table of targets below, and the three open items
+  above, are release 1.2's (R17) where a row names R17. Run R21 measured
+  the base and the change of release 1.3; its record gives its figures
+  against R17's, and the rows that R21 changed name it.
+- The top's setup margin in the base is +0.048 ns (R21), where release 1.2
+  had +0.273 ns. The spare groups and the rows blocked for them change the
+  placement of the later repairs, and a metal-only fix on a correlator path
+  has little slack to spend.
+- The metal-only stage maps combinational changes ahead of existing
+  registers only: it wires no spare flip-flop, and cannot repair timing,
+  slew or antennas (integration notes, Metal-only changes). The bank has no
+  such stage.
+- Sign-off's `frozen` counts one cell added in the changed top (R19, R21)
+  where `base_layers` finds no change. Its netlists list the group's
+  tie-high cell with no connection in the base and driving a pin after the
+  change, which is the likely cell of that count.
+- The release bars (`--release`), `make handoff` and its checks, and the
+  port table were not run on R21's build before this record;
+  `doc/integration_ports.rst` is still written from R17's DEF.
 
 ## Using the repository
 
