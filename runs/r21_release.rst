@@ -223,11 +223,15 @@ failed`` in the scripts' log):
    bench-base-revision  PASS, the read of ID fails on the base netlists
 
 
-Not run in this release
------------------------
+After the run
+-------------
 
-The release bars (``signoff run ... --release``), ``make handoff`` with its
-checks and the port table were not run on this build. After the run,
+After the run, ``make handoff HANDOFF_RUN=R21`` on this build wrote the
+hand-off (the changed top with the bank after its timing ECO), and its
+check ended ``handoff-check: 0 problems``. ``scripts/pin_table.py`` wrote
+the port table again from the changed top's DEF; it equals release 1.2's
+(R17) but for the run's name. The release bars (``signoff run ...
+--release``) were not completed before this record.
 ``make gds-compare-bad`` on this build ended ``gds-compare-bad: PASS, the
 moved 1/0 shape fails the comparison and the moved Metal2 shape passes``.
 The other ``-bad`` targets of the new checks were run during development,

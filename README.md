@@ -193,9 +193,11 @@ Open: nothing stands in `signoff/pending`. What is known and not closed:
   where `base_layers` finds no change. Its netlists list the group's
   tie-high cell with no connection in the base and driving a pin after the
   change, which is the likely cell of that count.
-- The release bars (`--release`), `make handoff` and its checks, and the
-  port table were not run on R21's build before this record;
-  `doc/integration_ports.rst` is still written from R17's DEF.
+- After the run, `make handoff HANDOFF_RUN=R21` on R21's build wrote the
+  hand-off of the changed top and the bank, and its check found 0
+  problems; the port table was written again from the changed top's DEF
+  and equals R17's but for the run's name. The release bars (`--release`)
+  were not completed on R21's build before this landing.
 
 ## Using the repository
 
