@@ -231,7 +231,9 @@ hand-off (the changed top with the bank after its timing ECO), and its
 check ended ``handoff-check: 0 problems``. ``scripts/pin_table.py`` wrote
 the port table again from the changed top's DEF; it equals release 1.2's
 (R17) but for the run's name. The release bars (``signoff run ...
---release``) were not completed before this record.
+--release``, each with its own ``--out``) give ``SIGNOFF PASS rch_bank: 29
+passed``; those of both tops had not finished when this record was
+written.
 ``make gds-compare-bad`` on this build ended ``gds-compare-bad: PASS, the
 moved 1/0 shape fails the comparison and the moved Metal2 shape passes``.
 The other ``-bad`` targets of the new checks were run during development,

@@ -197,7 +197,8 @@ Open: nothing stands in `signoff/pending`. What is known and not closed:
   hand-off of the changed top and the bank, and its check found 0
   problems; the port table was written again from the changed top's DEF
   and equals R17's but for the run's name. The release bars (`--release`)
-  were not completed on R21's build before this landing.
+  pass at `rch_bank` on R21's build (29 checks); those of both tops were
+  still running at this landing and are not claimed.
 
 ## Using the repository
 
