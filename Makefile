@@ -15,10 +15,11 @@ help:
 	@echo "make check-cases  compare tests/cases with a fresh run of the model"
 	@echo "make bench-netlist one bench test (BENCH_TEST, default reset) on TOP_NETLIST and BANK_NETLIST,"
 	@echo "                  the final netlists unless given, with the bench at layout revision BENCH_REVISION"
-	@echo "                  (empty: no define, revision 2)"
-	@echo "make bench-base-revision the same test, expecting revision 2, on the base netlists (BASE_TOP_NETLIST,"
-	@echo "                  BASE_BANK_NETLIST), which must fail on reads of ID alone; prints the failing line"
-	@echo "make bench-base-revision-bad that check on the top's RTL at revision 2, which must fail"
+	@echo "                  (default 3; empty: no define, the bench's own 2)"
+	@echo "make bench-base-revision the same test, expecting the metal-only trial's revision 4, on release 1.4's"
+	@echo "                  netlists at revision 3 (BASE_TOP_NETLIST, BASE_BANK_NETLIST), which must fail on reads"
+	@echo "                  of ID alone; prints the failing line"
+	@echo "make bench-base-revision-bad that check on the top's RTL at revision 4, which must fail"
 	@echo "make ci           the checks that run on every landing (.ci/run calls this)"
 	@echo "make bank-place   bank through synthesis, floorplan and placement"
 	@echo "make top-place    top level through synthesis, floorplan and placement"
@@ -31,16 +32,19 @@ help:
 	@echo "make spares-check-bad the same check with a 50 um distance target, which must fail"
 	@echo "                  at both levels, on the distance or on missing spares"
 	@echo "make scan-sim     shift patterns through every scan chain of both final netlists"
-	@echo "make signoff      both levels from the sources to GDS with spare cells, the top's metal-only change,"
-	@echo "                  then every sign-off check and script on the bank, the top's base and the changed top,"
-	@echo "                  with the figures compared to runs/signoff.csv (RECORD=1 writes them there)"
+	@echo "make signoff      both levels from the sources to GDS with spare cells and through the timing ECO stage"
+	@echo "                  (release 1.4's layout, revision 3), then every sign-off check and script on the bank"
+	@echo "                  and the top, with the figures compared to runs/signoff.csv (RECORD=1 writes them there)"
+	@echo "make meco-trial   after make signoff: the metal-only stage to layout revision 4 on the top, its own"
+	@echo "                  sign-off (signoff/rch_top_meco_trial.toml), gds-compare and bench-base-revision"
 	@echo "make handoff      views of both levels and the converter, stand-alone constraints and flat timing"
 	@echo "                  reports, checked, with a manifest, in build/handoff"
 	@echo "make handoff-bad  the hand-off check on a copy with a view removed, one emptied, an SDC that sources"
 	@echo "                  an outside file and a flat timing report from other parasitics, which must fail"
 	@echo "make handoff-sdc-check the ports of both levels timed under the flow's and the stand-alone SDCs, within 1 ps"
 	@echo "make handoff-sdc-bad the same comparison on a stand-alone SDC whose reference is 5 ps off, which must fail"
-	@echo "make gds-compare  the changed top's GDS against the base's, layer by layer; differences only on metal and vias pass"
+	@echo "make gds-compare  the metal-only trial's GDS against release 1.4's, layer by layer; differences only on"
+	@echo "                  metal and vias pass"
 	@echo "make gds-compare-bad the comparison on copies of the base with an Activ shape moved, which must fail,"
 	@echo "                  and with a Metal2 shape moved, which must pass"
 
@@ -91,53 +95,73 @@ scan-sim-bad:
 	grep "where the wrong order wants" build/scan-sim/bad_order.log
 
 # Full sign-off: both levels from the sources to GDS and through the timing
-# ECO stage, which gives the base layers, then the top's metal-only change
-# on that base. The sign-off command judges the bank, the top's base and the
-# changed top one after the other, since the top's level check reads the
-# bank's result and each run with RECORD=1 writes runs/signoff.csv, while
-# the project's own scripts run beside them on the bank and on both tops.
-# Each step runs even when an earlier one fails, and the target fails if any
-# did. Sign-off compares the main figures with runs/signoff.csv; RECORD=1
-# writes them there instead, for a run that moves them on purpose. The spare
-# check is left out with RCH_SPARES=0, which builds no spares.
-.PHONY: signoff
+# ECO stage, which gives release 1.4's layout at layout revision 3. The
+# sign-off command judges the bank and then the top, since the top's level
+# check reads the bank's result and each run with RECORD=1 writes
+# runs/signoff.csv, while the project's own scripts run beside them on the
+# bank and the top. Each step runs even when an earlier one fails, and the
+# target fails if any did. Sign-off compares the main figures with
+# runs/signoff.csv; RECORD=1 writes them there instead, for a run that moves
+# them on purpose. The spare check is left out with RCH_SPARES=0, which
+# builds no spares. The metal-only stage is no part of it (make meco-trial).
+.PHONY: signoff meco-trial
 SIGNOFF_JOBS ?= 8
 RECORD ?= 0
 SIGNOFF_ARGS = -D flow=$(FLOW_WORK) -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record)
-SIGNOFF_TOPS = $(ECO_VARIANT) $(MECO_VARIANT)
 SIGNOFF_LOGS = build/signoff-steps
 signoff_top_steps = "$(MAKE) reset-sim-gate TOP_VARIANT=$(1)" "$(MAKE) scan-sim TOP_VARIANT=$(1)" \
     "$(MAKE) -f flow.mk layout-checks TOP_VARIANT=$(1)" \
     $(if $(filter 1,$(RCH_SPARES)),"$(MAKE) -f flow.mk spares-check TOP_VARIANT=$(1)") \
-    "$(MAKE) -f flow.mk flat-timing TOP_VARIANT=$(1) FLAT_REPORT_DIR=$(call flat_dir,$(1))" \
-    "$(MAKE) -f flow.mk clock-report TOP_VARIANT=$(1) FLAT_REPORT_DIR=$(call flat_dir,$(1))"
-flat_dir = $(if $(filter $(MECO_VARIANT),$(1)),build/flat-timing,build/flat-timing-$(1))
+    "$(MAKE) -f flow.mk flat-timing TOP_VARIANT=$(1) FLAT_REPORT_DIR=build/flat-timing" \
+    "$(MAKE) -f flow.mk clock-report TOP_VARIANT=$(1) FLAT_REPORT_DIR=build/flat-timing"
 SIGNOFF_RUNS = "signoff run signoff/rch_bank.toml $(SIGNOFF_ARGS)" \
-    "signoff run signoff/rch_top_base.toml $(SIGNOFF_ARGS)" \
     "signoff run signoff/rch_top.toml $(SIGNOFF_ARGS)"
-SIGNOFF_SCRIPTS = "$(MAKE) reset-sim" $(foreach top,$(SIGNOFF_TOPS),$(call signoff_top_steps,$(top))) \
-    "$(MAKE) gds-compare" "$(MAKE) bench-base-revision"
+SIGNOFF_SCRIPTS = "$(MAKE) reset-sim" $(call signoff_top_steps,$(ECO_VARIANT))
 
 # Run a list of steps in order into a log of its own, and count the failures
-signoff_group = ( failed=0; for step in $(2); do \
-      echo "signoff: $$step"; \
-      $$step || { echo "signoff: FAILED $$step"; failed=$$((failed + 1)); }; \
-    done; echo $$failed > $(SIGNOFF_LOGS)/$(1).failed ) > $(SIGNOFF_LOGS)/$(1).log 2>&1
+step_group = ( failed=0; for step in $(2); do \
+      echo "$(notdir $(1)): $$step"; \
+      $$step || { echo "$(notdir $(1)): FAILED $$step"; failed=$$((failed + 1)); }; \
+    done; echo $$failed > $(1).failed ) > $(1).log 2>&1
+
+# Print the logs of step groups and fail if any step failed
+step_verdict = failed=0; \
+    for group in $(2); do \
+      cat $(1)/$$group.log; \
+      count=$$(cat $(1)/$$group.failed 2>/dev/null || echo 1); \
+      failed=$$((failed + count)); \
+    done; \
+    echo "$(3): $$failed steps failed"; \
+    test $$failed -eq 0
 
 signoff:
-	$(MAKE) -f flow.mk top-meco
+	$(MAKE) -f flow.mk top-eco
 	$(MAKE) -f flow.mk conv-views-built
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff: sign-off runs in $(SIGNOFF_LOGS)/runs.log, project scripts in $(SIGNOFF_LOGS)/scripts.log"
-	@$(call signoff_group,runs,$(SIGNOFF_RUNS)) & \
-	$(call signoff_group,scripts,$(SIGNOFF_SCRIPTS)) & \
+	@$(call step_group,$(SIGNOFF_LOGS)/runs,$(SIGNOFF_RUNS)) & \
+	$(call step_group,$(SIGNOFF_LOGS)/scripts,$(SIGNOFF_SCRIPTS)) & \
 	wait
-	@failed=0; \
-	for group in runs scripts; do \
-	  cat $(SIGNOFF_LOGS)/$$group.log; \
-	  count=$$(cat $(SIGNOFF_LOGS)/$$group.failed 2>/dev/null || echo 1); \
-	  failed=$$((failed + count)); \
-	done; \
-	echo "signoff: $$failed steps failed"; \
-	test $$failed -eq 0
+	@$(call step_verdict,$(SIGNOFF_LOGS),runs scripts,signoff)
+
+# Trial of the metal-only stage on release 1.4's final layout, after make
+# signoff, whose bank result the trial's level check reads: the change to
+# layout revision MECO_REVISION (flow/meco.mk), its own sign-off with
+# [frozen] against the release's final database, the layer comparison, and
+# the bench at the trial's revision on the release's netlists, which must
+# fail. The trial runs once and has no record to compare with, so its
+# sign-off writes its figures unless MECO_TRIAL_RECORD=0.
+MECO_TRIAL_LOGS = build/meco-trial
+MECO_TRIAL_RECORD ?= 1
+MECO_TRIAL_STEPS = "signoff run signoff/rch_top_meco_trial.toml -D flow=$(FLOW_WORK) -j $(SIGNOFF_JOBS) \
+    $(if $(filter 1,$(MECO_TRIAL_RECORD)),--record)" "$(MAKE) gds-compare" "$(MAKE) bench-base-revision"
+
+meco-trial:
+	$(MAKE) -f flow.mk top-meco
+	$(MAKE) -f flow.mk conv-views-built
+	@rm -rf $(MECO_TRIAL_LOGS)
+	@mkdir -p $(MECO_TRIAL_LOGS)
+	@echo "meco-trial: steps in $(MECO_TRIAL_LOGS)/steps.log"
+	@$(call step_group,$(MECO_TRIAL_LOGS)/steps,$(MECO_TRIAL_STEPS))
+	@$(call step_verdict,$(MECO_TRIAL_LOGS),steps,meco-trial)

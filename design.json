@@ -66,7 +66,10 @@
       "+test=reset",
       "+test=backpressure",
       "+test=chip_limit"
-    ]
+    ],
+    "defines": {
+      "RCH_LAYOUT_REVISION": "3"
+    }
   },
   "spec": "doc/specification.rst",
   "model": "model/rch_model.py",
@@ -90,5 +93,8 @@
   "lineage": {
     "kind": "own",
     "documents": []
+  },
+  "defines": {
+    "RCH_LAYOUT_REVISION": "3"
   }
 }

@@ -13,13 +13,13 @@ TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=flow/rch_top/config.mk
 BANK_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rch_bank/$(FLOW_VARIANT)
 TOP_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rch_top/$(FLOW_VARIANT)
 
-# Sign-off, the project's checks and the hand-off read the bank after the
-# timing ECO and the top after the metal-only change. TOP_VARIANT=eco reads
-# the top's base layers before the change.
+# Sign-off, the project's checks and the hand-off read both levels after
+# the timing ECO, which is release 1.4's layout. TOP_VARIANT=meco reads the
+# top after the trial of the metal-only stage.
 ECO_VARIANT ?= eco
 MECO_VARIANT ?= meco
 BANK_VARIANT ?= $(ECO_VARIANT)
-TOP_VARIANT ?= $(MECO_VARIANT)
+TOP_VARIANT ?= $(ECO_VARIANT)
 FINAL_BANK = $(FLOW_WORK)/results/ihp-sg13g2/rch_bank/$(BANK_VARIANT)
 FINAL_TOP = $(FLOW_WORK)/results/ihp-sg13g2/rch_top/$(TOP_VARIANT)
 HANDOFF_BANK_VARIANT ?= $(BANK_VARIANT)
@@ -198,6 +198,36 @@ spares-check-bad:
 	    { tail -n 5 $$log; echo "spares-check-bad: $$odb did not fail as expected ($$expected)"; exit 1; }; \
 	done
 	@echo "spares-check-bad: PASS, both levels fail"
+
+# Placed cells of both final databases against their final netlists, fill,
+# decap and tap cells aside
+.PHONY: netlist-cells netlist-cells-bad
+NETLIST_CHECK_DIR ?= build/netlist-cells
+
+netlist-cells:
+	@status=0; \
+	for results in $(FINAL_BANK) $(FINAL_TOP); do \
+	  CHECK_ODB=$$results/6_final.odb CHECK_NETLIST=$$results/6_final.v \
+	    openroad -python -no_init -exit scripts/netlist_cells.py || status=1; \
+	done; \
+	exit $$status
+
+# Leave one placed cell out of each netlist's list, which must fail with
+# that cell named
+netlist-cells-bad:
+	@mkdir -p $(NETLIST_CHECK_DIR)
+	@for results in $(FINAL_BANK) $(FINAL_TOP); do \
+	  log=$(NETLIST_CHECK_DIR)/bad_$$(basename $$(dirname $$results)).log; \
+	  if CHECK_WRONG=1 CHECK_ODB=$$results/6_final.odb CHECK_NETLIST=$$results/6_final.v \
+	      openroad -python -no_init -exit scripts/netlist_cells.py > $$log 2>&1; then \
+	    echo "netlist-cells-bad: $$results passed with a cell left out"; exit 1; \
+	  fi; \
+	  cell=$$(sed -n 's/^netlist_cells: leaving \(.*\) out of the netlist on purpose$$/\1/p' $$log); \
+	  if [ -z "$$cell" ] || ! grep -F "placed, not in the netlist: $$cell (" $$log; then \
+	    tail -n 5 $$log; echo "netlist-cells-bad: $$results did not fail on the cell left out"; exit 1; \
+	  fi; \
+	done
+	@echo "netlist-cells-bad: PASS, both levels fail on the cell left out"
 
 # Trial global route of a placed level, with overflow allowed, for reading
 # the congestion before the clock tree

@@ -67,7 +67,10 @@
       "+test=reset",
       "+test=backpressure",
       "+test=chip_limit"
-    ]
+    ],
+    "defines": {
+      "RCH_LAYOUT_REVISION": "3"
+    }
   },
   "spec": "doc/specification.rst",
   "model": "model/rch_model.py",
@@ -89,5 +92,8 @@
   "lineage": {
     "kind": "own",
     "documents": []
+  },
+  "defines": {
+    "RCH_LAYOUT_REVISION": "3"
   }
 }

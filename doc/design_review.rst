@@ -148,3 +148,50 @@ checks named for those rows.
      - minor
      - The distance is corrected (about 1.8 mm in revision 2's layout), and a placeable strip is left between the converter's keep-out and each store for the clock's root buffers.
      - clock report of R17: each bank's clock pin and its latency; ``u_bank3``'s pin at 0.993 ns and registers at 2.559 to 2.771 ns, boundary skew -0.202 to -0.121 ns
+
+Power recovery (release 1.4)
+----------------------------
+
+The plan of release 1.4, which takes out the clock power of logic that has
+nothing to do at both levels, was reviewed once, independently of its
+writing, from the requirements, the plan and the released design of
+release 1.3. The review hunted what goes wrong when clock gates, chip
+selects and a new clock tree meet scan, resets, the bank's clock feed, the
+fixed latencies and the locked bench. The findings are P1 to P5, and the
+plan was fixed before the work began. The figures of release 1.3 are those
+of its release run R21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The sample stores are macros, so the top's ``power_mw`` less sign-off's ``macro_power_mw`` leaves them out (75.72 mW less 56.18 mW in R21, whose macro power holds the converter's 16.84 mW, the four banks' 39.17 mW and the stores' 0.17 mW). A saving at the stores' chip selects would then not count in the top's own power.
+     - serious
+     - The top's own power is ``power_mw`` less the converter's and the four banks' power, taken from sign-off's per-instance list, so that the stores count as the top's own (19.71 mW in R21). The release's target is four fifths of that figure.
+     - the power table of R21 and of each attempt of release 1.4 (``runs/r21_power.rst``, written by ``scripts/power_table.py`` from sign-off's power report)
+   * - P2
+     - If the replay reader reads a store word once and holds it for its four samples, the fourth sample reaches the banks 6 cycles after the read that supplied it, while a count from the first register after the store's output still gives 3 cycles, the figure that R21's flat timing reports.
+     - serious
+     - The broadcast latency counts from the store read that supplies each sample, so that the last sample of a held word must also reach every bank within 4 cycles of that read.
+     - the per-sample broadcast latency check (``make latency-sim``, cases in ``tests/latency/``), and ``make latency-sim-bad``, which must fail on a held word whose last sample arrives late
+   * - P3
+     - With revision 3 set in the RTL alone, a bench built with no define expects its own revision 2 and fails at the first read of ``ID`` wherever the RTL's value does not reach it: on the top's netlists, which carry no define, and in the bank's bench, which runs the whole top, if its package is read ahead of the register file. A trial of the metal-only stage to revision 4 that shared the top's design file would fail ``rtl`` and ``gatesim``, because the design would read revision 3 and the netlist 4.
+     - serious
+     - Every design file (``design.json`` and the bank's ``designs/rch_bank.json``) sets ``RCH_LAYOUT_REVISION`` to 3 for the RTL and the bench, and the top's flow builds at 3. The trial to revision 4 has its own design file (``designs/rch_top_rev4.json``) and sign-off configuration (``signoff/rch_top_meco_trial.toml``), and runs outside ``make signoff`` (``make meco-trial``).
+     - sign-off ``bench`` and ``gatesim`` at both levels with the define; the trial's ``frozen``, ``equiv`` and ``rtl``; ``make bench-base-revision``, which must fail on release 1.4's netlists at revision 3 with a bench at revision 4. Sign-off's ``bench`` on a copy of the bank's design file without the define passed on the RTL at its default of 3, because sign-off reads the register file, whose define then stands, ahead of the bench's package. The design files set the define so that no run depends on that order.
+   * - P4
+     - Holding coverage, mutants and each level's exact worst slacks at R21's figures cannot be met by right means while the bench is locked, since a new gate or chip select adds lines and mutants that no new test can reach, and the plan gave two rules for a miss.
+     - serious
+     - Coverage and mutants are held at sign-off's bars (90% of lines and of branches; 85% of mutants, 70% in control), with R21's figures beside them, and a mutant that survives is listed in the run record with the test that would catch it. Resizing for power leaves every path it touches at least 0.05 ns of setup slack. Each level's worst setup and hold slack is recorded beside R21's (bank +0.028 and +0.049 ns, top +0.048 and +0.029 ns) and not held. Only the two power targets may stand in ``signoff/pending``.
+     - sign-off ``coverage``, ``mutants`` and ``slack`` at both levels, with R21's coverage (bank 99.6% of lines and 97.9% of branches, top 99.9% and 99.3%) and mutants (bank 100% and 95% in control, top 96.7% and 100%) beside them in each run record; the slack columns of the power table
+   * - P5
+     - With a clock gate at the bank's clock root, the port registers outside it are clocked earlier than the gated registers behind it, while a boundary skew judged from the mean of all bank registers can still pass with a port register outside 0.5 ns.
+     - serious
+     - The boundary skew is judged on the register pairs that meet at a port, the top's register against the bank's register at that port. The bank's timing view gives the port registers' own latency, and the bank's port budgets are derived from it.
+     - the pairwise boundary skew of the clock report (``scripts/clock_report.tcl``), and ``make -f flow.mk clock-report-bad``, which must fail on a bank whose port registers lie outside 0.5 ns while its mean does not

@@ -850,9 +850,9 @@ flow's own ``do-STAGE`` target. ``FLOW_WORK`` sets the flow's folder
    * - ``spares-check``, ``spares-check-bad``
      - the spare check on both final databases, and the same check with a 50 um distance target, which must fail
    * - ``top-meco``, ``meco-patch``, ``meco-bad``
-     - the top's metal-only change on its base (Metal-only changes in the integration notes), the patch alone, and the patch spoiled on purpose, whose proof must fail
+     - the top's metal-only change to layout revision 4 on release 1.4's layout, run as a trial by ``make meco-trial`` (Metal-only changes in the integration notes), the patch alone, and the patch spoiled on purpose, whose proof must fail
    * - ``gds-compare``, ``gds-compare-bad``
-     - the changed top's GDS against the base's, layer by layer, and copies with an Activ shape moved, which must fail, and with a Metal2 shape moved, which must pass
+     - the trial's GDS against release 1.4's, layer by layer, and copies with an Activ shape moved, which must fail, and with a Metal2 shape moved, which must pass
    * - ``flat-timing``, ``clock-report``
      - flat timing of the whole chip on extracted parasitics, and insertion delay and boundary skew
 

@@ -144,7 +144,7 @@ Register map
    * - ``0x00``
      - ``ID``
      - RO
-     - ``0x52434802``
+     - ``0x52434803``
      - bits 31:8 ``0x524348``, bits 7:0 layout revision (see below)
    * - ``0x01``
      - ``CTRL``
@@ -270,11 +270,12 @@ Register map
 Register bits outside the fields read as 0 and are ignored on write.
 
 ``ID`` layout revision
-  Bits 7:0 of ``ID`` give the layout revision, so that software can tell a
-  metal-only change from the base layers that it was made on. The revision
-  is fixed when the design is built, by the Verilog define
-  ``RCH_LAYOUT_REVISION``, and is 2 when the define is not given. The reset
-  value in the table is that of the RTL.
+  Bits 7:0 of ``ID`` give the layout revision, so that software can tell
+  one set of masks from another, a metal-only change from the layers that
+  it was made on included. The revision is fixed when the design is built,
+  by the Verilog define ``RCH_LAYOUT_REVISION``, and is 3 when the define
+  is not given. The reset value in the table is that of the RTL, which is
+  release 1.4's.
 
   .. list-table::
      :header-rows: 1
@@ -288,6 +289,12 @@ Register bits outside the fields read as 0 and are ignored on write.
      * - Release 1.3 after its metal-only change
        - 2
        - ``0x52434802``
+     * - Release 1.4, every mask new
+       - 3
+       - ``0x52434803``
+     * - Trial of the metal-only stage on release 1.4, not released
+       - 4
+       - ``0x52434804``
 
 ``STATUS`` bits
   .. list-table::

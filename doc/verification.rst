@@ -33,17 +33,21 @@ Layout revision
 
 The bench expects ``ID`` at its own layout revision, which the define
 ``RCH_LAYOUT_REVISION`` sets as it does for the RTL, 2 when it is not given.
+The RTL's own default is 3, release 1.4's revision, so the bench must be
+built with the define wherever it runs. Every design file sets it for the
+RTL and the bench together: ``design.json`` and the bank's
+``designs/rch_bank.json`` (whose bench runs the whole top) at 3, and
+``designs/rch_top_rev4.json`` at 4 for the trial of the metal-only stage.
 Every read of ``ID`` that the bench compares is checked against that value,
 which for a read in a case takes the place of the bytes in ``expect.txt``.
-The cases are written at the RTL's revision 2, so the same cases serve a
+The cases are written at the RTL's revision 3, so the same cases serve a
 build at any revision, and a bench built at the design's revision passes. A
 bench that expects another revision fails on each read with a line that
 names the value read and the value expected::
 
-  BENCH FAIL edge 17: after power-up, read of ID: ID reads 0x52434801 (layout revision 1), expected 0x52434802 (layout revision 2)
+  BENCH FAIL edge 17: after power-up, read of ID: ID reads 0x52434803 (layout revision 3), expected 0x52434804 (layout revision 4)
 
-The base layers of release 1.3 are built at revision 1, and its metal-only
-change raises the revision to 2.
+The interface description lists the revisions of each release.
 
 Runs
 ----
@@ -88,12 +92,14 @@ Running the bench
 ``make bench`` builds the bench in Verilator and runs the eight tests, and
 ends with a line of the form ``8 passed, 0 failed``. Three variables change
 the build. ``RCH_DEFINES`` gives defines to the RTL and the bench together,
+and takes the bench's defines in ``design.json`` when it is not set.
 ``RCH_RTL_DEFINES`` gives them to the RTL alone, and ``BENCH_BUILD``
-replaces the build folder ``build/bench``. For example, ``RCH_DEFINES="-DRCH_LAYOUT_REVISION=1" make bench`` tests a
-build of the base layers, and ``RCH_RTL_DEFINES="-DRCH_LAYOUT_REVISION=1"
-make bench`` runs the bench that expects revision 2 on the RTL at revision
-1, where ``replays``, ``reset``, ``backpressure`` and ``chip_limit`` must
-fail on ``ID`` and the other four pass. Sign-off runs the same
+replaces the build folder ``build/bench``. For example,
+``RCH_DEFINES="-DRCH_LAYOUT_REVISION=4" make bench`` tests the trial's
+revision, and ``RCH_RTL_DEFINES="-DRCH_LAYOUT_REVISION=4" make bench`` runs
+the bench that expects revision 3 on the RTL at revision 4, where
+``replays``, ``reset``, ``backpressure`` and ``chip_limit`` must fail on
+``ID`` and the other four pass. Sign-off runs the same
 bench with ``signoff run signoff/rch_top.toml --only lock,design,bench``,
 and also measures line and branch coverage and the mutation score (``--only
 coverage,mutants``). CI runs all of these at every landing. The figures of
@@ -121,20 +127,21 @@ Verilator on a top netlist and a bank netlist (``TOP_NETLIST`` and
 ``BANK_NETLIST``, the final netlists unless given) and runs one test,
 ``reset`` unless ``BENCH_TEST`` names another. ``reset`` reads ``ID`` first
 (its response ends at edge 17) and again after each of its resets. The bench
-is built at the layout revision ``BENCH_REVISION``, or with no define when it
-is empty. The cell models are written from the kit's Liberty with Yosys, the
+is built at the layout revision ``BENCH_REVISION``, 3 unless given, or with
+no define when it is empty. The cell models are written from the kit's Liberty with Yosys, the
 clock gate's model is the one in ``tb/cells``, and the memories use the
 kit's models. The kit's Verilog cell models are not used, because Verilator
 ignores the timing checks whose delayed nets drive their logic. A run takes
 about 3 minutes, most of it in the build.
 
-``make bench-base-revision`` runs the same test with no define, so expecting
-revision 2, on the final netlists of the base layers (``BASE_TOP_NETLIST``
-and ``BASE_BANK_NETLIST``). It passes only when the run fails, every failing
-line is a read of ``ID`` that gives ``0x52434801`` where ``0x52434802`` is
-expected, and at least one such line is seen, and it prints the first of
-them. ``make bench-base-revision-bad`` gives that check the top's RTL at its
-own revision 2 with the base bank netlist, on which it must fail.
+``make bench-base-revision`` runs the same test with the bench at the
+metal-only trial's revision 4, on release 1.4's final netlists at revision
+3 (``BASE_TOP_NETLIST`` and ``BASE_BANK_NETLIST``). It passes only when the
+run fails, every failing line is a read of ``ID`` that gives ``0x52434803``
+where ``0x52434804`` is expected, and at least one such line is seen, and it
+prints the first of them. ``make bench-base-revision-bad`` gives that check
+the top's RTL at revision 4 with release 1.4's bank netlist, on which it
+must fail.
 
 ``make reset-sim`` (``scripts/reset_sim.py``) turns the RTL into plain
 Verilog with Yosys, starts every register unknown in Icarus Verilog, holds

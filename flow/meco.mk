@@ -5,9 +5,10 @@ FLOW_WORK ?= build/flow
 ECO_VARIANT ?= eco
 MECO_VARIANT ?= meco
 
-# The base is the top after the timing ECO; the change is resynthesised at
-# the RTL's own layout revision
-MECO_REVISION ?= 2
+# The base is the top after the timing ECO, release 1.4's layout at layout
+# revision 3. The change is resynthesised at revision 4, a trial of the
+# stage that is not released (make meco-trial).
+MECO_REVISION ?= 4
 MECO_BASE = $(FLOW_WORK)/results/ihp-sg13g2/rch_top/$(ECO_VARIANT)
 MECO_BASE_SYNTH = $(FLOW_WORK)/results/ihp-sg13g2/rch_top/base/1_2_yosys.v
 MECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rch_top/$(MECO_VARIANT)

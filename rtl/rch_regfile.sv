@@ -80,9 +80,9 @@ module rch_regfile
   localparam logic [7:0] ADDR_DAC_AMP      = 8'h17;
   localparam logic [7:0] ADDR_DWELL_CYCLES = 8'h18;
 
-  // Layout revision in the low byte of ID, which a build of the base layers sets
+  // Layout revision in the low byte of ID, which each build sets
 `ifndef RCH_LAYOUT_REVISION
-`define RCH_LAYOUT_REVISION 2
+`define RCH_LAYOUT_REVISION 3
 `endif
   localparam logic [7:0] LAYOUT_REVISION = 8'(`RCH_LAYOUT_REVISION);
   localparam logic [31:0] ID_VALUE = {24'h524348, LAYOUT_REVISION};

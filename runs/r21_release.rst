@@ -44,7 +44,7 @@ the base's synthesis) for ``equiv``, and holds the layout to the base with
 figures are cells added 1, removed 0, resized 0, moved 0, and nets
 rerouted 46. The netlists that ``frozen`` writes list the group's tie-high cell with no
 connection in the base and driving a pin after the change, which is the
-likely cell of that count; no cell was placed. Coverage (99.9% of lines, 99.3% of branches at
+cell of that count (traced in ``runs/r21_frozen_cell.rst``); no cell was placed. Coverage (99.9% of lines, 99.3% of branches at
 the top), mutants (96.7%, 100% in control) and the gate-level bench (every
 run from four start states) pass at all three.
 

@@ -61,10 +61,10 @@ step bank_scan_shift env LEVEL=rch_bank NETLIST=$bank_results/3_place.odb /usr/b
 step bank_scan_shift_fails_on_wrong_length bash -c "! SCAN_SIM_WRONG=1 LEVEL=rch_bank NETLIST=$bank_results/3_place.odb /usr/bin/python3 scripts/scan_shift.py > $out/scan_wrong.log 2>&1 && grep '^chain  0: .*FAIL' $out/scan_wrong.log"
 step bank_early signoff_step signoff/rch_bank.toml --early $bank_results/3_place.odb --out $out/signoff_bank_early
 step top_synth make -f flow.mk top-synth FLOW_WORK=$flow NUM_CORES=$threads ABSTRACT_STAGE=3_place
-step top_early signoff_step signoff/rch_top_base.toml --early $top_results/1_2_yosys.v -D flow=$flow -D variant=base -D bank_variant=base --out $out/signoff_top_early
+step top_early signoff_step signoff/rch_top.toml --early $top_results/1_2_yosys.v -D flow=$flow -D variant=base -D bank_variant=base --out $out/signoff_top_early
 
-# Resynthesise the top at the new layout revision, find and prove the
-# metal-only patch against the base's synthesis, and see a spoiled patch fail
+# Resynthesise the top at the metal-only trial's layout revision, find and
+# prove the patch against the top's synthesis, and see a spoiled patch fail
 meco_vars="FLOW_WORK=$flow NUM_CORES=$threads ECO_VARIANT=base"
 step meco_patch make -f flow.mk meco-patch $meco_vars
 step meco_patch_fails_when_spoiled make -f flow.mk meco-bad $meco_vars

@@ -31,8 +31,12 @@ bench=(
   tb/rch_tb.sv
 )
 
-# Defines for the RTL and the bench together (RCH_DEFINES) and for the RTL
-# alone (RCH_RTL_DEFINES), each as -DNAME or -DNAME=VALUE words
+# Defines for the RTL and the bench together (RCH_DEFINES, else the bench's
+# defines in design.json) and for the RTL alone (RCH_RTL_DEFINES), each as
+# -DNAME or -DNAME=VALUE words
+if [ -z "${RCH_DEFINES+set}" ] && [ -f design.json ]; then
+  RCH_DEFINES=$(python3 -c 'import json; print(" ".join(f"-D{name}={value}" for name, value in (json.load(open("design.json"))["bench"].get("defines") or {}).items()))')
+fi
 read -r -a defines <<< "${RCH_DEFINES:-}"
 read -r -a rtl_defines <<< "${RCH_RTL_DEFINES:-}"
 for word in "${defines[@]}" "${rtl_defines[@]}"; do
@@ -43,7 +47,17 @@ for word in "${defines[@]}" "${rtl_defines[@]}"; do
 done
 
 # Set the RTL-only defines in a header before the RTL and clear them after
-# it, because Verilator reads every file as one compilation unit
+# it, because Verilator reads every file as one compilation unit. A name
+# that RCH_DEFINES also gives is taken off the command line, whose defines
+# no file can override, and gets its value back after the RTL.
+command_defines=()
+for word in "${defines[@]}"; do
+  name=${word%%=*}
+  case " ${rtl_defines[*]} " in
+    *" $name "* | *" $name="*) ;;
+    *) command_defines+=("$word") ;;
+  esac
+done
 if [ ${#rtl_defines[@]} -gt 0 ]; then
   : > "$build/rtl_defines.vh"
   : > "$build/rtl_undefines.vh"
@@ -56,6 +70,15 @@ if [ ${#rtl_defines[@]} -gt 0 ]; then
     fi
     echo "\`define $name $value" >> "$build/rtl_defines.vh"
     echo "\`undef $name" >> "$build/rtl_undefines.vh"
+    for both in "${defines[@]}"; do
+      if [ "${both%%=*}" = "-D$name" ]; then
+        both_value=1
+        if [[ "$both" == *=* ]]; then
+          both_value=${both#*=}
+        fi
+        echo "\`define $name $both_value" >> "$build/rtl_undefines.vh"
+      fi
+    done
   done
   rtl=("$build/rtl_defines.vh" "${rtl[@]}" "$build/rtl_undefines.vh")
 fi
@@ -80,7 +103,7 @@ echo "Building the bench in $build/obj (log in $build/build.log)"
 if [ ${#defines[@]} -gt 0 ] || [ ${#rtl_defines[@]} -gt 0 ]; then
   echo "Defines: ${defines[*]:-none} for the RTL and the bench, ${rtl_defines[*]:-none} for the RTL alone"
 fi
-if ! verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL "${defines[@]}" \
+if ! verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL "${command_defines[@]}" \
     --top-module rch_tb -Mdir "$build/obj" -o rch_tb \
     "${models[@]}" "${rtl[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
   grep -E '%Error' "$build/build.log" | head -20

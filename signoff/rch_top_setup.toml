@@ -1,4 +1,4 @@
-# Sign-off settings of the top that the base and the metal-only change share
+# Sign-off settings of the top that the release and the metal-only trial share
 
 # Kit memories
 [[macro]]

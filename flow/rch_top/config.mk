@@ -53,9 +53,9 @@ export FASTROUTE_TCL = flow/rch_top/fastroute.tcl
 export VERILOG_FILES ?= $(filter-out rtl/rch_bank.sv,$(sort $(wildcard rtl/*.sv))) views/rch_conv.v
 export SYNTH_HDL_FRONTEND = slang
 
-# Build the base layers at layout revision 1, which the ID register reads
-# back. The metal-only change resynthesises at the RTL's own revision.
-export RCH_LAYOUT_REVISION ?= 1
+# Build release 1.4's layout at layout revision 3, which the ID register
+# reads back. The metal-only stage resynthesises at its own revision.
+export RCH_LAYOUT_REVISION ?= 3
 export VERILOG_DEFINES += -D RCH_LAYOUT_REVISION=$(RCH_LAYOUT_REVISION)
 export SYNTH_CANONICALIZE_TCL = flow/rch_top/canonicalize.tcl
 export SDC_FILE = constraints/rch_top_flow.sdc

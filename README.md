@@ -107,8 +107,8 @@ without spare cells).
 | Bank cells | 21,723 after synthesis at 48 lanes (first estimate 17,000) | 21,723 after synthesis, 25,194 placed with 370 spares and 185 tie cells (24,580 in R17, no spares) | R21 |
 | Top cells | about 14,000 (estimate) | 16,920 after synthesis, banks as black boxes; 21,149 placed with 330 spares and 165 tie cells (20,591 in R17) | R21 |
 | Bank outline | 1:1.5, long side north-south, 53% start | 754.08 x 1,115.10 um, 53% at the start, 61.0% at the end | R17 |
-| Die | at most 4.90 mm2 | 3,176.16 x 1,539.72 um, 4.890 mm2 | R17 |
-| Channels between macros | at most 40 um | 39.84 um between banks, 39.20 um beside the converter | R17 |
+| Die | at most 4.90 mm2 | 3,176.16 x 1,539.72 um, 4.890 mm2 (sign-off's die figures, both tops) | R21 |
+| Channels between macros | at most 40 um | 39.84 um between banks, 38.88 and 39.20 um beside the converter; 14 plain channels, all within the limit, on both tops | R21 |
 | Nets across the neck over the converter | at most about half its tracks | 159 nets, 22% of 714 tracks | R17 |
 | Bank buses | within 1.3 times their pins' half perimeter, no overflow | no overflow; on the routed wires all 231 bank nets within 1.20 times; at global route, in the router's 7.2 um gcells, 17 of 211 nets of 50 um or more over 1.3 times | R17 |
 | Setup and hold, bank, every mode and corner | met | setup +0.028 ns, hold +0.049 ns (R17: +0.081, +0.053) | R21 |
@@ -121,8 +121,8 @@ without spare cells).
 | Flat timing on extracted parasitics | met | base and changed top: setup +0.032 ns (slow), hold +0.025 ns (fast), at each corner's capacitance | R21 |
 | Flat against hierarchical timing, 80 worst paths and 72 converter paths | as pessimistic as sign-off where both time | 46 of 80 within 1 ps; the rest -34 to +37 ps in clock arrival on nets that feed a bank clock pin (stated below) | R17 |
 | Converter interface in flat timing | met | `adc_data` setup +0.917 ns, hold +0.145 ns; `dac_data` setup +0.054 ns, hold +0.051 ns; lower of flat and hierarchical +0.046 ns (`dac_data[7]` hold) | R21 |
-| Broadcast latency from the SRAM read | at most 4 cycles, equal in all banks | 3 cycles in every bank | R17 |
-| Code epoch to the DAC pins | at most 6 cycles, fixed | 5 cycles on every path | R17 |
+| Broadcast latency from the SRAM read | at most 4 cycles, equal in all banks | 3 cycles from either store to every bank, in flat timing of both tops | R21 |
+| Code epoch to the DAC pins | at most 6 cycles, fixed | 5 cycles on every path, as `tlm_epoch`, in flat timing of both tops | R21 |
 | Insertion delay (slow) | 3.0 ns at top registers, 5.1 ns in banks | top 2.430 to 2.904 ns, banks 2.400 to 2.948 ns | R21 |
 | Boundary skew (slow) | at most 0.5 ns | -0.340 to +0.178 ns | R21 |
 | Clock slew (typical) | at most 150 ps | bank 53.3 ps, top 98.0 ps; port skew 0.141 ns and 0.276 ns | R21 |
@@ -134,7 +134,7 @@ without spare cells).
 | Spare cells | 1% to 2% of each level, no cell over about 150 um from a group | bank 37 groups, 1.50%, farthest cell 116.3 um; top 33 groups, 1.61%, 133.1 um | R21 |
 | Metal-only change of `ID` to revision 2 | base layers, ports, pins and outline frozen; only metal and vias differ | `frozen` passes; 9 metal and via layers differ, no base layer; 1 spare XOR2 and 1 tie cell wired, 2 pins moved | R21 |
 | `ID` test on the base netlists, expecting revision 2 | fails | fails at edge 17 on the read of `ID` | R21 |
-| VDDA and VSSA current density | technology LEF's DC limits | 0.864 mA/um against 16 mA/um on TopMetal2, by a bound | R17 |
+| VDDA and VSSA current density | technology LEF's DC limits | 0.864 mA/um against 16 mA/um on TopMetal2, by a bound (14 mA over 16.2 um), on both tops | R21 |
 
 ## What is closed and what is open
 
