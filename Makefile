@@ -6,6 +6,7 @@ include flow.mk
 include flow/handoff.mk
 include flow/gds_compare.mk
 include bench.mk
+include power.mk
 
 .PHONY: help bench cases check-cases ci lock design-check reset-sim reset-sim-bad reset-sim-gate scan-sim scan-sim-bad
 
@@ -47,6 +48,11 @@ help:
 	@echo "                  metal and vias pass"
 	@echo "make gds-compare-bad the comparison on copies of the base with an Activ shape moved, which must fail,"
 	@echo "                  and with a Metal2 shape moved, which must pass"
+	@echo "make power-windows sign-off's power check on each window of the workload (POWER_BUILD, default build)"
+	@echo "make power-table  the power record of a build (POWER_BUILD, POWER_RUN, POWER_SOURCE) with its csv in runs/;"
+	@echo "                  POWER_REFERENCE=runs/NAME_power.csv adds a column of an earlier run"
+	@echo "make power-table-bad the power table on a copy with an instance line cut and one without a figure,"
+	@echo "                  which must fail"
 
 # Function
 bench:
