@@ -7,6 +7,7 @@ include flow/handoff.mk
 include flow/gds_compare.mk
 include bench.mk
 include power.mk
+include latency.mk
 
 .PHONY: help bench cases check-cases ci lock design-check reset-sim reset-sim-bad reset-sim-gate scan-sim scan-sim-bad
 
@@ -27,6 +28,10 @@ help:
 	@echo "make bank-final   bank through clock tree, routing, fill and GDS"
 	@echo "make top-final    top level through clock tree, routing, fill and GDS"
 	@echo "make reset-sim    four-state reset simulation of the RTL in Icarus"
+	@echo "make latency-sim  follow every replayed sample from its store read to each bank's input register"
+	@echo "                  in the RTL bench (runs LATENCY_TESTS, default replays workload), failing above 4 cycles"
+	@echo "make latency-sim-bad the same on a reader that reads each word once and holds it for its four samples,"
+	@echo "                  which must fail with samples 6 cycles late"
 	@echo "make layout-checks utilization, channel widths, VDDA current density and routed bank bus lengths"
 	@echo "make spares-check the spare cells of both final databases: contents, ties, share and distance;"
 	@echo "                  not applicable on a level built with RCH_SPARES=0"

@@ -115,6 +115,110 @@ unit bench, which is not part of the project. Clearing and setting ``RUN``
 again during a search is not in any case. The order rule for a read response
 and a result that become ready in the same cycle is not reached by a case.
 
+Broadcast latency
+-----------------
+
+The specification bounds the broadcast latency at 4 cycles, so every bank's
+input register must take a sample at most 4 edges after the store read that
+supplies it. ``make latency-sim`` (``scripts/latency_sim.sh``) counts this
+for every sample in the RTL. It builds the bench in Verilator with a
+monitor, ``tests/latency/rch_latency_monitor.sv``, as a second top module
+beside ``rch_tb``, so that the bench is not changed, and runs ``replays``
+and ``workload`` (``LATENCY_TESTS`` names other runs). The C++ is compiled without
+optimisation, and the build and both runs take about 35 s.
+
+The monitor reads the stores' macro pins and the registers of the broadcast
+path by their hierarchical names, and tags each sample with the edge of the
+store read behind it as the sample moves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Signals read
+     - Takes a new tag
+   * - Store output
+     - ``A_MEN``, ``A_REN``, ``A_ADDR`` and ``A_DOUT`` of ``u_store0`` and
+       ``u_store1``
+     - at each read, because the output holds the last read's data
+   * - Register beside the store
+     - ``word0`` and ``word1`` of ``u_replay``
+     - at every edge, from the store output
+   * - Broadcast register
+     - ``bcast_valid``, ``bcast_first`` and ``bcast_sample`` of the top
+     - at each edge after which ``bcast_valid`` is high, from the store read last
+   * - Bank input register
+     - ``in_valid`` and ``in_sample`` of ``u_bank0`` to ``u_bank3``
+     - at every edge, from the broadcast register
+
+At each edge after which the banks' ``in_valid`` is high, the sample's age is
+that edge less the edge of its read, and it must be at most 4
+(``LATENCY_MAX`` or the plusarg ``+latency_max`` change the limit). The
+monitor also checks every register against the data that its tag names: the
+register beside the store against the store output before the edge, and the
+broadcast and bank samples against byte k mod 4 of word k / 4, where sample
+k is counted from ``bcast_first``. It checks that the four banks take every
+sample in the same cycle. A value that differs means that the design moves
+samples in a way that the monitor does not follow, and the run fails, as it
+does when no bank takes a sample. Each run prints the number of bank
+captures, the largest age by bank and by store, the count of each age, and a
+``LATENCY PASS`` or ``LATENCY FAIL`` line. The script passes when the bench
+and the monitor pass in every run and the runs replay both stores.
+
+``make latency-sim-bad`` runs the same check with
+``tests/latency/bad/rch_replay_reader_held.sv`` in place of the replay
+reader. That reader reads each word once, at its first sample, and lets the
+store output hold the word for the other three samples, which saves three
+reads in four. Sample 3 of each word then reaches the banks 6 cycles after
+its read. The banks see the same samples in the same cycles, so the bench
+passes on it, and the registers from the store outputs to the banks are
+those of the design, so the register depth that flat timing counts would
+still be 3 (flat timing was not run on this reader, which has no netlist).
+The target passes only if every run fails on samples 6 cycles late and on
+nothing else. CI runs both targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reader
+     - Run
+     - Bank captures
+     - Ages in cycles
+     - Result
+   * - design
+     - ``replays``
+     - 245,760
+     - 3 (every capture)
+     - PASS
+   * - design
+     - ``workload``
+     - 245,760
+     - 3 (every capture)
+     - PASS
+   * - held word
+     - ``replays``
+     - 245,760
+     - 3, 4, 5 and 6 (61,440 each)
+     - FAIL, 122,880 captures late
+   * - held word
+     - ``workload``
+     - 245,760
+     - 3, 4, 5 and 6 (61,440 each)
+     - FAIL, 122,880 captures late
+
+The figures are from ``make latency-sim`` and ``make latency-sim-bad`` on
+the RTL of release 1.3. Each run replays both stores (163,840 captures from
+``u_store0`` and 81,920 from ``u_store1``).
+
+Limits of the latency simulation: it runs the RTL only, with the kit's
+functional memory models, and not the netlists, where flat timing counts the
+register depth. It sees only the replays of the runs that it makes. The
+register beside each store is taken to load at every edge, as the
+specification requires of a store's output register, and is checked by
+value, so a register that held a word while the store read an equal word
+again would not be seen. A register renamed in the RTL stops the build, and
+the check fails.
+
 Gate level, scan and reset
 --------------------------
 
@@ -191,9 +295,11 @@ the paths across each bank boundary by port group (``bcast_*``, ``rep_*``,
 ``ctl_*``, ``res_*``, ``rst_n`` and the scan ports) with the wire delay
 outside the bank, the slack at every ``adc_data`` and ``dac_data`` pin of the
 converter, and the two fixed latencies counted register by register in the
-netlist. The broadcast latency counts edges from a sample store's read to
-each bank's input register, and must be equal in the four banks and at
-most 4. The code epoch counts edges from the code NCO to the converter's
+netlist. The broadcast latency is counted there as the register depth from
+a sample store's ``A_DOUT`` pins to each bank's input register, which must
+be equal in the four banks and at most 4. It does not see a sample held on
+the way, and the age of each sample is counted by the latency simulation
+above. The code epoch counts edges from the code NCO to the converter's
 ``dac_data`` pins, and must be one count on every path, at most 6, and the
 same as ``tlm_epoch``'s. The boundary rows of every session are written to
 one table beside the reports, with each port group's budget from the

@@ -48,6 +48,11 @@ step top_function signoff_step signoff/rch_top.toml --only lock,design,bench,cov
 step reset_sim make reset-sim
 step reset_sim_fails_without_reset make reset-sim-bad
 
+# Follow every replayed sample from its store read to the banks, and see the
+# count fail on a reader that holds each word for its four samples
+step latency_sim make latency-sim
+step latency_sim_fails_on_held_word make latency-sim-bad
+
 # Check the bank's sources and its bench in place
 step bank_function signoff_step signoff/rch_bank.toml --only lock,design,bench --out $out/signoff_bank
 

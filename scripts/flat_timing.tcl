@@ -358,12 +358,16 @@ proc register_stages {start start_pins register_targets pin_targets stops limit}
     return $counts
 }
 
-# Count the broadcast latency from each sample store to each bank
+# Count the register depth from each sample store to each bank
 note ""
 note "== Broadcast latency"
 note "Cycle 0 is the clock edge at which a sample store samples its read address. A count of n"
-note "means that the bank's input register takes the sample at edge n, so n registers lie on the"
-note "path from the store's A_DOUT pins to the bank's input register, that register included."
+note "is the register depth, the number of registers on the path from the store's A_DOUT pins to"
+note "the bank's input register, that register included. A sample that nothing holds on the way"
+note "reaches the bank at edge n. A sample held for more cycles, as by a reader that reads a word"
+note "once for its four samples, arrives later than this count shows. The age of every sample"
+note "from the store read that supplies it is counted in the RTL simulation by the latency"
+note "monitor (make latency-sim), not here."
 set stores {}
 foreach instance [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist" *] {
     if {[lindex [split [name_of $instance] /] 0] ni $banks} {
@@ -406,7 +410,7 @@ if {[llength $broadcast_counts] > 1} {
 } elseif {[llength $broadcast_counts] == 1 && $broadcast_counts > $broadcast_max} {
     fail "broadcast: $broadcast_counts cycles after the read, more than $broadcast_max"
 } elseif {[llength $broadcast_counts] == 1} {
-    note "broadcast: every bank takes each sample $broadcast_counts cycles after its read (limit $broadcast_max)"
+    note "broadcast: register depth $broadcast_counts from each store to every bank, within $broadcast_max (make latency-sim counts each sample's age)"
 }
 
 # Count the code epoch's stages from the code NCO to the DAC pins
