@@ -570,7 +570,14 @@ with their outputs tied low. Clock gates use
 ``rch_clock_gate`` with ``scan_en`` on its test enable. The gated groups are
 the bank lanes (on from the replica priming before ``bcast_first`` to the
 last shift of the dump), the bank dump and energy path, the front end's
-packing registers, the tracking correlators and the register file.
+packing registers, the tracking correlators and the register file. At the
+top the status packet sender also gates its packet bytes, its bank word
+requests and each of its four result queue entries, the window generator
+its code generators, its snapshot at chip 1,024 and its word count, and the
+search sequencer its remembered start and its result reference. Each of these
+gates opens only while its group can change. The gates of groups with a reset
+also open during reset and in the first cycle after it, so that the reset
+clears their registers in simulation too.
 
 Memories
 --------

@@ -57,9 +57,12 @@ module rch_bank
   logic [LANE_BITS-1:0] dump_lane;
   logic        dump_busy;
 
+  logic        clk_bank;
   logic        clk_taps;
   logic        clk_lanes;
   logic        clk_dump;
+  logic        bank_active;
+  logic        taps_busy;
 
   logic              replica_read;
   logic [7:0]        replica_read_addr;
@@ -141,7 +144,7 @@ module rch_bank
   assign scan_out = '0;
 
   // Stage the sample controls beside the lane copies
-  always_ff @(posedge clk_core or negedge reset_n) begin
+  always_ff @(posedge clk_bank or negedge reset_n) begin
     if (!reset_n) begin
       sample_valid <= 1'b0;
       sample_last <= 1'b0;
@@ -165,7 +168,7 @@ module rch_bank
 
   assign prime_start = in_start | (replay_done & (replay != REPLAY_BITS'(REPLAYS - 1)));
 
-  always_ff @(posedge clk_core or negedge reset_n) begin
+  always_ff @(posedge clk_bank or negedge reset_n) begin
     if (!reset_n) begin
       replay_done <= 1'b0;
       replay <= '0;
@@ -180,7 +183,7 @@ module rch_bank
   end
 
   // Shift the lanes out, one every two cycles, after the last sample
-  always_ff @(posedge clk_core or negedge reset_n) begin
+  always_ff @(posedge clk_bank or negedge reset_n) begin
     if (!reset_n) begin
       dumping <= 1'b0;
       dump_odd <= 1'b0;
@@ -209,6 +212,21 @@ module rch_bank
       in_reset <= 1'b0;
     end
   end
+
+  // Gate the bank's control registers while no window load, dwell or dump is in progress.
+  // The port registers, the reset marker and the memories stay on the free clock, so that a
+  // start is seen. The three gates below take the free clock beside this one rather than
+  // behind it: their enables lie inside this one's, and a second gate in series put 0.44 ns
+  // more insertion delay on the lanes.
+  assign bank_active = in_reset | in_start | in_rep_en | in_valid | sample_valid | replay_done
+                     | dumping | dump_busy | taps_busy;
+
+  rch_clock_gate u_gate_bank (
+    .clk_core    (clk_core),
+    .enable      (bank_active),
+    .test_enable (scan_en),
+    .gated_clk   (clk_bank)
+  );
 
   // Gate the replica taps, the accumulators and the dump path.
   // The lane and dump gates also open during reset, because a simulator sees no reset edge at
@@ -245,7 +263,7 @@ module rch_bank
   );
 
   rch_bank_replica u_taps (
-    .clk_core     (clk_core),
+    .clk_core     (clk_bank),
     .clk_taps     (clk_taps),
     .reset_n      (reset_n),
     .prime_start  (prime_start),
@@ -256,12 +274,13 @@ module rch_bank
     .read_en      (replica_read),
     .read_addr    (replica_read_addr),
     .word_shift   (word_shift),
+    .busy         (taps_busy),
     .taps         (taps)
   );
 
   // Accumulate the samples in the lanes
   rch_bank_lanes u_lanes (
-    .clk_core        (clk_core),
+    .clk_core        (clk_bank),
     .clk_lanes       (clk_lanes),
     .reset_n         (reset_n),
     .sample_in_valid (in_valid),
@@ -282,7 +301,7 @@ module rch_bank
   );
 
   rch_bank_dump u_dump (
-    .clk_core    (clk_core),
+    .clk_core    (clk_bank),
     .clk_dump    (clk_dump),
     .reset_n     (reset_n),
     .dwell_start (in_start),

@@ -14,6 +14,7 @@ module rch_bank_replica
   output logic             read_en,
   output logic [7:0]       read_addr,
   output logic             word_shift,
+  output logic             busy,
   output logic [LANES-1:0] taps
 );
 
@@ -50,6 +51,9 @@ module rch_bank_replica
   assign read_en = prime_read | stream_read;
   assign word_shift = priming && (prime_count >= 3'd3);
   assign reload = word_shift | (sample_shift && (shift_count == 5'd31));
+
+  // Report pending reads and captures to the bank's clock gate
+  assign busy = priming | stream_read | captured;
 
   // Sequence priming and the read pointer
   always_ff @(posedge clk_core or negedge reset_n) begin

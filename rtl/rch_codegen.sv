@@ -3,6 +3,7 @@
 module rch_codegen (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [17:0] srch_chip,
   input  logic [17:0] srch_g1,
   input  logic [17:0] srch_g2,
@@ -42,6 +43,7 @@ module rch_codegen (
   rch_search_seq u_sequencer (
     .clk_core             (clk_core),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .srch_chip            (srch_chip),
     .srch_g1              (srch_g1),
     .srch_g2              (srch_g2),
@@ -77,6 +79,7 @@ module rch_codegen (
   rch_window_gen u_window (
     .clk_core      (clk_core),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .load          (window_load),
     .load_snapshot (window_from_snapshot),
     .start_chip    (window_chip),

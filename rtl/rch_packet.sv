@@ -138,6 +138,7 @@ module rch_packet (
   rch_packet_tx u_sender (
     .clk_core            (clk_core),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .pkt_out_ready       (pkt_out_ready),
     .pkt_out_valid       (pkt_out_valid),
     .pkt_out_data        (pkt_out_data),

@@ -3,6 +3,7 @@
 module rch_packet_tx (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        pkt_out_ready,
   output logic        pkt_out_valid,
   output logic [7:0]  pkt_out_data,
@@ -63,6 +64,11 @@ module rch_packet_tx (
   logic [1:0]  fifo_read;
   logic [15:0] fifo_head;
 
+  logic        in_reset;
+  logic        send_clk;
+  logic        request_clk;
+  logic [FIFO_DEPTH-1:0] entry_clk;
+
   // Choose the next packet, a response first unless the result waited longer
   assign result_ready = srch_result_waiting && !result_busy;
   assign response_loaded = !pkt_out_valid && response_pending && !(result_ready && result_older);
@@ -97,6 +103,25 @@ module rch_packet_tx (
     end
   end
 
+  // Mark reset from a register, so that no gate enable sees the reset pin
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
+  // Gate the packet bytes while no packet is waiting or on the stream.
+  // The send and request gates also open during reset, because a simulator
+  // sees no reset edge at time zero and would leave their registers uncleared.
+  rch_clock_gate u_send_gate (
+    .clk_core    (clk_core),
+    .enable      (pkt_out_valid | response_pending | result_ready | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (send_clk)
+  );
+
   // Pick the byte that follows the one on the stream
   assign word_high = byte_index[0] == 1'b0;
 
@@ -117,16 +142,23 @@ module rch_packet_tx (
     end
   end
 
-  // Send the packet bytes
+  // Flag the result's last byte
   always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      result_sent <= 1'b0;
+    end else begin
+      result_sent <= transfer && sending_result && last_byte;
+    end
+  end
+
+  // Send the packet bytes
+  always_ff @(posedge send_clk or negedge rst_n) begin
     if (!rst_n) begin
       pkt_out_valid <= 1'b0;
       pkt_out_data <= '0;
       sending_result <= 1'b0;
       byte_index <= '0;
-      result_sent <= 1'b0;
     end else begin
-      result_sent <= transfer && sending_result && last_byte;
       if (response_loaded) begin
         pkt_out_valid <= 1'b1;
         pkt_out_data <= HEADER_RESPONSE;
@@ -146,7 +178,7 @@ module rch_packet_tx (
   end
 
   // Shift out the response address and data
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge send_clk) begin
     if (response_loaded) begin
       response_bytes <= {read_data, read_address};
     end else if (transfer) begin
@@ -154,10 +186,18 @@ module rch_packet_tx (
     end
   end
 
+  // Gate the requests and the queue pointers outside a result packet
+  rch_clock_gate u_request_gate (
+    .clk_core    (clk_core),
+    .enable      (requesting | result_ready | (tag_valid != '0) | (pkt_out_valid & sending_result) | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
   // Request the bank words in packet order, bank by bank, entry by entry
   assign issue = requesting && reserved != 3'(FIFO_DEPTH);
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       requesting <= 1'b0;
       request_part <= '0;
@@ -185,7 +225,7 @@ module rch_packet_tx (
   end
 
   // Follow each request to the top's res_data registers
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid <= '0;
       tag_bank <= '0;
@@ -208,13 +248,25 @@ module rch_packet_tx (
   assign pop = transfer && sending_result && byte_index >= FIRST_WORD_BYTE && word_high;
   assign fifo_head = fifo_word[fifo_read];
 
-  always_ff @(posedge clk_core) begin
-    if (tag_valid[RESULT_LATENCY-1]) begin
-      fifo_word[fifo_write] <= arriving_word;
+  // Clock each queue entry only when a word arrives for it
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
+    logic [15:0] entry_word;
+
+    rch_clock_gate u_entry_gate (
+      .clk_core    (clk_core),
+      .enable      (tag_valid[RESULT_LATENCY-1] & (fifo_write == 2'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      entry_word <= arriving_word;
     end
+
+    assign fifo_word[entry] = entry_word;
   end
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_write <= '0;
       fifo_read <= '0;

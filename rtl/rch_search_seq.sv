@@ -5,6 +5,7 @@ module rch_search_seq
 (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [17:0] srch_chip,
   input  logic [17:0] srch_g1,
   input  logic [17:0] srch_g2,
@@ -61,6 +62,11 @@ module rch_search_seq
   logic                   search_begin;
   logic                   load_request;
   logic                   banks_idle;
+  logic                   start_take;
+  logic                   last_drain;
+  logic                   in_reset;
+  logic                   start_clk;
+  logic                   result_clk;
 
   // Begin a remembered search at the first swap once the last result is out
   assign search_begin = state == IDLE && swap && srch_start_waiting && !srch_result_waiting;
@@ -87,27 +93,62 @@ module rch_search_seq
 
   assign banks_idle = bank_busy == 4'd0;
 
+  // Mark reset from a register, so that no gate enable sees the reset pin
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
+  // Gate the start parameters and the result reference between their loads.
+  // Both gates also open during reset, because a simulator sees no reset
+  // edge at time zero and would leave their registers uncleared.
+  assign start_take = srch_start && !srch_start_waiting;
+  assign last_drain = state == DRAIN && replay_index == REPLAY_BITS'(REPLAYS - 1);
+
+  rch_clock_gate u_start_gate (
+    .clk_core    (clk_core),
+    .enable      (start_take | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  rch_clock_gate u_result_gate (
+    .clk_core    (clk_core),
+    .enable      (search_begin | last_drain | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
   // Remember one start with its parameters
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       srch_start_waiting <= 1'b0;
-      window_chip <= '0;
-      window_g1 <= G1_SEED;
-      window_g2 <= G2_SEED;
-      start_dwells <= '0;
-    end else if (srch_start && !srch_start_waiting) begin
+    end else if (start_take) begin
       srch_start_waiting <= 1'b1;
-      window_chip <= srch_chip;
-      window_g1 <= srch_g1;
-      window_g2 <= srch_g2;
-      start_dwells <= srch_dwells;
     end else if (search_begin) begin
       srch_start_waiting <= 1'b0;
     end
   end
 
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_chip <= '0;
+      window_g1 <= G1_SEED;
+      window_g2 <= G2_SEED;
+      start_dwells <= '0;
+    end else if (start_take) begin
+      window_chip <= srch_chip;
+      window_g1 <= srch_g1;
+      window_g2 <= srch_g2;
+      start_dwells <= srch_dwells;
+    end
+  end
+
   // Keep the result reference of the running search
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       res_window <= '0;
       res_fill <= '0;
@@ -119,7 +160,7 @@ module rch_search_seq
         res_fill <= swap_fill;
         res_dwells <= start_dwells;
       end
-      if (state == DRAIN && banks_idle && replay_index == REPLAY_BITS'(REPLAYS - 1)) begin
+      if (last_drain && banks_idle) begin
         dwell_cycles <= dwell_count;
       end
     end

@@ -203,6 +203,7 @@ module rch_top (
   rch_codegen u_codegen (
     .clk_core            (clk_core),
     .rst_n               (rst_core_n),
+    .scan_en             (scan_en),
     .srch_chip           (srch_chip),
     .srch_g1             (srch_g1),
     .srch_g2             (srch_g2),

@@ -5,6 +5,7 @@ module rch_window_gen
 (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        load,
   input  logic        load_snapshot,
   input  logic [17:0] start_chip,
@@ -98,6 +99,10 @@ module rch_window_gen
   logic [17:0] state2_next;
   logic        at_end_next;
   logic [15:0] word;
+  logic        in_reset;
+  logic        step_clk;
+  logic        snapshot_clk;
+  logic        count_clk;
 
   // Select the window start
   assign source_chip = load_snapshot ? snapshot_chip : start_chip;
@@ -126,20 +131,51 @@ module rch_window_gen
     end
   end
 
-  // Step the generators
-  always_ff @(posedge clk_core) begin
-    if (load || active) begin
-      chip <= chip_next;
-      state1 <= state1_next;
-      state2 <= state2_next;
-      at_end <= at_end_next;
-      mask <= at_end_next ? wrap_mask(chip_next[3:0]) : 16'd0;
-      restart_chips <= wrap_chips(chip_next[3:0]);
+  // Mark reset from a register, so that no gate enable sees the reset pin
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
     end
   end
 
+  // Gate the generators, the snapshot and the word count between windows.
+  // The count's gate also opens during reset, because a simulator sees no
+  // reset edge at time zero and would leave its registers uncleared.
+  rch_clock_gate u_step_gate (
+    .clk_core    (clk_core),
+    .enable      (load | active),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  rch_clock_gate u_snapshot_gate (
+    .clk_core    (clk_core),
+    .enable      (active & (word_index == 7'd64)),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  rch_clock_gate u_count_gate (
+    .clk_core    (clk_core),
+    .enable      (load | active | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  // Step the generators
+  always_ff @(posedge step_clk) begin
+    chip <= chip_next;
+    state1 <= state1_next;
+    state2 <= state2_next;
+    at_end <= at_end_next;
+    mask <= at_end_next ? wrap_mask(chip_next[3:0]) : 16'd0;
+    restart_chips <= wrap_chips(chip_next[3:0]);
+  end
+
   // Count the window words
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       word_index <= '0;
@@ -153,12 +189,10 @@ module rch_window_gen
   end
 
   // Keep the state at chip 1,024 for the next window
-  always_ff @(posedge clk_core) begin
-    if (active && word_index == 7'd64) begin
-      snapshot_chip <= chip;
-      snapshot_g1 <= state1;
-      snapshot_g2 <= state2;
-    end
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_chip <= chip;
+    snapshot_g1 <= state1;
+    snapshot_g2 <= state2;
   end
 
   // Form the word from both generators and the restart chips
@@ -168,16 +202,20 @@ module rch_window_gen
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       rep_wr_en <= 1'b0;
-      rep_wr_addr <= '0;
-      rep_wr_data <= '0;
       load_done <= 1'b0;
     end else begin
       rep_wr_en <= active;
       load_done <= active && word_index == 7'd127;
-      if (active) begin
-        rep_wr_addr <= {1'b0, word_index};
-        rep_wr_data <= word;
-      end
+    end
+  end
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rep_wr_addr <= '0;
+      rep_wr_data <= '0;
+    end else if (active) begin
+      rep_wr_addr <= {1'b0, word_index};
+      rep_wr_data <= word;
     end
   end
 

@@ -26,6 +26,16 @@ export PDN_TCL = flow/rch_bank/pdn.tcl
 
 export PLACE_DENSITY = 0.60
 
+# Clock tree from small buffers. The stock tree built every stage, leaves
+# included, from sg13g2_buf_16, and its 676 buffers took 5.07 of the bank's
+# 9.79 mW in release 1.3 (run R21), though a leaf drives at most eight
+# flops. Leaves of sg13g2_buf_2 and a trunk of sg13g2_buf_8 spaced 200 um
+# apart, with no dummy loads, gave 1.95 mW of clock power at the same skew
+# and 0.17 ns less insertion delay in a trial on R21's placement.
+export CTS_BUF_DISTANCE = 200
+export CTS_EXTRA_ARGS = -sink_clustering_buffer sg13g2_buf_2 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+    -root_buf sg13g2_buf_8 -dont_use_dummy_load
+
 # Four chains from scan_in to scan_out
 export RCH_SCAN_LEVEL = bank
 export RCH_SCAN_CHAINS = 4

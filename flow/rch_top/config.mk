@@ -5,7 +5,14 @@ export DESIGN_NICKNAME = rch_top
 # Balance each bank's clock pin by the latency inside the bank, which the
 # tree builder reads from the bank's Liberty view, so that the pin is fed
 # early and the bank's registers are clocked with the top's
-export CTS_EXTRA_ARGS =
+#
+# Leaves of sg13g2_buf_8 in place of sg13g2_buf_16, and no dummy loads.
+# The trunk stays at sg13g2_buf_16 across the band: leaves of sg13g2_buf_2
+# or sg13g2_buf_4 put the top's registers 0.2 to 0.8 ns later in trials on
+# R21's placement, beyond the 3.0 ns limit. The stock tree's 722
+# sg13g2_buf_16 took 10.5 mW, and this one 7.9 mW, at the same insertion.
+export CTS_EXTRA_ARGS = -sink_clustering_buffer sg13g2_buf_8 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+    -root_buf sg13g2_buf_16 -dont_use_dummy_load
 # Space the root's buffers 200 um apart. At 100 um the trunk from the south
 # edge to the east end of the band took 16 buffers, and the latest top
 # register came at 3.52 ns.
