@@ -122,3 +122,8 @@ name = "*"
 modes = ["shift"]
 driver = "sg13g2_buf_4"
 load_ff = 15
+
+# Release 1.4's power target, a quarter below release 1.3's 9.79 mW (run R21)
+[[goal]]
+figure = "power_mw"
+max = 7.3
