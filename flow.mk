@@ -78,11 +78,23 @@ BANK_VIEWS = $(BANK_RESULTS)/rch_bank.lef $(foreach corner,slow typ fast,$(BANK_
 
 $(BANK_VIEWS) &: $(BANK_RESULTS)/$(ABSTRACT_STAGE).odb flow/rch_bank/abstract.tcl $(wildcard constraints/*.sdc)
 	for corner in slow typ fast; do \
-	  RCH_TIMING_VIEW=1 $(BANK_FLOW) run RUN_SCRIPT=flow/rch_bank/abstract.tcl ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE); \
+	  RCH_TIMING_VIEW=1 $(BANK_FLOW) run RUN_SCRIPT=flow/rch_bank/abstract.tcl ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
+	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 	for view in $(BANK_VIEWS); do \
 	  test $$view -nt $(BANK_RESULTS)/$(ABSTRACT_STAGE).odb || { echo "stale $$view"; exit 1; }; \
 	done
+
+# The abstract's check of the port budgets with the port registers taken
+# 0.3 ns later than measured, which must fail and leave the views as they are
+.PHONY: bank-abstract-bad
+bank-abstract-bad:
+	if RCH_TIMING_VIEW=1 ABSTRACT_WRONG=1 $(BANK_FLOW) run RUN_SCRIPT=flow/rch_bank/abstract.tcl ABSTRACT_CORNER=slow \
+	    ABSTRACT_STAGE=$(ABSTRACT_STAGE) RUN_LOG_NAME_STEM=abstract_bad; then \
+	  echo "bank-abstract-bad: the port budgets passed"; exit 1; \
+	fi
+	grep "port budgets do not follow" $(FLOW_WORK)/logs/ihp-sg13g2/rch_bank/$(FLOW_VARIANT)/abstract_bad.log
+	@echo "bank-abstract-bad: PASS, the port budgets fail"
 
 ifeq ($(ABSTRACT_STAGE),6_final)
 bank-abstract: bank-final
@@ -257,8 +269,26 @@ clock-report:
 flat-timing-bad:
 	$(FLAT_INPUTS) scripts/flat_timing.sh timing-bad
 
+# The clock report on wrong limits, then on a copy of the bank whose port
+# registers are clocked at least 0.65 ns early, which must fail on the
+# register pairs alone while every mean-based skew stays within its limit
+CLOCK_BAD_DIR ?= build/clock-bad
 clock-report-bad:
 	$(FLAT_INPUTS) scripts/flat_timing.sh clock-bad
+	CLOCK_BAD_NETLIST=$(FINAL_BANK)/6_final.v CLOCK_BAD_SPEF=$(FINAL_BANK)/6_final.spef CLOCK_BAD_DIR=$(CLOCK_BAD_DIR) \
+	  sta -no_init -exit scripts/clock_bad_copy.tcl
+	log=$(CLOCK_BAD_DIR)/clock_func_slow.log; \
+	if $(FLAT_INPUTS) FLAT_BANK_NETLIST=$(CLOCK_BAD_DIR)/rch_bank_bad.v FLAT_BANK_SPEF=$(CLOCK_BAD_DIR)/rch_bank_bad.spef \
+	  FLAT_REPORT_DIR=$(CLOCK_BAD_DIR) FLAT_MODE=func FLAT_CORNER=slow sta -no_init -exit scripts/clock_report.tcl > $$log 2>&1; then \
+	  echo "clock-report-bad: the early port registers passed ($$log)"; exit 1; \
+	fi; \
+	grep -E '^u_bank[0-9] .* (pairs|mean-based): |^FAIL ' $$log; \
+	grep -Eq '^FAIL u_bank[0-9]: skew (into|out of) the bank .* register pairs' $$log || \
+	  { tail -n 5 $$log; echo "clock-report-bad: no register pair failed"; exit 1; }; \
+	! grep -E '^FAIL ' $$log | grep -Ev '^FAIL (u_bank[0-9]: skew .* register pairs|clock report slow)' || \
+	  { echo "clock-report-bad: the report failed on more than the register pairs"; exit 1; }; \
+	! grep -E 'mean-based: .* beyond ' $$log || { echo "clock-report-bad: a mean-based skew is out of its limit too"; exit 1; }
+	@echo "clock-report-bad: PASS, the register pairs fail and every mean-based skew is within its limit"
 
 # ECO stage on the routed databases of both levels, and the top's
 # metal-only change on its base

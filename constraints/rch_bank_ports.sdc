@@ -2,12 +2,20 @@
 
 # Take top-to-bank inputs with the boundary skew of at most 0.5 ns and a
 # margin of 0.2 ns as hold debt, and up to 3.0 ns for the top's register and
-# the wire along the band. The test controls take the same budget, though
-# case analysis holds them in every mode.
-set_input_delay {*}$outside -max 3.0 [get_ports {bcast_* rep_* ctl_* res_sel* scan_in* scan_en test_mode}]
-set_input_delay {*}$outside -min -0.7 [get_ports {bcast_* rep_* ctl_* res_sel* scan_in* scan_en test_mode}]
+# the wire along the band, all from the input registers' own clock edge.
+# Each figure adds the input registers' offset from the bank's mean at the
+# slow corner, rounded to 0.1 ns, since the delays count from that mean.
+set_input_delay {*}$outside -max 3.0 [get_ports {bcast_* rep_* ctl_* res_sel*}]
+set_input_delay {*}$outside -min -0.7 [get_ports {bcast_* rep_* ctl_* res_sel*}]
+
+# Give the test controls the same budget from the bank's mean, though case
+# analysis holds them in every mode
+set_input_delay {*}$outside -max 3.0 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$outside -min -0.7 [get_ports {scan_in* scan_en test_mode}]
 
 # Give the results the same skew and margin as hold debt at the top's
-# capture registers, and leave the wire and their setup 4.3 ns
+# capture registers, and leave the wire and their setup 4.3 ns, from the
+# output registers' own clock edge. Each figure takes off the output
+# registers' offset from the bank's mean.
 set_output_delay {*}$outside -max 4.3 [get_ports {res_busy res_data*}]
 set_output_delay {*}$outside -min -0.7 [get_ports {res_busy res_data*}]

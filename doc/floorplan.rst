@@ -169,6 +169,49 @@ The Liberty view gives the bank's clock insertion delay as a
 ``max_clock_tree_path`` arc on ``clk_core``, which the top's tree builder
 reads (see `Clock across the bank boundary`_).
 
+Each corner's view is written in a session of its own, with only that
+corner's Liberty files loaded. With several corners loaded, every view
+takes the slow corner's clock-to-output, which hides hold misses at the top.
+The views of the release run R21 are written this way, and ``res_data[0]``
+leaves the bank 3.655 ns after the clock edge at the slow corner, 2.287 ns
+at the typical corner and 1.549 ns at the fast corner (rising, at the
+table's smallest load).
+
+A port's arcs in the view are timed to the clock pin of the register at
+that port, so they carry that register's own clock latency. The same
+session measures that latency and writes it into the view's ``comment``
+line and, one row a register, into ``rch_bank_CORNER_port_registers.tsv``
+beside the view, with the bank's mean over all its registers. The figures
+leave out the clock port's driving cell, as the view does. On the routed
+bank of run R21 they read as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Input registers (45)
+     - Output registers (17)
+     - Mean of all 2,271 registers
+   * - slow
+     - 1.580 to 1.602 ns, mean 1.588 ns
+     - 1.589 to 1.603 ns, mean 1.594 ns
+     - 1.592 ns
+   * - typical
+     - 1.018 to 1.034 ns, mean 1.024 ns
+     - 1.022 to 1.032 ns, mean 1.027 ns
+     - 1.042 ns
+   * - fast
+     - 0.721 to 0.733 ns, mean 0.725 ns
+     - 0.722 to 0.730 ns, mean 0.727 ns
+     - 0.733 ns
+
+The input registers are those that an input of ``bcast_*``, ``rep_*``,
+``ctl_*`` or ``res_sel`` reaches, including the three whose port the top
+ties (``ctl_bank_id`` and ``rep_wr_addr[7]``), and the output registers
+those that drive ``res_busy`` and ``res_data``. At the slow corner the
+session also checks the port budgets against this latency (see `Bank port
+budgets`_).
+
 Top level
 ---------
 
@@ -375,11 +418,112 @@ input paid that skew as hold debt and every bank output lost it in setup.
    * - Boundary skew
      - at most 0.5 ns either way
 
-The boundary skew is the mean clock arrival at a bank's registers less the
-arrival at each top register that launches into a bank input or captures a
-bank output. ``make -f flow.mk clock-report`` measures the three figures,
-and also the time at which the tree delivers each bank's clock pin. The
-measured figures of revision 2 are in the record of run R09.
+The boundary skew is judged on the register pairs that meet at a bank
+port. For every port, the top register on the other side (the one that
+launches an input or captures an output) is paired with the bank register
+at that port, and the pair's skew is the bank register's clock arrival less
+the top register's. Every pair must lie within 0.5 ns either way at the
+slow corner. Ports with no register on one side (the test controls and
+``scan_in``, which come from the top's ports, and the ports that the top
+ties) form no pair.
+
+Up to release 1.3 the skew was the mean clock arrival over all a bank's
+registers less the arrival at each of those top registers. The clock
+report still gives that figure, for information only. It stops measuring
+the boundary once the port registers and the rest of the bank are clocked
+apart, for example by a gate at the root of the bank's tree with the port
+registers outside it. The mean then follows the gated registers, and a port
+register can lie more than 0.5 ns from its partner while the mean passes.
+
+``make -f flow.mk clock-report`` measures the three figures. For each bank
+and direction it gives the range of the pairs' skew with the worst pair's
+registers, the mean-based range, and the registers at the bank's ports
+against the bank's mean, and it also gives the time at which the tree
+delivers each bank's clock pin. Run on the final netlists and parasitics
+of the release run R21, it reads as follows at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Into the bank, 43 pairs
+     - Out of the bank, 21 pairs
+     - Into, mean-based
+     - Out of, mean-based
+   * - ``u_bank0``
+     - -0.218 to -0.098 ns
+     - -0.193 to +0.153 ns
+     - -0.223 to -0.112 ns
+     - -0.205 to +0.137 ns
+   * - ``u_bank1``
+     - -0.250 to -0.131 ns
+     - -0.223 to +0.182 ns
+     - -0.252 to -0.141 ns
+     - -0.233 to +0.176 ns
+   * - ``u_bank2``
+     - -0.011 to +0.109 ns
+     - +0.018 to +0.126 ns
+     - -0.008 to +0.103 ns
+     - +0.010 to +0.116 ns
+   * - ``u_bank3``
+     - -0.334 to -0.215 ns
+     - -0.261 to -0.183 ns
+     - -0.340 to -0.229 ns
+     - -0.266 to -0.215 ns
+
+The worst pair is ``rep_wr_addr[3]`` into ``u_bank3``, whose input
+register is clocked 0.334 ns before the code generator's register that
+launches it. The registers at each bank's ports lie 0.006 to 0.014 ns after
+the bank's mean, so the two figures differ by little while no gate sits at
+the root of the bank's tree.
+
+``make -f flow.mk clock-report-bad`` runs the report with wrong limits, and
+then on a copy of the bank whose port registers are clocked early.
+``scripts/clock_bad_copy.tcl`` writes that copy of the bank's final
+netlist and SPEF into ``build/clock-bad``. It moves the clock pin of every
+register that a signal port (``bcast_*``, ``rep_*``, ``ctl_*``, ``res_*``)
+reaches up the bank's tree, through buffers only, onto the nearest net
+whose driver is clocked at least 0.65 ns before the register, and lists the
+moves in ``moved.tsv``. In the SPEF the pin's node on its old net becomes
+an inner node of that net, so that the old wire stays whole, and the pin
+joins its new net's driver through 50 ohm. On the bank of run R21 the 61
+registers all move onto the net of the register tree's root buffer, whose
+driver is clocked at 0.898 ns against 1.568 to 1.588 ns at the registers
+(the bank alone on its nominal SPEF, slow corner). The report then fails on
+every bank in both directions while every mean-based figure stays within
+0.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Pairs into the bank
+     - Pairs out of the bank
+     - Into, mean-based
+     - Out of, mean-based
+   * - ``u_bank0``
+     - -0.843 to -0.118 ns, 42 over
+     - -0.825 to +0.238 ns, 17 over
+     - -0.235 to -0.124 ns
+     - -0.217 to +0.124 ns
+   * - ``u_bank1``
+     - -0.875 to -0.134 ns, 42 over
+     - -0.857 to +0.182 ns, 17 over
+     - -0.264 to -0.153 ns
+     - -0.246 to +0.163 ns
+   * - ``u_bank2``
+     - -0.636 to +0.093 ns, 42 over
+     - -0.618 to +0.197 ns, 17 over
+     - -0.020 to +0.091 ns
+     - -0.003 to +0.104 ns
+   * - ``u_bank3``
+     - -0.959 to -0.160 ns, 42 over
+     - -0.882 to -0.155 ns, 17 over
+     - -0.352 to -0.241 ns
+     - -0.279 to -0.227 ns
+
+The target passes only if the copy fails on register pairs and nothing
+else, and every mean-based figure stays within its limit.
 
 ``flow/post_cts.tcl`` then moves each memory's clock pin two buffers toward
 the root, so that every memory is clocked before the registers that capture
@@ -390,12 +534,52 @@ a delay cell ahead of each data endpoint that the repair leaves within
 Bank port budgets
 -----------------
 
-The budgets in ``constraints/rch_bank_ports.sdc`` and the sign-off
-configuration of the bank count from the mean clock arrival at the bank's
-registers. They are derived from the plan's skew target of 0.5 ns and a
-margin of 0.2 ns. The margin covers the difference between the flow's hold
-estimate after the tree and sign-off's extraction, which read the bank's
-inputs up to 0.17 ns apart in run R07.
+The budgets of the signal ports are derived from the clock edge of the
+bank's own register at each port, since the boundary skew is judged on the
+register pairs that meet there. They take the plan's skew target of 0.5 ns
+and a margin of 0.2 ns. The margin covers the difference between the
+flow's hold estimate after the tree and sign-off's extraction, which read
+the bank's inputs up to 0.17 ns apart in run R07.
+
+Sign-off times every budget from the mean clock arrival at the bank's
+registers, so the figures in ``constraints/rch_bank_ports.sdc`` and in the
+bank's sign-off configuration move each budget by the port registers'
+offset from that mean. With an offset of d at the input registers and e at
+the output registers (each register group's mean latency less the bank's
+mean, at the slow corner), an input's figures are its budget plus d and an
+output's its budget less e, rounded to 0.1 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - From the port register's edge
+     - From the bank's mean, as written
+   * - ``bcast_*``, ``rep_*``, ``ctl_*``, ``res_sel``
+     - -0.7 ns to 3.0 ns
+     - -0.7 + d to 3.0 + d
+   * - ``res_busy``, ``res_data``
+     - -0.7 ns to 4.3 ns
+     - -0.7 - e to 4.3 - e
+
+On the routed bank of run R21, d is -0.003 ns and e is +0.003 ns (the
+abstract's table above), so the figures are the ones that the bank's mean
+gave before. A gate at the root of the bank's tree with the port registers
+outside it makes d and e negative by up to the gate's delay, and the
+figures then move with them. At the slow corner ``flow/rch_bank/abstract.tcl``
+reads the figures of a sample input (``bcast_first``) and output
+(``res_data[0]``) from the constraints, derives them again from the
+measured offsets, and stops without writing the view if any of the four
+differs by more than 0.05 ns, so a bank whose port registers have moved
+cannot hand its views to the top on budgets derived from the old latency.
+``make -f flow.mk bank-abstract-bad`` runs that check with the port
+registers taken 0.3 ns later than measured, and passes only if it fails.
+
+The other ports keep budgets that count from the bank's mean, because
+the registers behind them lie anywhere in the bank. The test controls and
+``scan_in`` feed registers across the bank, ``scan_out`` comes from the
+last register of a chain, and ``rst_n`` is timed to the bank's reset pins.
+The figures as written, with d and e rounded to 0.0 ns, are these.
 
 .. list-table::
    :header-rows: 1
@@ -429,20 +613,21 @@ inputs up to 0.17 ns apart in run R07.
      - 11.7 ns
      - the top's shift budget of 10 ns plus 1.7 ns of wire
 
-An input's maximum of 3.0 ns is what the top may spend after the bank's mean
-clock edge: the launching register's clock-to-output, the repeated wire
-along the top of the band, which is longest from the code generator in the
-west part to bank 3's pins, and up to 0.5 ns by which the top's register may
-be clocked later than the bank's. The bank keeps 8.695 - 3.0 - 0.26 =
-5.4 ns for the path from its pin to its input register. The minimum of
--0.7 ns lets the data change 0.7 ns before the bank's mean clock edge, since
-the bank's input register may be clocked 0.5 ns after the top's launching
-register, and takes no credit for the top's clock-to-output or wire.
+An input's maximum of 3.0 ns is what the top may spend after the input
+register's clock edge: the launching register's clock-to-output, the
+repeated wire along the top of the band, which is longest from the code
+generator in the west part to bank 3's pins, and up to 0.5 ns by which the
+top's register may be clocked later than the bank's. The bank keeps
+8.695 - 3.0 - 0.26 = 5.4 ns for the path from its pin to its input
+register. The minimum of -0.7 ns lets the data change 0.7 ns before the
+input register's clock edge, since that register may be clocked 0.5 ns
+after the top's launching register, and takes no credit for the top's
+clock-to-output or wire.
 
 An output's minimum of -0.7 ns holds the bank's output steady until 0.7 ns
-after the bank's mean clock edge, since the top's capture register may be
-clocked up to 0.5 ns later. The maximum of 4.3 ns is kept from revision 1,
-where it also paid for the wire to the packet unit. With the capture
+after the output register's clock edge, since the top's capture register
+may be clocked up to 0.5 ns later. The maximum of 4.3 ns is kept from
+revision 1, where it also paid for the wire to the packet unit. With the capture
 registers under the bank's pins it now covers the skew, their setup and a
 short wire with room to spare, and the bank keeps 8.695 - 4.3 - 0.26 =
 4.1 ns for its output register and the path to its pin. Each output is
@@ -855,6 +1040,10 @@ flow's own ``do-STAGE`` target. ``FLOW_WORK`` sets the flow's folder
      - the trial's GDS against release 1.4's, layer by layer, and copies with an Activ shape moved, which must fail, and with a Metal2 shape moved, which must pass
    * - ``flat-timing``, ``clock-report``
      - flat timing of the whole chip on extracted parasitics, and insertion delay and boundary skew
+   * - ``clock-report-bad``
+     - the clock report with wrong limits, and on a copy of the bank with its port registers clocked early, each of which must fail
+   * - ``bank-abstract-bad``
+     - the abstract's check of the port budgets with the port registers taken 0.3 ns late, which must fail
 
 The flow uses 8 threads (``NUM_CORES``). Synthesis maps with the area script
 of ABC and removes its buffers.

@@ -183,22 +183,27 @@ note "The converter interface slack in flat timing judges these offsets, so no l
 set judged [expr {$corner in $skew_corners}]
 note ""
 note "== Boundary skew"
-note "The skew is the mean clock arrival at the bank's registers less the arrival at each top"
-note "register that launches into a bank input or captures a bank output. Its size must be at"
-note "most $skew_limit ns at the $skew_corners corner, and it is reported at the others. The pairwise"
-note "range (bank register less top register, over the pairs that meet at one port) is shown too."
+note "Each pair is a top register and a bank register that meet at one bank port: the top"
+note "register that launches an input or captures an output, and the bank register at that port."
+note "The skew of a pair is the bank register's clock arrival less the top register's. Every"
+note "pair must lie within $skew_limit ns either way at the $skew_corners corner, and is reported at"
+note "the others. The mean-based skew (the mean over all the bank's registers less each of"
+note "those top registers) is given for information only, since a bank whose port registers"
+note "and core are clocked apart can pass on its mean while a port register does not."
 foreach bank $banks {
     if {![dict exists $bank_mean $bank]} {
         continue
     }
     set mean [dict get $bank_mean $bank]
+    set bank_ports {}
+    set unpaired {}
     foreach direction {into "out of"} {
         set top_registers {}
-        set low ""
-        set high ""
+        set pairs {}
         foreach pin [get_pins $bank/*] {
             set output [expr {[get_property $pin direction] eq "output"}]
-            if {[name_of $pin] eq "$bank/clk_core" || $output != ($direction eq "out of")} {
+            set port [string range [name_of $pin] [string length $bank/] end]
+            if {$port eq "clk_core" || $output != ($direction eq "out of")} {
                 continue
             }
             set outside [owners $pin [expr {$output ? "fanout" : "fanin"}]]
@@ -206,32 +211,55 @@ foreach bank $banks {
             set outside [lmap name $outside {expr {[lindex [split $name /] 0] ni $banks ? $name : [continue]}}]
             set inside [lmap name $inside {expr {[string match $bank/* $name] ? $name : [continue]}}]
             if {![llength $outside] || ![llength $inside]} {
+                lappend unpaired $port
                 continue
             }
             lappend top_registers {*}$outside
-            set outside_times [lmap name $outside {middle $name}]
-            set inside_times [lmap name $inside {middle $name}]
-            set pair_low [expr {[tcl::mathfunc::min {*}$inside_times] - [tcl::mathfunc::max {*}$outside_times]}]
-            set pair_high [expr {[tcl::mathfunc::max {*}$inside_times] - [tcl::mathfunc::min {*}$outside_times]}]
-            set low [expr {$low eq "" ? $pair_low : min($low, $pair_low)}]
-            set high [expr {$high eq "" ? $pair_high : max($high, $pair_high)}]
+            foreach inner $inside {
+                dict set bank_ports $inner {}
+                foreach outer $outside {
+                    set skew [expr {[middle $inner] - [middle $outer]}]
+                    lappend pairs [list [expr {abs($skew)}] $skew $outer $inner $port]
+                }
+            }
         }
-        if {![llength $top_registers]} {
+        if {![llength $pairs]} {
             fail "$bank: no register pair across the boundary $direction the bank"
             continue
         }
+
+        # Judge the pairs, worst first
+        set pairs [lsort -real -decreasing -index 0 $pairs]
+        set skews [lmap pair $pairs {lindex $pair 1}]
+        set low [tcl::mathfunc::min {*}$skews]
+        set high [tcl::mathfunc::max {*}$skews]
+        lassign [lindex $pairs 0] size worst outer inner port
+        set over [llength [lmap skew $skews {expr {abs($skew) > $skew_limit ? 1 : [continue]}}]]
         set top_registers [lsort -unique $top_registers]
+        note [format "%-7s %-6s %4d top registers, %d pairs: skew %6.3f to %6.3f ns, worst %6.3f ns at %s (%s to %s), %s" \
+            $bank $direction [llength $top_registers] [llength $pairs] $low $high $worst $port $outer $inner \
+            [expr {$judged ? "limit $skew_limit ns, $over over" : "not judged at $corner"}]]
+        if {$judged && $over} {
+            fail [format "%s: skew %s the bank spans %.3f to %.3f ns over %d register pairs, beyond %s ns either way; %d pairs over, worst %.3f ns at %s (%s to %s)" \
+                $bank $direction $low $high [llength $pairs] $skew_limit $over $worst $port $outer $inner]
+        }
+
+        # Give the mean-based figure beside it
         set skews [lmap name $top_registers {expr {$mean - [middle $name]}}]
         set skew_low [tcl::mathfunc::min {*}$skews]
         set skew_high [tcl::mathfunc::max {*}$skews]
-        note [format "%-7s %-6s %4d top registers: skew %6.3f to %6.3f ns, pairwise %6.3f to %6.3f ns, %s" \
-            $bank $direction [llength $top_registers] $skew_low $skew_high $low $high \
-            [expr {$judged ? "limit $skew_limit ns" : "not judged at $corner"}]]
-        if {$judged && max(-$skew_low, $skew_high) > $skew_limit} {
-            fail [format "%s: skew %s the bank spans %.3f to %.3f ns, beyond %s ns either way" \
-                $bank $direction $skew_low $skew_high $skew_limit]
-        }
+        note [format "%-7s %-6s %4d top registers, mean-based: skew %6.3f to %6.3f ns, %s %s ns, for information" \
+            $bank $direction [llength $top_registers] $skew_low $skew_high \
+            [expr {max(-$skew_low, $skew_high) > $skew_limit ? "beyond" : "within"}] $skew_limit]
     }
+
+    # Show how far the bank's registers at its ports lie from its mean
+    if {[dict size $bank_ports]} {
+        lassign [spread [dict keys $bank_ports]] early late port_mean
+        note [format "%-7s %4d registers at its ports: %6.3f to %6.3f ns, mean %6.3f ns, %+.3f ns from the bank's mean" \
+            $bank [dict size $bank_ports] $early $late $port_mean [expr {$port_mean - $mean}]]
+    }
+    note "        ports without a register on both sides: [join [lsort -dictionary $unpaired] {, }]"
 }
 
 # Give the verdict
