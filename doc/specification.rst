@@ -553,9 +553,12 @@ from one leaf branch. Insertion delay is at most 3.0 ns at top registers and
 5.1 ns at bank registers. The top's tree feeds each bank's clock pin early by
 the bank's own insertion delay, which it reads from the bank's Liberty view,
 so that the bank's registers are clocked close to the top's registers that
-launch and capture the bank's ports. The boundary skew that remains (the
-mean clock arrival at a bank's registers less the arrival at each of those
-top registers) must be 0.5 ns or less at the slow corner. The bank's port
+launch and capture the bank's ports. The boundary skew that remains is
+taken on each pair of registers that meet at a bank port (the bank's
+register at the port less the top register on the other side) and must be
+0.5 ns or less at the slow corner. The bank's port registers stay on the
+free clock beside its gates, so their arrival can differ from the bank's
+mean, and the pairs, not the mean, decide. The bank's port
 budgets take that skew and a margin of 0.2 ns as hold debt on both sides of
 the boundary, as the floorplan description derives.
 
@@ -569,7 +572,9 @@ connection from the RTL. The scan ports stand in the RTL at both levels
 with their outputs tied low. Clock gates use
 ``rch_clock_gate`` with ``scan_en`` on its test enable. The gated groups are
 the bank lanes (on from the replica priming before ``bcast_first`` to the
-last shift of the dump), the bank dump and energy path, the front end's
+last shift of the dump), the bank dump and energy path, the bank's control
+registers (replica priming and read pointer, sample staging, replay and
+dump counters, open while a window load, a dwell or a dump is in progress), the front end's
 packing registers, the tracking correlators and the register file. At the
 top the status packet sender also gates its packet bytes, its bank word
 requests and each of its four result queue entries, the window generator
@@ -690,8 +695,8 @@ gives the flow's placement, clock tree and checks. Revision 1 placed the
 banks in a 2 by 2 array around a central channel, which could not carry the
 buses of two banks (runs R06 to R08).
 
-Power
------
+Power grid
+----------
 
 Bank signals use Metal1 to Metal4. A bank's grid is Metal1 rails, Metal5
 straps and TopMetal1 straps, with its supply pins on TopMetal1. The top's
@@ -708,3 +713,56 @@ south edge to the converter's pins and are never joined to VDD or VSS.
 The 2% static drop is shared out as 1.0% at the top and 1.0% in each bank,
 since the drops of the two levels add. VDDA's straps must also stay within
 the technology LEF's DC current density.
+
+Power
+-----
+
+Power is measured by sign-off on the bench's ``workload`` run, whole, at the
+typical corner. The top's own power is the top's ``power_mw`` less the
+converter's and the four banks' power from sign-off's instance list, so the
+sample stores count in it. Release 1.3 (run R21) drew 9.79 mW in a bank and
+19.70 mW in the top's own logic. In both, the clock tree took over half
+(5.22 and 10.14 mW), built from ``sg13g2_buf_16`` alone, and the bank drew
+3.14 mW while tracking, when it has nothing to do, 2.22 mW of it clock. The
+targets of release 1.4 are a bank at most 7.3 mW and the top's own power at
+most 15.763 mW, four fifths of release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Saving expected from release 1.3's figures
+     - Cost
+   * - Bank clock tree of ``sg13g2_buf_2`` leaves on an ``sg13g2_buf_8``
+       trunk, buffers 200 um apart, no dummy loads
+     - 3.3 mW of the bank's 5.3 mW clock power (trial on R21's placement)
+     - no area; insertion delay 0.2 ns lower, clock slew up to 0.15 ns at
+       the slow corner
+   * - Gate for the bank's 120 free-running control registers, open while a
+       window load, a dwell or a dump is in progress; the lane, replica and
+       dump gates beside it on the free clock
+     - up to 1.3 mW, the tree and registers behind it, in the three quarters
+       of the workload without a dwell
+     - one clock gate and a 9-input OR; the port registers are padded to
+       the gated registers' arrival
+   * - Top clock tree of ``sg13g2_buf_8`` leaves, ``sg13g2_buf_16`` trunk,
+       no dummy loads
+     - 2.6 mW of the top's 10.5 mW clock power (trial on R21's placement)
+     - no change in insertion delay in the trial
+   * - Group gates in the status packet sender, the window generator and the
+       search sequencer (469 registers, enables open under 0.2% of the
+       workload)
+     - about 2.0 mW of register clock power, and the leaf buffers that
+       leave the free tree
+     - 11 clock gates, three reset markers; multiplexers stay where the
+       enable is wider than the load condition
+
+Three candidates were judged and left out. Reading each store word once for
+its four samples would save at most three quarters of the stores' read
+power (0.17 mW in sign-off's figure, 1.1 mW by the memories' Liberty
+energies), but its last sample would reach the banks 6 cycles after its
+read, beyond the broadcast bound of 4. Downsizing logic cells on paths with
+slack was left out because logic takes 1.3 mW in a bank and 1.6 mW at the
+top, and would spend the timing margin. The lane operands and broadcast
+registers already load only while a replay runs.
+
