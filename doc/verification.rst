@@ -325,18 +325,24 @@ fails if the reference register lies in a bank or a macro or more than
 corners and checks the insertion delay (at most 3.0 ns at the top's
 registers and 5.1 ns at the banks'), that every memory is clocked no later
 than the registers that capture its read data, the converter's clock against
-its interface registers, and the skew across each bank boundary, which must
-be at most 0.5 ns either way at the slow corner and is reported at the fast
-corner. It also gives the time at which the tree delivers each bank's clock
-pin and the bank's own tree behind it.
+its interface registers, and the skew across each bank boundary. The skew
+is taken on each pair of registers that meet at a bank port, the bank's
+register at the port less the top register on the other side, and must be
+at most 0.5 ns either way at the slow corner; it is reported at the fast
+corner. The skew against the bank's mean arrival is printed beside it for
+information. The report also gives the time at which the tree delivers each
+bank's clock pin and the bank's own tree behind it.
 
 ``flat-timing-bad`` runs flat timing with a port reference inside a bank, a
 reference window of 0 ns, port groups that leave out the scan ports, a
 broadcast bound of 2 cycles, a code epoch bound of 4 cycles, one bank's
 SPEF left out, two sessions on different parasitics for the excerpts, and a
 least slack of 1.0 ns at the converter pins for the comparison. ``clock-report-bad`` runs the clock report with an insertion
-delay limit of 0.2 ns and a skew limit of 0.01 ns. Each target passes only if
-every one of those runs fails with its own message.
+delay limit of 0.2 ns and a skew limit of 0.01 ns, and then on a copy of the
+bank (``scripts/clock_bad_copy.tcl``) whose port registers are moved up the
+bank's tree to be clocked at least 0.65 ns early, where the register pairs
+must fail while every mean-based skew stays within 0.5 ns. Each target
+passes only if every one of those runs fails with its own message.
 
 The flow writes the final netlist without the antenna diodes that its SPEF
 keeps, so a few nets per bank are partly annotated, and each run lists them.
