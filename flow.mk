@@ -211,15 +211,37 @@ spares-check-bad:
 	done
 	@echo "spares-check-bad: PASS, both levels fail"
 
-# Placed cells of both final databases against their final netlists, fill,
-# decap and tap cells aside
+# Hand-off netlist of each level, written from its final database with
+# every placed cell that has a signal pin, antenna diodes included. The
+# flow's 6_final.v leaves the diodes out and stays as it is, since the
+# sign-off runs read it.
+LEVEL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2
+HANDOFF_BANK_NETLIST = $(FINAL_BANK)/rch_bank.v
+HANDOFF_TOP_NETLIST = $(FINAL_TOP)/rch_top.v
+.PHONY: handoff-netlists
+
+$(LEVEL_RESULTS)/rch_bank/%/rch_bank.v: $(LEVEL_RESULTS)/rch_bank/%/6_final.odb flow/handoff_netlist.tcl
+	NETLIST_ODB=$< NETLIST_OUT=$@ openroad -no_init -exit -threads 1 flow/handoff_netlist.tcl
+
+$(LEVEL_RESULTS)/rch_top/%/rch_top.v: $(LEVEL_RESULTS)/rch_top/%/6_final.odb flow/handoff_netlist.tcl
+	NETLIST_ODB=$< NETLIST_OUT=$@ openroad -no_init -exit -threads 1 flow/handoff_netlist.tcl
+
+handoff-netlists: $(HANDOFF_BANK_NETLIST) $(HANDOFF_TOP_NETLIST)
+
+# Placed cells of both final databases against a netlist of each level,
+# fill, decap and tap cells aside: the flow's 6_final.v unless
+# NETLIST_CELLS_BANK and NETLIST_CELLS_TOP name others, for example the
+# hand-off netlists above
 .PHONY: netlist-cells netlist-cells-bad
 NETLIST_CHECK_DIR ?= build/netlist-cells
+NETLIST_CELLS_BANK ?= $(FINAL_BANK)/6_final.v
+NETLIST_CELLS_TOP ?= $(FINAL_TOP)/6_final.v
+NETLIST_CELLS_PAIRS = $(FINAL_BANK)/6_final.odb:$(NETLIST_CELLS_BANK) $(FINAL_TOP)/6_final.odb:$(NETLIST_CELLS_TOP)
 
 netlist-cells:
 	@status=0; \
-	for results in $(FINAL_BANK) $(FINAL_TOP); do \
-	  CHECK_ODB=$$results/6_final.odb CHECK_NETLIST=$$results/6_final.v \
+	for pair in $(NETLIST_CELLS_PAIRS); do \
+	  CHECK_ODB=$${pair%%:*} CHECK_NETLIST=$${pair#*:} \
 	    openroad -python -no_init -exit scripts/netlist_cells.py || status=1; \
 	done; \
 	exit $$status
@@ -228,15 +250,16 @@ netlist-cells:
 # that cell named
 netlist-cells-bad:
 	@mkdir -p $(NETLIST_CHECK_DIR)
-	@for results in $(FINAL_BANK) $(FINAL_TOP); do \
-	  log=$(NETLIST_CHECK_DIR)/bad_$$(basename $$(dirname $$results)).log; \
-	  if CHECK_WRONG=1 CHECK_ODB=$$results/6_final.odb CHECK_NETLIST=$$results/6_final.v \
+	@for pair in $(NETLIST_CELLS_PAIRS); do \
+	  database=$${pair%%:*}; \
+	  log=$(NETLIST_CHECK_DIR)/bad_$$(basename $$(dirname $$(dirname $$database))).log; \
+	  if CHECK_WRONG=1 CHECK_ODB=$$database CHECK_NETLIST=$${pair#*:} \
 	      openroad -python -no_init -exit scripts/netlist_cells.py > $$log 2>&1; then \
-	    echo "netlist-cells-bad: $$results passed with a cell left out"; exit 1; \
+	    echo "netlist-cells-bad: $${pair#*:} passed with a cell left out"; exit 1; \
 	  fi; \
 	  cell=$$(sed -n 's/^netlist_cells: leaving \(.*\) out of the netlist on purpose$$/\1/p' $$log); \
 	  if [ -z "$$cell" ] || ! grep -F "placed, not in the netlist: $$cell (" $$log; then \
-	    tail -n 5 $$log; echo "netlist-cells-bad: $$results did not fail on the cell left out"; exit 1; \
+	    tail -n 5 $$log; echo "netlist-cells-bad: $${pair#*:} did not fail on the cell left out"; exit 1; \
 	  fi; \
 	done
 	@echo "netlist-cells-bad: PASS, both levels fail on the cell left out"
@@ -254,26 +277,29 @@ bank-trial-route top-trial-route: %-trial-route:
 top-power-sources:
 	POWER_ODB=$(TOP_RESULTS)/2_floorplan.odb POWER_TOML=signoff/rch_top_power.toml openroad -no_init -exit flow/rch_top/power_sources.tcl
 
-# Flat timing and clock report across the hierarchy on extracted parasitics
-FLAT_INPUTS = FLAT_BANK_NETLIST=$(FINAL_BANK)/6_final.v FLAT_BANK_SPEF=$(FINAL_BANK)/6_final.spef \
-              FLAT_TOP_NETLIST=$(FINAL_TOP)/6_final.v FLAT_TOP_SPEF=$(FINAL_TOP)/6_final.spef
+# Flat timing and clock report across the hierarchy on extracted
+# parasitics. They read the hand-off netlists, so that the reports that the
+# hand-off carries were timed on the netlists beside them, and the diodes'
+# pins in the SPEF find their cells.
+FLAT_INPUTS = FLAT_BANK_NETLIST=$(HANDOFF_BANK_NETLIST) FLAT_BANK_SPEF=$(FINAL_BANK)/6_final.spef \
+              FLAT_TOP_NETLIST=$(HANDOFF_TOP_NETLIST) FLAT_TOP_SPEF=$(FINAL_TOP)/6_final.spef
 .PHONY: flat-timing clock-report flat-timing-bad clock-report-bad
 
-flat-timing:
+flat-timing: handoff-netlists
 	$(FLAT_INPUTS) scripts/flat_timing.sh timing
 
-clock-report:
+clock-report: handoff-netlists
 	$(FLAT_INPUTS) scripts/flat_timing.sh clock
 
 # Wrong expectations and a left-out bank SPEF, which must fail
-flat-timing-bad:
+flat-timing-bad: handoff-netlists
 	$(FLAT_INPUTS) scripts/flat_timing.sh timing-bad
 
 # The clock report on wrong limits, then on a copy of the bank whose port
 # registers are clocked at least 0.65 ns early, which must fail on the
 # register pairs alone while every mean-based skew stays within its limit
 CLOCK_BAD_DIR ?= build/clock-bad
-clock-report-bad:
+clock-report-bad: handoff-netlists
 	$(FLAT_INPUTS) scripts/flat_timing.sh clock-bad
 	CLOCK_BAD_NETLIST=$(FINAL_BANK)/6_final.v CLOCK_BAD_SPEF=$(FINAL_BANK)/6_final.spef CLOCK_BAD_DIR=$(CLOCK_BAD_DIR) \
 	  sta -no_init -exit scripts/clock_bad_copy.tcl

@@ -344,5 +344,8 @@ bank's tree to be clocked at least 0.65 ns early, where the register pairs
 must fail while every mean-based skew stays within 0.5 ns. Each target
 passes only if every one of those runs fails with its own message.
 
-The flow writes the final netlist without the antenna diodes that its SPEF
-keeps, so a few nets per bank are partly annotated, and each run lists them.
+The flow writes its final netlist ``6_final.v`` without the antenna diodes
+that its SPEF keeps. Flat timing therefore reads the hand-off netlists
+(``make -f flow.mk handoff-netlists``), which are written from each level's
+final database with every placed cell that has a signal pin, so that the
+diodes' pins in the SPEF find their cells.

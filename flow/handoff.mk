@@ -94,8 +94,10 @@ $(HANDOFF_BANK_SPEFS) &: $(HANDOFF_BANK_RESULTS)/views.sha256
 	  test -s $$view || { echo "handoff: $$view was not written"; exit 1; }; \
 	done
 
-# Copy every view whose content differs, check the folder, and list it
-handoff: $(HANDOFF_TOP_VIEWS) $(HANDOFF_BANK_SPEFS)
+# Copy every view whose content differs, check the folder, and list it.
+# Each level's netlist is the one written from its final database with
+# the antenna diodes (flow.mk, handoff-netlists), not the flow's 6_final.v.
+handoff: $(HANDOFF_TOP_VIEWS) $(HANDOFF_BANK_SPEFS) $(HANDOFF_TOP_RESULTS)/rch_top.v $(HANDOFF_BANK_RESULTS)/rch_bank.v
 	@echo "handoff: $(HANDOFF) from $(HANDOFF_RESULTS), top $(HANDOFF_TOP_VARIANT), bank $(HANDOFF_BANK_VARIANT)"
 	@rm -f $(HANDOFF)/manifest.txt
 	@for view in $(HANDOFF_BANK_RESULTS)/rch_bank.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK_RESULTS)/rch_bank_$(corner).lib); do \
@@ -103,7 +105,7 @@ handoff: $(HANDOFF_TOP_VIEWS) $(HANDOFF_BANK_SPEFS)
 	done
 	@mkdir -p $(HANDOFF)/rch_top $(HANDOFF)/rch_bank $(HANDOFF)/rch_conv $(HANDOFF)/constraints
 	@for level in rch_top rch_bank; do \
-	  for file in 6_final.gds 6_final.def 6_final.v $$level.lef $(foreach corner,$(HANDOFF_CORNERS),$${level}_$(corner).lib $${level}_$(corner).spef); do \
+	  for file in 6_final.gds 6_final.def $$level.v $$level.lef $(foreach corner,$(HANDOFF_CORNERS),$${level}_$(corner).lib $${level}_$(corner).spef); do \
 	    case $$file in 6_final.*) name=$$level.$${file#6_final.} ;; *) name=$$file ;; esac; \
 	    case $$level in rch_top) variant=$(HANDOFF_TOP_VARIANT) ;; *) variant=$(HANDOFF_BANK_VARIANT) ;; esac; \
 	    source=$(HANDOFF_RESULTS)/$$level/$$variant/$$file; \
@@ -140,10 +142,14 @@ handoff: $(HANDOFF_TOP_VIEWS) $(HANDOFF_BANK_SPEFS)
 	} > manifest.txt.new && mv manifest.txt.new manifest.txt
 	@cat $(HANDOFF)/manifest.txt
 
-# Completeness: every view there and not empty, each naming its cell; no
-# SDC that sources a file from outside the folder, and each SDC and flat
-# timing report written from the views beside it
+# Completeness: every view there and not empty, each naming its cell; each
+# netlist listing every placed cell of its DEF; no SDC that sources a file
+# from outside the folder, and each SDC and flat timing report written from
+# the views beside it. A level whose netlist or DEF is missing or empty is
+# counted once, as such, and its cells are not compared.
 HANDOFF_CHECK_DIR ?= $(HANDOFF)
+HANDOFF_CHECK_LEFS = $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef \
+    $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 
 handoff-check:
 	@echo "handoff-check: $(HANDOFF_CHECK_DIR)"
@@ -172,6 +178,21 @@ handoff-check:
 	    echo "handoff-check: $$file has no $$pattern"; failed=$$((failed + 1)); \
 	  else \
 	    echo "handoff-check: ok $$file"; \
+	  fi; \
+	done; \
+	for level in rch_bank rch_top; do \
+	  netlist=$$level/$$level.v; def=$$level/$$level.def; \
+	  test -s $(HANDOFF_CHECK_DIR)/$$netlist && test -s $(HANDOFF_CHECK_DIR)/$$def || continue; \
+	  lefs="$(HANDOFF_CHECK_LEFS)"; \
+	  test $$level = rch_bank || lefs="$$lefs $(HANDOFF_CHECK_DIR)/rch_bank/rch_bank.lef $(HANDOFF_CHECK_DIR)/rch_conv/rch_conv.lef"; \
+	  if result=$$(CHECK_DEF=$(HANDOFF_CHECK_DIR)/$$def CHECK_LEF="$$lefs" CHECK_NETLIST=$(HANDOFF_CHECK_DIR)/$$netlist \
+	      openroad -python -no_init -exit scripts/netlist_cells.py 2>&1); then \
+	    echo "$$result" | grep -E '^netlist_cells: .* placed cells missing' | sed 's/^netlist_cells: /handoff-check:   /'; \
+	    echo "handoff-check: ok $$netlist lists every placed cell of $$def"; \
+	  else \
+	    { echo "$$result" | grep -E '^netlist_cells:   placed, not in' | head -n 5; \
+	      echo "$$result" | grep -E '^netlist_cells: (FAIL|.* placed cells missing)'; } | sed 's/^netlist_cells: /handoff-check:   /'; \
+	    echo "handoff-check: $$netlist does not list the placed cells of $$def"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
 	sources='/^[[:space:]]*#/ { next } { for (i = 1; i <= NF; i++) if ($$i ~ /^(.*[;{[])?source$$/) { j = i + 1; while ($$j ~ /^-/) j++; path = $$j; gsub(/[];}]+$$/, "", path); print (path == "" ? "(nothing)" : path) } }'; \
@@ -224,8 +245,9 @@ handoff-check:
 # Run the check on a copy with one view removed, one emptied, an SDC that
 # sources the sign-off procedures and a flat timing report that names the
 # fast corner's parasitics at the slow corner, which must fail on exactly
-# those four. The copy is hard-linked, so each bad file is a new one and the
-# hand-off stays whole.
+# those four. Then run it on a copy whose top netlist is the flow's
+# 6_final.v, which must fail on the cells that it leaves out. The copies are
+# hard-linked, so each bad file is a new one and the hand-off stays whole.
 HANDOFF_BAD = $(HANDOFF)-bad
 
 handoff-bad: handoff
@@ -253,6 +275,18 @@ handoff-bad: handoff
 	grep -q '^handoff-check: timing/flat_func_slow.rpt was written from another top parasitics than rch_top/rch_top_slow.spef$$' $(HANDOFF_BAD).log
 	grep -q '^handoff-check: 4 problems$$' $(HANDOFF_BAD).log
 	@echo "handoff-bad: the check failed on the removed and the emptied view, the SDC that sources a file outside the folder and the report of other parasitics, as it must"
+	rm -rf $(HANDOFF_BAD)-netlist
+	cp -al $(HANDOFF) $(HANDOFF_BAD)-netlist
+	! cmp -s $(HANDOFF_TOP_RESULTS)/6_final.v $(HANDOFF)/rch_top/rch_top.v || \
+	  { echo "handoff-bad: the flow's 6_final.v of the top equals the hand-off netlist, so it leaves out no cell"; exit 1; }
+	rm $(HANDOFF_BAD)-netlist/rch_top/rch_top.v
+	cp $(HANDOFF_TOP_RESULTS)/6_final.v $(HANDOFF_BAD)-netlist/rch_top/rch_top.v
+	if $(MAKE) --no-print-directory -f $(HANDOFF_MK) handoff-check HANDOFF_CHECK_DIR=$(HANDOFF_BAD)-netlist > $(HANDOFF_BAD)-netlist.log 2>&1; then \
+	  cat $(HANDOFF_BAD)-netlist.log; echo "handoff-bad: the copy with the flow's top netlist passed"; exit 1; \
+	fi
+	grep -E '^handoff-check: (  |rch_top/rch_top.v does not)' $(HANDOFF_BAD)-netlist.log
+	grep -q '^handoff-check: rch_top/rch_top.v does not list the placed cells of rch_top/rch_top.def$$' $(HANDOFF_BAD)-netlist.log
+	@echo "handoff-bad: the check failed on the top's netlist without the cells that the flow's 6_final.v leaves out, as it must"
 
 # Compare the hand-off's stand-alone SDCs with the flow's on the hand-off's
 # views, and show that a reference 5 ps off fails

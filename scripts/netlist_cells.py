@@ -18,17 +18,36 @@ def plain(name):
     return name.replace("\\", "").strip()
 
 
+# Take the placed cells from a database (CHECK_ODB), or from a DEF
+# (CHECK_DEF) with the LEF files that it needs, technology first (CHECK_LEF)
 odb_path = os.environ.get("CHECK_ODB", "")
+def_path = os.environ.get("CHECK_DEF", "")
+lef_paths = os.environ.get("CHECK_LEF", "").split()
 netlist_path = os.environ.get("CHECK_NETLIST", "")
-for path in (odb_path, netlist_path):
+if bool(odb_path) == bool(def_path):
+    fail("give either CHECK_ODB or CHECK_DEF")
+if def_path and not lef_paths:
+    fail("CHECK_DEF needs CHECK_LEF")
+for path in [odb_path or def_path, netlist_path] + lef_paths:
     if not path or not os.path.isfile(path):
         fail(f"missing file '{path}'")
 
 # Read the placed cells. Fill, decap and tap cells have no signal pin and
 # the flow's netlist leaves them out, so they are left out here too.
 db = odb.dbDatabase.create()
-odb.read_db(db, odb_path)
-block = db.getChip().getBlock()
+if odb_path:
+    odb.read_db(db, odb_path)
+    chip = db.getChip()
+else:
+    for path in lef_paths:
+        odb.read_lef(db, path)
+    if db.getTech() is None:
+        fail(f"no technology in {lef_paths[0]}")
+    chip = odb.read_def(db.getTech(), def_path)
+    odb_path = def_path
+if chip is None or chip.getBlock() is None:
+    fail(f"no design read from {odb_path}")
+block = chip.getBlock()
 placed = {}
 physical = 0
 physical_masters = set()
