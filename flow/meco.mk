@@ -22,9 +22,9 @@ MECO_LIBS = $(STDCELL_SLOW_LIB) $(MECO_BANK)/rch_bank_slow.lib views/rch_conv_sl
     $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 MECO_INPUTS = $(MECO_BASE)/6_final.odb $(MECO_BASE)/6_final.spef $(MECO_BASE_SYNTH) \
-    $(sort $(wildcard rtl/*.sv)) flow/meco.tcl scripts/meco_patch.py $(MECO_BANK)/rch_bank_slow.lib
+    $(sort $(wildcard rtl/*.sv)) flow/meco.tcl flow/routed_nets.tcl scripts/meco_patch.py $(MECO_BANK)/rch_bank_slow.lib
 
-.PHONY: top-meco meco-inputs meco-patch meco-bad meco-image
+.PHONY: top-meco meco-inputs meco-patch meco-bad meco-image meco-nets meco-nets-bad
 
 top-meco: top-eco
 	$(MAKE) --no-print-directory -f $(MECO_MK) $(MECO_RESULTS)/6_final.gds
@@ -69,6 +69,28 @@ meco-bad:
 	grep "wrong patch on purpose" $(MECO_RESULTS)/patch-bad/patch.log
 	grep "^meco_patch: FAIL .*unproven" $(MECO_RESULTS)/patch-bad/patch.log
 	@echo "meco-bad: PASS, the spoiled patch fails its proof"
+
+# Count the nets whose wiring differs from the base's, beside the nets that
+# the stage rerouted on purpose
+MECO_NETS = openroad -exit -no_init -threads $(or $(NUM_CORES),4) scripts/routed_nets_diff.tcl
+
+meco-nets:
+	ROUTED_BASE=$(MECO_BASE)/6_final.odb ROUTED_CHANGED=$(MECO_RESULTS)/6_final.odb \
+	    ROUTED_REPORT=$(MECO_LOGS)/meco_nets.txt $(MECO_NETS)
+	@test -s $(MECO_RESULTS)/meco_nets.txt
+	@echo "meco-nets: $$(grep -vc '^#' $(MECO_RESULTS)/meco_nets.txt) nets rerouted by the stage," \
+	    "$$(grep -c '^differs:' $(MECO_LOGS)/meco_nets.txt) nets differ from the base"
+
+# Delete the clock port's wire from a second copy of the base, which must
+# show as the one net that differs, outside an empty list
+meco-nets-bad:
+	@mkdir -p $(MECO_RESULTS)/nets-bad
+	! ROUTED_BASE=$(MECO_BASE)/6_final.odb ROUTED_CHANGED=$(MECO_BASE)/6_final.odb ROUTED_DROP_NET=clk_core \
+	    ROUTED_EXPECTED=/dev/null ROUTED_REPORT=$(MECO_RESULTS)/nets-bad/nets.txt $(MECO_NETS) \
+	    > $(MECO_RESULTS)/nets-bad/nets.log 2>&1
+	grep "^routed_nets_diff: FAIL 1 nets differ" $(MECO_RESULTS)/nets-bad/nets.log
+	test "$$(grep '^differs:' $(MECO_RESULTS)/nets-bad/nets.txt)" = "differs: clk_core (rewired, not listed)"
+	@echo "meco-nets-bad: PASS, the deleted wire is the one net found"
 
 # Picture of the area that the change touches, copied into runs/
 meco-image:

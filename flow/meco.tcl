@@ -5,11 +5,12 @@
 # take the spare groups' tie cells, each changed register input moves to
 # the patch's output, and every gate that the change leaves without a load
 # is disconnected and its inputs tied, in place. No cell is added, moved,
-# resized or removed, and fill stays, so only metal and vias change: the
-# changed nets are rerouted and nothing else is. The stage cannot repair
-# timing, slew or antennas, since each of those needs new cells; it stops
-# when the routed result has an antenna or routing violation, and reports
-# its slack before and after for sign-off to judge.
+# resized or removed, and fill stays, so only metal and vias change. The
+# detailed router also moves neighbours of the changed nets, and the
+# summary counts every net whose wiring differs from the base's. The stage
+# cannot repair timing, slew or antennas, since each of those needs new
+# cells; it stops when the routed result has an antenna or routing
+# violation, and reports its slack before and after for sign-off to judge.
 
 package require json
 set start_time [clock seconds]
@@ -33,6 +34,7 @@ proc slack_figures {} {
 }
 
 source flow/corner_spef.tcl
+source flow/routed_nets.tcl
 
 # Find an instance by its netlist name, whose brackets the database escapes
 proc find_inst {block name} {
@@ -69,7 +71,7 @@ foreach file [list $base_odb $base_spef $patch_file $::env(RCH_SDC)] {
 }
 file mkdir $::env(RESULTS_DIR) $::env(LOG_DIR) $::env(REPORTS_DIR) $::env(OBJECTS_DIR)
 file delete -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc $::env(LOG_DIR)/meco_summary.txt \
-    $::env(REPORTS_DIR)/meco_route_drc.rpt
+    $::env(REPORTS_DIR)/meco_route_drc.rpt $::env(RESULTS_DIR)/meco_nets.txt
 set stream [open $patch_file]
 set patch [json::json2dict [read $stream]]
 close $stream
@@ -91,7 +93,8 @@ source $::env(FASTROUTE_TCL)
 file copy -force $base_spef $::env(OBJECTS_DIR)/meco_base.spef
 read_corner_spefs $::env(OBJECTS_DIR)/meco_base.spef
 set before [slack_figures]
-progress "read $base_odb and its parasitics"
+set base_wiring [net_wiring $block]
+progress "read $base_odb and its parasitics, [dict size $base_wiring] nets"
 
 # Find the spare cells by kind, and the tie sources with their loads
 set free_spares [dict create]
@@ -384,19 +387,20 @@ progress "[llength $dead] gates left without a load, disconnected and tied in pl
 # Reroute every changed net, and drop the nets left with no pin
 set rerouted 0
 set emptied 0
-set seen {}
+set reroute_names [dict create]
 foreach net $::changed_nets {
     set name [$net getName]
-    if {$name in $seen} {
+    if {[dict exists $reroute_names $name]} {
         continue
     }
-    lappend seen $name
+    dict set reroute_names $name 1
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
     if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
         odb::dbNet_destroy $net
+        dict unset reroute_names $name
         incr emptied
         continue
     }
@@ -404,26 +408,149 @@ foreach net $::changed_nets {
 }
 progress "$rerouted nets to reroute, $emptied emptied nets removed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/meco_congestion.rpt
+
+# Copy a net's wiring into a special wire, for the router to see as fixed
+proc hold_net {net} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lassign [$shape getViaXY] x y
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+    }
+}
+
+# Route the changed nets, and count the routing and antenna violations
+proc route_changed {drc_report} {
+    file delete -force $drc_report
+    detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/meco_maze.log \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    set drc_count 0
+    if {[file exists $drc_report]} {
+        set stream [open $drc_report]
+        set drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
+        close $stream
+    }
+    return $drc_count
+}
+
+# Hold every other net while the router runs. The router otherwise rips up
+# and reroutes neighbours of the changed nets, and did so on 40 nets in
+# release 1.3's run R21; it keeps special wiring as it is, and leaves a
+# special net's own wire alone. Its guides are set aside meanwhile, since
+# the router stops on a guide of a special net. This limited route is tried
+# only with MECO_ROUTE_LIMITED=1: on release 1.3's base it left 6 shorts and
+# spacing faults at the moved pins after 33 iterations, and the router then
+# crashed writing its pin access points back.
 set drc_report $::env(REPORTS_DIR)/meco_route_drc.rpt
-detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/meco_maze.log \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-progress "detailed route done"
+set route_mode full
+set route_start [clock seconds]
+if {[info exists ::env(MECO_ROUTE_LIMITED)] && $::env(MECO_ROUTE_LIMITED)} {
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $reroute_names [$net getName]]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            hold_net $net
+        }
+        set guides {}
+        foreach guide [$net getGuides] {
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+                [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        $net clearGuides
+        $net setSpecial
+        lappend held [list $net $guides]
+    }
+    progress "held [llength $held] nets as special wiring, routing the $rerouted changed nets alone"
+    set failed [catch {route_changed $drc_report} drc_count]
+
+    # Release the held nets with their guides
+    foreach entry $held {
+        lassign $entry net guides
+        $net destroySWires
+        $net clearSpecial
+        foreach guide $guides {
+            lassign $guide layer via_layer box congested jumper to_term
+            set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            $copy setIsJumper $jumper
+            $copy setIsConnectedToTerm $to_term
+        }
+    }
+    set route_mode limited
+    if {$failed} {
+        progress "limited route stopped: $drc_count"
+    } elseif {![design_is_routed]} {
+        progress "limited route left unrouted nets"
+        set failed 1
+    } elseif {$drc_count} {
+        progress "limited route left $drc_count routing violations"
+        set failed 1
+    } else {
+        set antenna_count [check_antennas -report_file $::env(REPORTS_DIR)/meco_antennas_limited.log]
+        if {$antenna_count} {
+            progress "limited route left $antenna_count antenna violations"
+            set failed 1
+        }
+    }
+    progress "limited route done in [expr {[clock seconds] - $route_start}] s"
+
+    # Fall back to the full route, from the changed nets unrouted again
+    if {$failed} {
+        progress "falling back to the full route, which may move neighbours of the changed nets"
+        dict for {name flag} $reroute_names {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        set route_mode "full, after the limited route failed"
+        set route_start [clock seconds]
+    }
+}
+if {$route_mode ne "limited"} {
+    set drc_count [route_changed $drc_report]
+}
+set route_time [expr {[clock seconds] - $route_start}]
+progress "detailed route done ($route_mode) in $route_time s"
 
 # Stop on what only new cells could mend
 if {![design_is_routed]} {
     error "meco: the design has unrouted nets"
-}
-set drc_count 0
-if {[file exists $drc_report]} {
-    set stream [open $drc_report]
-    set drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
-    close $stream
 }
 set antenna_count [check_antennas -report_file $::env(REPORTS_DIR)/meco_antennas.log]
 progress "$drc_count routing violations, $antenna_count antenna violations"
 if {$drc_count || $antenna_count} {
     error "meco: $drc_count routing and $antenna_count antenna violations, which a metal-only change cannot mend with diodes"
 }
+
+# Compare the wiring with the base's
+set moved [wiring_differences $base_wiring [net_wiring $block]]
+set beside {}
+foreach name $moved {
+    if {![dict exists $reroute_names $name]} {
+        lappend beside $name
+    }
+}
+progress "[llength $moved] nets differ from the base, [llength $beside] of them beside the changed nets"
+set stream [open $::env(RESULTS_DIR)/meco_nets.txt w]
+puts $stream "# Generated by flow/meco.tcl: nets that the metal-only change rerouted"
+puts $stream [join [lsort [dict keys $reroute_names]] "\n"]
+close $stream
 check_placement
 
 # List the spare and tie cells that the change wired, for the spare check
@@ -461,13 +588,21 @@ dict for {kind count} $kinds {
 }
 lappend lines [format "%-24s %10d" "endpoints rewired" [llength $endpoint_insts]]
 lappend lines [format "%-24s %10d" "gates left dead" [llength $dead]]
-lappend lines [format "%-24s %10d" "nets rerouted" $rerouted]
+lappend lines [format "%-24s %10d" "nets changed" $rerouted]
 lappend lines [format "%-24s %10d" "nets removed" $emptied]
+lappend lines [format "%-24s %10d" "nets differing" [llength $moved]]
+lappend lines [format "%-24s %10d" "  beside the changed" [llength $beside]]
+lappend lines [format "%-24s %10s" "detailed route" $route_mode]
 lappend lines [format "%-24s %10d" "routing violations" $drc_count]
+lappend lines [format "%-24s %10d" "antenna violations" $antenna_count]
+lappend lines [format "%-24s %10d" "route time (s)" $route_time]
 lappend lines [format "%-24s %10d" "run time (s)" [expr {[clock seconds] - $::start_time}]]
 lappend lines "" "spare cells:" {*}$used_lines
 if {[llength $dead]} {
     lappend lines "" "gates left dead:" {*}$dead
+}
+if {[llength $beside]} {
+    lappend lines "" "nets moved beside the changed:" {*}$beside
 }
 set stream [open $::env(LOG_DIR)/meco_summary.txt w]
 puts $stream [join $lines "\n"]
