@@ -97,14 +97,18 @@ foreach direction {in out} {
 close $stream
 set summary "port registers' clock latency at the $corner corner: [join $summary {; }]; bank mean [format %.3f $bank_mean] ns"
 puts $summary
+if {[string match 3_* $stage]} {
+    puts "port budgets not checked: $stage has no clock tree"
+}
 
 # Check the port budgets against the port registers' latency. The budgets
 # count from the bank's mean arrival, as sign-off times them, and are derived
 # from the port registers' own edge (floorplan description, bank port
 # budgets): an input's 3.0 ns and -0.7 ns move with the input registers'
 # offset from the mean, an output's 4.3 ns and -0.7 ns against the output
-# registers' offset. The slow corner decides, as for the boundary skew.
-if {$corner eq "slow"} {
+# registers' offset. The slow corner decides, as for the boundary skew. A
+# placed bank has no clock tree, so its views are written unchecked.
+if {$corner eq "slow" && ![string match 3_* $stage]} {
 
     # Read the budgets of a sample port of each direction
     set budgets {}
