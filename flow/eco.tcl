@@ -80,6 +80,16 @@ proc db_inst {block name} {
     return $inst
 }
 
+# Database instance of a timing pin's cell, which must exist
+proc load_inst {block pin} {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set inst [db_inst $block $name]
+    if {$inst eq "NULL"} {
+        error "eco: no instance $name in the database"
+    }
+    return $inst
+}
+
 # First free index for a cell name, since a second round of this stage
 # meets the cells that the first one added
 proc free_index {block prefix index} {
@@ -260,7 +270,7 @@ dict for {name figures} $pin_loads {
     if {![llength $pin] || [get_property $pin direction] ne "output"} {
         continue
     }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set inst [db_inst $block [get_full_name [get_cells -of_objects $pin]]]
     if {$inst eq "NULL" || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
         continue
     }
@@ -275,7 +285,7 @@ dict for {name figures} $pin_loads {
     insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] -load_pins $loads \
         -buffer_name eco_memory_buffer_$name_index -net_name eco_memory_net_$name_index
     set load [lindex $loads 0]
-    set load_iterm [[$block findInst [get_full_name [get_cells -of_objects $load]]] findITerm [get_property $load lib_pin_name]]
+    set load_iterm [[load_inst $block $load] findITerm [get_property $load lib_pin_name]]
     [[[$load_iterm getNet] getFirstOutput] getInst] setLocation $x $y
     incr buffered
 }
@@ -308,7 +318,7 @@ foreach line [split $report "\n"] {
         progress "slew violator $name: net [get_full_name $net] has no driving cell pin, left"
         continue
     }
-    set driver_inst [$block findInst [get_full_name [get_cells -of_objects $drivers]]]
+    set driver_inst [db_inst $block [get_full_name [get_cells -of_objects $drivers]]]
     if {$driver_inst eq "NULL" || [[$driver_inst getMaster] isBlock]} {
         progress "slew violator $name: driven by a macro, left"
         continue
@@ -321,7 +331,7 @@ foreach line [split $report "\n"] {
     insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_8] 0] -load_pins $loads \
         -buffer_name eco_slew_buffer_$name_index -net_name eco_slew_net_$name_index
     set load [lindex $loads 0]
-    set load_iterm [[$block findInst [get_full_name [get_cells -of_objects $load]]] findITerm [get_property $load lib_pin_name]]
+    set load_iterm [[load_inst $block $load] findITerm [get_property $load lib_pin_name]]
     [[[$load_iterm getNet] getFirstOutput] getInst] setLocation $x $y
     progress "slew violator $name: net [get_full_name $net] buffered beside its driver"
     incr slew_buffered
