@@ -13,6 +13,36 @@ times, in one row over the band that holds the top's units.
 
 ![Routed top level after the metal-only change, cells shaded by unit, macros outlined and named, spare groups marked (release run R21)](runs/rch_top_routed.png)
 
+## Release 1.4, in progress
+
+Release 1.4 takes power out of the clocks that run while there is nothing
+to clock, and builds the layout at layout revision 3 (`ID` = `0x52434803`).
+It is not released yet: its release run R23 (`make signoff RECORD=1` on a
+clean checkout of commit `c84326e`) was started and its figures are not in
+this commit. What has landed:
+
+- The power table of release 1.3 (`runs/r21_power.rst`, written by
+  `scripts/power_table.py`): in run R21 the clock trees took 5.22 of the
+  bank's 9.79 mW and 10.14 of the top's own 19.70 mW, built of
+  `sg13g2_buf_16` alone, and a bank drew 3.14 mW while tracking with
+  nothing to do.
+- The plan, in the specification's "Power" section, and its measures: a
+  gate for the bank's free-running control registers, group gates in the
+  top's packet sender, window generator and search sequencer, and clock
+  trees of smaller buffers at both levels. Targets: a bank at most 7.3 mW,
+  the top's own power at most 15.763 mW (`[[goal]]` entries in the
+  sign-off configurations and the power table).
+- Trial R22 (`runs/r22_power_trial.rst`): the bank's sign-off gives 5.78 mW
+  (clock 1.63 mW), setup +0.107 ns and hold +0.014 ns, with every check
+  but the record, which the release run writes, passing.
+- The broadcast latency counted per sample from its store read
+  (`make latency-sim`, failing on a reader that holds each word for four
+  samples), the boundary skew judged on the register pairs at each bank
+  port (`make -f flow.mk clock-report-bad`), the bank's port budgets
+  derived from its port registers' own latency, hand-off netlists with
+  their antenna diodes, and review findings P1 to P5 in
+  `doc/design_review.rst`.
+
 ## Release 1.3
 
 **Release 1.3 is the commit that records run R21**, which ran `make signoff
