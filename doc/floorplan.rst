@@ -547,7 +547,7 @@ bank's sign-off configuration move each budget by the port registers'
 offset from that mean. With an offset of d at the input registers and e at
 the output registers (each register group's mean latency less the bank's
 mean, at the slow corner), an input's figures are its budget plus d and an
-output's its budget less e, rounded to 0.1 ns.
+output's its budget less e, to 0.01 ns.
 
 .. list-table::
    :header-rows: 1
@@ -562,11 +562,12 @@ output's its budget less e, rounded to 0.1 ns.
      - -0.7 ns to 4.3 ns
      - -0.7 - e to 4.3 - e
 
-On the routed bank of run R21, d is -0.003 ns and e is +0.003 ns (the
-abstract's table above), so the figures are the ones that the bank's mean
-gave before. A gate at the root of the bank's tree with the port registers
-outside it makes d and e negative by up to the gate's delay, and the
-figures then move with them. At the slow corner ``flow/rch_bank/abstract.tcl``
+On the routed bank of run R21, d was -0.003 ns and e +0.003 ns (the
+abstract's table above), so the figures were the ones that the bank's mean
+gave. In release 1.4 the bank's control registers sit behind a gate and
+the port registers stay on the free clock, and on the routed bank of trial
+R22 both d and e are -0.066 ns: the inputs take -0.77 to 2.93 ns and the
+outputs -0.63 to 4.37 ns from the mean. At the slow corner ``flow/rch_bank/abstract.tcl``
 reads the figures of a sample input (``bcast_first``) and output
 (``res_data[0]``) from the constraints, derives them again from the
 measured offsets, and stops without writing the view if any of the four
