@@ -14,6 +14,11 @@ POWER_RECORD ?= runs/$(power_name)_power.rst
 POWER_CSV ?= runs/$(power_name)_power.csv
 POWER_WINDOWS ?= build/power-windows
 
+# Release 1.4's targets: a bank at most 7.3 mW, a quarter below release
+# 1.3's 9.79 mW, and the top's own power at most four fifths of release
+# 1.3's 19.704 mW (run R21)
+POWER_TARGETS ?= bank:7.3 top_own:15.763
+
 # Windows of the workload, each a sign-off configuration of its own:
 # LEVEL_WINDOW runs signoff/LEVEL_power_WINDOW.toml. LEVEL_whole runs the
 # level's own configuration in the same way, which must give its sign-off
@@ -44,11 +49,12 @@ power-window-%:
 power-table: power-run-given
 	python3 scripts/power_table.py --build $(POWER_BUILD) --bank $(POWER_BANK_RUN) --top $(POWER_TOP_RUN) \
 	  --label $(POWER_RUN) --source "$(POWER_SOURCE)" $(power_phases) \
-	  $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) \
+	  $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) $(foreach target,$(POWER_TARGETS),--target $(target)) \
 	  --out $(POWER_RECORD) --csv $(POWER_CSV) --scratch build/power-table
 
 # Spoiled copies of the build, each of which must fail: one instance line
-# cut short, and the clock figure taken out of the bank's report
+# cut short, the clock figure taken out of the bank's report, and a
+# target that no build meets
 POWER_BAD = build/power-table-bad
 power-table-bad: power-run-given
 	rm -rf $(POWER_BAD)
@@ -65,4 +71,10 @@ power-table-bad: power-run-given
 	fi
 	cat $(POWER_BAD)/figure.log
 	grep -q "^POWER TABLE FAIL: .*report.json: figure clock_power_mw is missing" $(POWER_BAD)/figure.log
-	@echo "power-table-bad: both spoiled copies failed as they must"
+	if python3 scripts/power_table.py --build $(POWER_BUILD) --bank $(POWER_BANK_RUN) --top $(POWER_TOP_RUN) \
+	     --label $(POWER_RUN) --target top_own:1.0 --out $(POWER_BAD)/target.rst > $(POWER_BAD)/target.log 2>&1; then \
+	  echo "power-table-bad: a top of over 1.0 mW met a target of 1.0 mW"; exit 1; \
+	fi
+	grep "POWER TARGET MISSED top_own" $(POWER_BAD)/target.log
+	grep -q "^POWER TABLE FAIL: targets missed: top_own" $(POWER_BAD)/target.log
+	@echo "power-table-bad: both spoiled copies and the missed target failed as they must"

@@ -1542,6 +1542,8 @@ def main():
     parser.add_argument('--whole', action='append', default=[],
                         help='LEVEL:FOLDER of a power run of the level\'s own configuration like the windows')
     parser.add_argument('--reference', help='csv that this script wrote for another run')
+    parser.add_argument('--target', action='append', default=[],
+                        help='NAME:MAX, a power target in mW: bank (the bank\'s power_mw) or top_own')
     parser.add_argument('--out', required=True, help='record to write (.rst)')
     parser.add_argument('--csv', help='figures to write (.csv)')
     parser.add_argument('--scratch', default=os.path.join('build', 'power-table'),
@@ -1593,6 +1595,29 @@ def main():
             record.heading('Power in the phases of the workload', '-')
             record.put('No windowed power run was given, so this record has no phase table.')
             record.put()
+        missed = []
+        if args.target:
+            values = {'bank': (bank.figures['power_mw'], 'the bank\'s ``power_mw``'),
+                      'top_own': (top.own_mw, 'the top\'s own power')}
+            record.heading('Targets', '-')
+            record.put('Each target is a bound in mW on a figure of this record.')
+            record.put()
+            rows = []
+            for text in args.target:
+                name, _, bound = text.partition(':')
+                if name not in values:
+                    fail(f'--target {text}: NAME is bank or top_own')
+                try:
+                    bound = float(bound)
+                except ValueError:
+                    fail(f'--target {text}: MAX is no number')
+                value, label = values[name]
+                verdict = 'met' if value <= bound else 'missed'
+                say(f'POWER TARGET {verdict.upper()} {name}: {value:.3f} mW, at most {bound:.3f} mW')
+                if verdict == 'missed':
+                    missed.append(name)
+                rows.append([label, f'{value:.3f}', f'{bound:.3f}', verdict])
+            record.table(['figure', 'mW', 'at most, mW', 'verdict'], rows)
         record.heading('What this record does not cover', '-')
         record.put('Power is sign-off\'s, on activity from a run without cell delays, so glitches are '
                    'left out. The bank\'s activity comes from the bench\'s first bank instance. The '
@@ -1607,6 +1632,9 @@ def main():
     except TableError as error:
         print(f'POWER TABLE FAIL: {error}', file=sys.stderr)
         return 1
+    if missed:
+        print(f'POWER TABLE FAIL: targets missed: {", ".join(missed)} (the record is written)')
+        return 2
     print('POWER TABLE PASS')
     return 0
 
