@@ -420,3 +420,23 @@ marks a figure that the run did not produce.
      - 0
      - 0
      - 21,149 cells, 330 spares, 4.890 mm2
+   * - R22
+     - ``32902a0``
+     - rch_bank
+     - power trial, sign-off whole (every check but the record passes)
+     - 0.107
+     - 0
+     - 0.014
+     - 0
+     - 0
+     - 24,747 cells, 5.78 mW
+   * - R22
+     - ``c84326e``
+     - rch_top
+     - power trial, stopped while routing, superseded by R23
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
