@@ -189,7 +189,7 @@ of its release run R21.
      - Holding coverage, mutants and each level's exact worst slacks at R21's figures cannot be met by right means while the bench is locked, since a new gate or chip select adds lines and mutants that no new test can reach, and the plan gave two rules for a miss.
      - serious
      - Coverage and mutants are held at sign-off's bars (90% of lines and of branches; 85% of mutants, 70% in control), with R21's figures beside them, and a mutant that survives is listed in the run record with the test that would catch it. Resizing for power leaves every path it touches at least 0.05 ns of setup slack. Each level's worst setup and hold slack is recorded beside R21's (bank +0.028 and +0.049 ns, top +0.048 and +0.029 ns) and not held. Only the two power targets may stand in ``signoff/pending``.
-     - sign-off ``coverage``, ``mutants`` and ``slack`` at both levels, with R21's coverage (bank 99.6% of lines and 97.9% of branches, top 99.9% and 99.3%) and mutants (bank 100% and 95% in control, top 96.7% and 100%) beside them in each run record; the slack columns of the power table
+     - sign-off ``coverage``, ``mutants`` and ``slack`` at both levels, with R21's coverage (bank 99.6% of lines and 97.9% of branches, top 99.9% and 99.3%) and mutants (bank 100% and 95% in control, top 96.7% and 100%) beside them in each run record, and each level's slacks beside R21's in the release record
    * - P5
      - With a clock gate at the bank's clock root, the port registers outside it are clocked earlier than the gated registers behind it, while a boundary skew judged from the mean of all bank registers can still pass with a port register outside 0.5 ns.
      - serious
