@@ -291,13 +291,14 @@ dict for {name figures} $pin_loads {
 }
 progress "$buffered memory outputs buffered at their pins (margin $memory_cap_margin%)"
 
-# Buffer each net that repair_design leaves over its slew limit with a
-# strong buffer beside its driver. In run R12 a sample store's address pin
-# kept 0.6071 ns of slew (limit 0.5952 ns) behind an sg13g2_nand2_2 that
-# drives it over 344 um, and repair_design left it so; the library has no
-# stronger NAND2 to resize to.
+# Buffer each net that repair_design leaves over its slew or capacitance
+# limit with a strong buffer beside its driver. In run R12 a sample store's
+# address pin kept 0.6071 ns of slew (limit 0.5952 ns) behind an
+# sg13g2_nand2_2 that drives it over 344 um, and repair_design left it so;
+# the library has no stronger NAND2 to resize to. In run R23 a loop
+# register's output kept 301.4 fF (limit 300 fF) through three rounds.
 with_output_to_variable report {
-    report_check_types -max_slew -violators
+    report_check_types -max_slew -max_capacitance -violators
 }
 set slew_buffered 0
 set slew_nets {}
@@ -336,7 +337,7 @@ foreach line [split $report "\n"] {
     progress "slew violator $name: net [get_full_name $net] buffered beside its driver"
     incr slew_buffered
 }
-progress "$slew_buffered nets over their slew limit buffered at their drivers"
+progress "$slew_buffered nets over their slew or capacitance limit buffered at their drivers"
 
 # Buffer the heavy stages of each failing setup path beside their drivers,
 # where a combinational cell drives more than RCH_ECO_DRIVE_CAP fF (0 leaves

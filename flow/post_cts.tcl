@@ -170,6 +170,60 @@ if {$advance > 0} {
     }
 }
 
+# Split each clock net that drives more than eight pins, the fanout limit,
+# into groups of at most eight along the row, each behind a buffer of the
+# driver's kind at the group's middle. In release 1.4's run R23 the tree
+# builder left the root of a gated tree of 85 registers driving 16 buffers,
+# because that tree's branch points lie closer than the buffer distance.
+proc db_load_pin {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {[llength $pin] != 1} {
+        error "post_cts: no single timing pin for $name"
+    }
+    return $pin
+}
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set buffer_cell [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0]
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        set group [lrange $loads $first [expr {$first + 7}]]
+        set pins [lmap item $group {db_load_pin [lindex $item 2]}]
+        insert_buffer -buffer_cell $buffer_cell -load_pins $pins -buffer_name clock_split_$split -net_name clock_split_net_$split
+        set xs [lmap item $group {lindex $item 0}]
+        set ys [lmap item $group {lindex $item 1}]
+        [$block findInst clock_split_$split] setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+            [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        [$block findNet clock_split_net_$split] setSigType CLOCK
+        incr split
+    }
+    puts "post_cts: [$net getName] split into [expr {([llength $loads] + 7) / 8}] groups"
+}
+if {$split} {
+    detailed_placement
+}
+
 # Move each leaf buffer of the tree to the middle of its registers. The
 # tree builder left the leaf buffers of the correlators' gated branches
 # beside their clock gates, up to 646 um from the registers that they

@@ -123,7 +123,6 @@ module rch_regfile
   always_ff @(posedge register_clock or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
-      track <= 1'b0;
       if_word <= '0;
       code_rate <= CODE_RATE_RESET;
       fe_shift <= 4'd3;
@@ -142,7 +141,6 @@ module rch_regfile
       case (address)
         ADDR_CTRL: begin
           run <= data[0];
-          track <= data[1];
         end
         ADDR_IF_WORD: begin
           if_word <= data;
@@ -195,6 +193,17 @@ module rch_regfile
         default: begin
         end
       endcase
+    end
+  end
+
+  // Keep the tracking mode on the free clock. It steers the whole loop
+  // update, and behind the gate its paths into the loop started 0.2 ns
+  // later than their capture registers (run R23).
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      track <= 1'b0;
+    end else if (write_valid && address == ADDR_CTRL) begin
+      track <= data[1];
     end
   end
 
