@@ -187,6 +187,7 @@ proc db_load_pin {iterm} {
     return $pin
 }
 set split 0
+estimate_parasitics -placement
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -213,9 +214,10 @@ foreach net [$block getNets] {
         insert_buffer -buffer_cell $buffer_cell -load_pins $pins -buffer_name clock_split_$split -net_name clock_split_net_$split
         set xs [lmap item $group {lindex $item 0}]
         set ys [lmap item $group {lindex $item 1}]
-        [$block findInst clock_split_$split] setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        set new_net [[lindex $group 0 2] getNet]
+        [[$new_net getFirstOutput] getInst] setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
             [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-        [$block findNet clock_split_net_$split] setSigType CLOCK
+        $new_net setSigType CLOCK
         incr split
     }
     puts "post_cts: [$net getName] split into [expr {([llength $loads] + 7) / 8}] groups"
