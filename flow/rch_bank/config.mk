@@ -36,6 +36,12 @@ export CTS_BUF_DISTANCE = 200
 export CTS_EXTRA_ARGS = -sink_clustering_buffer sg13g2_buf_2 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
     -root_buf sg13g2_buf_8 -dont_use_dummy_load
 
+# Clock each memory three buffers up its branch (flow/post_cts.tcl). With
+# the smaller buffers and the dump gate's own tree, two left the energy
+# store 0.004 ns after its earliest capture register at the fast corner in
+# run R23's clock report.
+export RCH_MEMORY_CLOCK_LEVELS = 3
+
 # Four chains from scan_in to scan_out
 export RCH_SCAN_LEVEL = bank
 export RCH_SCAN_CHAINS = 4
