@@ -440,3 +440,23 @@ marks a figure that the run did not produce.
      - -
      - -
      - -
+   * - R23
+     - ``c84326e``
+     - rch_bank
+     - release try of 1.4, sign-off whole (SIGNOFF PASS)
+     - 0.174
+     - 0
+     - 0.020
+     - 0
+     - 0
+     - 5.78 mW
+   * - R23
+     - ``c84326e``
+     - rch_top
+     - release try of 1.4, sign-off whole (SIGNOFF FAIL: setup, capacitance, fanout)
+     - -0.130
+     - -0.130
+     - 0.054
+     - 0
+     - 0
+     - 54.14 mW with the banks
