@@ -17,9 +17,16 @@ times, in one row over the band that holds the top's units.
 
 Release 1.4 takes power out of the clocks that run while there is nothing
 to clock, and builds the layout at layout revision 3 (`ID` = `0x52434803`).
-It is not released yet: its release run R23 (`make signoff RECORD=1` on a
-clean checkout of commit `c84326e`) was started and its figures are not in
-this commit. What has landed:
+It is not released yet. The first release try, run R23 (`make signoff
+RECORD=1` on a clean checkout of commit `c84326e`, record
+`runs/r23_release_try.rst`), met both power targets: a bank draws 5.78 mW
+(release 1.3: 9.79 mW) and the top's own logic 14.21 mW (19.70 mW), and
+`rch_bank` got SIGNOFF PASS. The top missed setup by 0.130 ns on the
+register file's tracking mode bit, one capacitance and one clock fanout
+limit, and the clock report at the fast corner and the bank bus check
+failed. Commits `aba6547` to `da89e1a` fix all but the bank bus check,
+and run R24 on `da89e1a` was started; its figures are not in this commit.
+What has landed:
 
 - The power table of release 1.3 (`runs/r21_power.rst`, written by
   `scripts/power_table.py`): in run R21 the clock trees took 5.22 of the
