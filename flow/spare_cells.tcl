@@ -372,9 +372,13 @@ puts [format "spare_cells: %d x %d tiles of %.2f x %.2f um for %.0f um, %d of th
 # Split the most crowded tile until the spares reach their share, so that
 # the groups follow the cell density. A group whose tile holds less than
 # half the cells that a group serves on average stands there for distance
-# alone, and does not count toward the share.
+# alone, and does not count toward the share. The upper bound of the share
+# may count RCH_SPARE_GROWTH times the placed cells, since the tree, the
+# hold cells and the repairs come later and the spare check judges the
+# share on the final cells.
 set group_aim [expr {max(1, int(round($share_aim * $cell_count / $gates_per_group)))}]
-set group_limit [expr {max(1, int(floor($share_high * $cell_count / $gates_per_group)))}]
+set growth [expr {[info exists ::env(RCH_SPARE_GROWTH)] ? double($::env(RCH_SPARE_GROWTH)) : 1.0}]
+set group_limit [expr {max(1, int(floor($share_high * $cell_count * $growth / $gates_per_group)))}]
 set sparse [expr {$cell_count / $group_aim / 2}]
 set points {}
 foreach tile $tiles {

@@ -40,6 +40,12 @@ export RCH_LEAF_TO_SINKS = 1
 export RCH_TREE_ADVANCE = 2
 export RCH_MEMORY_CLOCK_LEVELS = 4
 
+# Count 15% more cells than placed in the spares' upper share of 2%. The
+# top grew from 16,288 placed cells to 19,957 final ones in run R23 (22.5%),
+# and in run R24 the share's bound on the placed cells stopped the groups at
+# 32 with a port buffer 152 um from the nearest one (target 150 um).
+export RCH_SPARE_GROWTH = 1.15
+
 # Buffer memory outputs at their pins from 80% of their load limit in the
 # ECO stage: in the release run R14 a read data net estimated under the
 # limit was 73.5 fF (limit 64 fF) once routed
