@@ -460,3 +460,13 @@ marks a figure that the run did not produce.
      - 0
      - 0
      - 54.14 mW with the banks
+   * - R24
+     - ``da89e1a``
+     - rch_top
+     - release try of 1.4, stopped at global placement on the spare distance (152.0 um, target 150 um)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
