@@ -24,8 +24,10 @@ RECORD=1` on a clean checkout of commit `c84326e`, record
 `rch_bank` got SIGNOFF PASS. The top missed setup by 0.130 ns on the
 register file's tracking mode bit, one capacitance and one clock fanout
 limit, and the clock report at the fast corner and the bank bus check
-failed. Commits `aba6547` to `da89e1a` fix all but the bank bus check,
-and run R24 on `da89e1a` was started; its figures are not in this commit.
+failed. Commits `aba6547` to `da89e1a` fix all but the bank bus check.
+Run R24 on `da89e1a` stopped at the top's placement on the spare cells'
+distance (`runs/r24_release_try.rst`), which commit `67e7c29` fixes, and run
+R25 on `67e7c29` was started; its figures are not in this commit.
 What has landed:
 
 - The power table of release 1.3 (`runs/r21_power.rst`, written by
