@@ -27,7 +27,12 @@ limit, and the clock report at the fast corner and the bank bus check
 failed. Commits `aba6547` to `da89e1a` fix all but the bank bus check.
 Run R24 on `da89e1a` stopped at the top's placement on the spare cells'
 distance (`runs/r24_release_try.rst`), which commit `67e7c29` fixes, and run
-R25 on `67e7c29` was started; its figures are not in this commit.
+R25 on `67e7c29` was started. At this landing R25 had given SIGNOFF PASS
+at `rch_bank`, and flat timing and the clock report passed at both
+corners, while the top's sign-off was still running; the bank bus check
+failed on one net, the scan enable's fanout to the top's clock gates and
+bank 0 (9 pins, 1.35 times its pins' half perimeter, limit 1.3). R25's
+figures are not in this commit.
 What has landed:
 
 - The power table of release 1.3 (`runs/r21_power.rst`, written by
