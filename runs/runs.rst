@@ -470,3 +470,23 @@ marks a figure that the run did not produce.
      - -
      - -
      - -
+   * - R25
+     - ``67e7c29``
+     - rch_bank
+     - release 1.4, sign-off whole (SIGNOFF PASS)
+     - 0.132
+     - 0
+     - 0.008
+     - 0
+     - 0
+     - 24,673 cells, 5.76 mW
+   * - R25
+     - ``67e7c29``
+     - rch_top
+     - release 1.4, sign-off whole (SIGNOFF PASS)
+     - 0.293
+     - 0
+     - 0.054
+     - 0
+     - 0
+     - 20,527 cells, 54.03 mW with the banks

@@ -13,49 +13,49 @@ times, in one row over the band that holds the top's units.
 
 ![Routed top level after the metal-only change, cells shaded by unit, macros outlined and named, spare groups marked (release run R21)](runs/rch_top_routed.png)
 
-## Release 1.4, in progress
+## Release 1.4
 
-Release 1.4 takes power out of the clocks that run while there is nothing
-to clock, and builds the layout at layout revision 3 (`ID` = `0x52434803`).
-It is not released yet. The first release try, run R23 (`make signoff
-RECORD=1` on a clean checkout of commit `c84326e`, record
-`runs/r23_release_try.rst`), met both power targets: a bank draws 5.78 mW
-(release 1.3: 9.79 mW) and the top's own logic 14.21 mW (19.70 mW), and
-`rch_bank` got SIGNOFF PASS. The top missed setup by 0.130 ns on the
-register file's tracking mode bit, one capacitance and one clock fanout
-limit, and the clock report at the fast corner and the bank bus check
-failed. Commits `aba6547` to `da89e1a` fix all but the bank bus check.
-Run R24 on `da89e1a` stopped at the top's placement on the spare cells'
-distance (`runs/r24_release_try.rst`), which commit `67e7c29` fixes, and run
-R25 on `67e7c29` was started. At this landing R25 had given SIGNOFF PASS
-at `rch_bank`, and flat timing and the clock report passed at both
-corners, while the top's sign-off was still running; the bank bus check
-failed on one net, the scan enable's fanout to the top's clock gates and
-bank 0 (9 pins, 1.35 times its pins' half perimeter, limit 1.3). R25's
-figures are not in this commit.
-What has landed:
+**Release 1.4 is the commit that records run R25**, which ran `make signoff
+RECORD=1` once on a clean checkout of commit `67e7c29` with an empty
+`build/` (record `runs/r25_release.rst`). It takes power out of the clocks
+that ran while there was nothing to clock, and builds the layout at layout
+revision 3 (`ID` = `0x52434803`).
 
-- The power table of release 1.3 (`runs/r21_power.rst`, written by
-  `scripts/power_table.py`): in run R21 the clock trees took 5.22 of the
-  bank's 9.79 mW and 10.14 of the top's own 19.70 mW, built of
-  `sg13g2_buf_16` alone, and a bank drew 3.14 mW while tracking with
-  nothing to do.
-- The plan, in the specification's "Power" section, and its measures: a
-  gate for the bank's free-running control registers, group gates in the
-  top's packet sender, window generator and search sequencer, and clock
-  trees of smaller buffers at both levels. Targets: a bank at most 7.3 mW,
-  the top's own power at most 15.763 mW (`[[goal]]` entries in the
-  sign-off configurations and the power table).
-- Trial R22 (`runs/r22_power_trial.rst`): the bank's sign-off gives 5.78 mW
-  (clock 1.63 mW), setup +0.107 ns and hold +0.014 ns, with every check
-  but the record, which the release run writes, passing.
-- The broadcast latency counted per sample from its store read
-  (`make latency-sim`, failing on a reader that holds each word for four
-  samples), the boundary skew judged on the register pairs at each bank
-  port (`make -f flow.mk clock-report-bad`), the bank's port budgets
-  derived from its port registers' own latency, hand-off netlists with
-  their antenna diodes, and review findings P1 to P5 in
-  `doc/design_review.rst`.
+- **Sign-off**: SIGNOFF PASS at `rch_bank` (29 checks) and at `rch_top`
+  (31 checks, LVS, DRC and the level check included), with the power goals
+  met. Every project script passes except the bank bus check, which fails
+  on one net (below).
+- **Power against release 1.3 (R21)**: a bank draws 5.76 mW (9.79 mW,
+  target at most 7.3 mW); the top with the converter and the four banks
+  54.03 mW (75.72 mW, goal at most 61.81 mW); the top's own power is in
+  `runs/r25_power.rst` (R21: 19.70 mW, target at most 15.763 mW; the first
+  try R23 gave 14.21 mW).
+- **The measures** (specification, "Power"): a gate for the bank's 120
+  free-running control registers beside its three gates; group gates in the
+  top's packet sender, window generator and search sequencer (469
+  registers); clock trees of smaller buffers (bank `sg13g2_buf_2` leaves on
+  an `sg13g2_buf_8` trunk, top `sg13g2_buf_8` leaves, no dummy loads); the
+  tracking mode register on the free clock. The bank's clock power fell
+  from 5.22 to 1.62 mW and the top's from 10.14 to 6.63 mW.
+- **Held figures**: setup +0.132 ns in the bank and +0.293 ns at the top
+  (R21: +0.028, +0.048), hold +0.008 and +0.054 ns (R21: +0.049, +0.029);
+  coverage and mutants above sign-off's bars; insertion delay 2.218 to
+  2.594 ns at the top's registers; every register pair at a bank port
+  within -0.221 to +0.323 ns; flat timing and the converter interface met;
+  IR drop 0.016% and 0.084%; spare cells in both levels.
+- **New checks**: the broadcast latency counted per sample from its store
+  read (`make latency-sim`), the boundary skew judged on the register pairs
+  at each bank port (`make -f flow.mk clock-report-bad` fails on early port
+  registers), the bank's port budgets derived from its port registers'
+  latency, hand-off netlists with the antenna diodes, power targets in the
+  power table, and review findings P1 to P5 in `doc/design_review.rst`.
+
+Runs R22 (trial), R23 and R24 were earlier attempts: R23 met both power
+targets and signed off the bank, and the top missed setup by 0.130 ns on
+the tracking mode bit behind the register file's gate; R24 stopped at the
+top's placement on the spare cells' distance
+(`runs/r22_power_trial.rst`, `runs/r23_release_try.rst`,
+`runs/r24_release_try.rst`).
 
 ## Release 1.3
 
@@ -136,113 +136,92 @@ What changed since release 1.1 (run R15):
 
 ## Targets and results
 
-Each row names its run (table in `runs/runs.rst`). Figures of R21 come from
-commit `a1d03e8`, and those of R17 from commit `2fa5265` (release 1.2,
-without spare cells).
+Each row names its run (table in `runs/runs.rst`). Figures of R25 come from
+commit `67e7c29` (release 1.4), those of R21 from commit `a1d03e8`
+(release 1.3), and those of R17 from commit `2fa5265` (release 1.2).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench on RTL (8 runs) | pass | pass, in all three sign-off runs (the base's at layout revision 1) | R21 |
-| Gate-level bench, final netlists | pass | passes from four start states in all three sign-off runs | R21 |
-| Line and branch coverage | 90% | bank 99.6% of lines, 97.9% of branches; top 99.9%, 99.3% | R21 |
-| Mutants caught | 85%, 70% in control | bank 100%, 95% in control; top 96.7%, 100% in control | R21 |
-| Dwell length (`bench_dwell_cycles`) | at most 24,000 cycles | 21,715 cycles | R17 |
+| Bench on RTL (8 runs) | pass | pass at both levels at layout revision 3 | R25 |
+| Gate-level bench, final netlists | pass | passes from four start states at both levels | R25 |
+| Line and branch coverage | 90% | bank 99.6% of lines, 97.9% of branches; top 99.9%, 99.4% (R21: 99.6%, 97.9%; 99.9%, 99.3%) | R25 |
+| Mutants caught | 85%, 70% in control | bank 96.7%, 95% in control; top 96.7%, 100% (R21: 100%, 95%; 96.7%, 100%); survivors listed in the record | R25 |
+| Dwell length (`bench_dwell_cycles`) | at most 24,000 cycles | 21,715 cycles | R25 |
 | Lanes per bank | 48 to 80 | 48 | R01 |
-| Bank cells | 21,723 after synthesis at 48 lanes (first estimate 17,000) | 21,723 after synthesis, 25,194 placed with 370 spares and 185 tie cells (24,580 in R17, no spares) | R21 |
-| Top cells | about 14,000 (estimate) | 16,920 after synthesis, banks as black boxes; 21,149 placed with 330 spares and 165 tie cells (20,591 in R17) | R21 |
+| Bank cells | 21,723 after synthesis at 48 lanes (first estimate 17,000) | 21,702 after synthesis, 24,673 placed with 390 spares and 195 tie cells (25,194 in R21) | R25 |
+| Top cells | about 14,000 (estimate) | 16,413 after synthesis, banks as black boxes; 20,527 placed with 370 spares and 185 tie cells (21,149 in R21) | R25 |
 | Bank outline | 1:1.5, long side north-south, 53% start | 754.08 x 1,115.10 um, 53% at the start, 61.0% at the end | R17 |
-| Die | at most 4.90 mm2 | 3,176.16 x 1,539.72 um, 4.890 mm2 (sign-off's die figures, both tops) | R21 |
-| Channels between macros | at most 40 um | 39.84 um between banks, 38.88 and 39.20 um beside the converter; 14 plain channels, all within the limit, on both tops | R21 |
+| Die | at most 4.90 mm2 | 3,176.16 x 1,539.72 um, 4.890 mm2 (sign-off's die figure) | R25 |
+| Channels between macros | at most 40 um | 39.84 um between banks, 38.88 and 39.20 um beside the converter; 14 plain channels, all within the limit | R25 |
 | Nets across the neck over the converter | at most about half its tracks | 159 nets, 22% of 714 tracks | R17 |
-| Bank buses | within 1.3 times their pins' half perimeter, no overflow | no overflow; on the routed wires all 231 bank nets within 1.20 times; at global route, in the router's 7.2 um gcells, 17 of 211 nets of 50 um or more over 1.3 times | R17 |
-| Setup and hold, bank, every mode and corner | met | setup +0.028 ns, hold +0.049 ns (R17: +0.081, +0.053) | R21 |
-| DRC and LVS, bank | clean | clean | R21 |
-| Setup and hold, top, every mode and corner | met | base setup +0.048 ns, hold +0.029 ns; after the change the same (R17: +0.273, +0.051) | R21 |
-| DRC, LVS and level check, top | clean | clean at the base and after the change, the bank taken from its own passed sign-off | R21 |
-| Top equivalence and RTL comparison | pass | pass at the base (revision 1) and after the change, against the resynthesised netlist and the new RTL | R21 |
-| Electrical limits, both levels | met | met | R21 |
+| Bank buses | within 1.3 times their pins' half perimeter, no overflow | **fails on one net**: the scan enable's fanout to the top's clock gates and `u_bank0` (9 pins) at 1.35 times; every bus net within 1.29 times | R25 |
+| Setup and hold, bank, every mode and corner | met | setup +0.132 ns, hold +0.008 ns (R21: +0.028, +0.049) | R25 |
+| DRC and LVS, bank | clean | clean | R25 |
+| Setup and hold, top, every mode and corner | met | setup +0.293 ns, hold +0.054 ns (R21: +0.048, +0.029) | R25 |
+| DRC, LVS and level check, top | clean | clean, the bank taken from its own passed sign-off | R25 |
+| Top equivalence and RTL comparison | pass | pass | R25 |
+| Electrical limits, both levels | met | met | R25 |
 | Sign-off record and release bars | figures within 2% of the record; release bars pass | R21 wrote the record of all three sign-off runs; the release bars were not run on R21 (R17: pass at both levels) | R21 |
-| Flat timing on extracted parasitics | met | base and changed top: setup +0.032 ns (slow), hold +0.025 ns (fast), at each corner's capacitance | R21 |
+| Flat timing on extracted parasitics | met | setup +0.180 ns (slow), hold +0.042 ns (fast), at each corner's capacitance | R25 |
 | Flat against hierarchical timing, 80 worst paths and 72 converter paths | as pessimistic as sign-off where both time | 46 of 80 within 1 ps; the rest -34 to +37 ps in clock arrival on nets that feed a bank clock pin (stated below) | R17 |
-| Converter interface in flat timing | met | `adc_data` setup +0.917 ns, hold +0.145 ns; `dac_data` setup +0.054 ns, hold +0.051 ns; lower of flat and hierarchical +0.046 ns (`dac_data[7]` hold) | R21 |
-| Broadcast latency from the SRAM read | at most 4 cycles, equal in all banks | 3 cycles from either store to every bank, in flat timing of both tops | R21 |
-| Code epoch to the DAC pins | at most 6 cycles, fixed | 5 cycles on every path, as `tlm_epoch`, in flat timing of both tops | R21 |
-| Insertion delay (slow) | 3.0 ns at top registers, 5.1 ns in banks | top 2.430 to 2.904 ns, banks 2.400 to 2.948 ns | R21 |
-| Boundary skew (slow) | at most 0.5 ns | -0.340 to +0.178 ns | R21 |
-| Clock slew (typical) | at most 150 ps | bank 53.3 ps, top 98.0 ps; port skew 0.141 ns and 0.276 ns | R21 |
-| Memories clocked before their capture registers | every memory | all ten, by 0.123 to 0.376 ns | R21 |
-| Scan shift, every chain | pass | pass on both tops, spare flip-flops on no chain | R21 |
-| Four-state reset, RTL and final netlists | no control unknown | pass on the RTL and on both tops | R21 |
-| Static IR drop | 1.0% per level | bank 0.041%, top 0.104% | R21 |
-| Power (sign-off's workload) | estimate | bank 9.79 mW, top 75.72 mW with the banks | R21 |
-| Spare cells | 1% to 2% of each level, no cell over about 150 um from a group | bank 37 groups, 1.50%, farthest cell 116.3 um; top 33 groups, 1.61%, 133.1 um | R21 |
+| Converter interface in flat timing | met | `adc_data` setup +0.791 ns, hold +0.195 ns; `dac_data` setup +0.349 ns, hold +0.095 ns | R25 |
+| Broadcast latency from the SRAM read | at most 4 cycles, equal in all banks | register depth 3 from either store to every bank in flat timing; every replayed sample 3 cycles after its read (`make latency-sim`, RTL) | R25 |
+| Code epoch to the DAC pins | at most 6 cycles, fixed | 5 cycles on every path, as `tlm_epoch`, in flat timing | R25 |
+| Insertion delay (slow) | 3.0 ns at top registers, 5.1 ns in banks | top 2.218 to 2.594 ns, banks 2.197 to 2.660 ns | R25 |
+| Boundary skew (slow) | at most 0.5 ns, on the register pairs at each bank port | -0.221 to +0.323 ns | R25 |
+| Clock slew (typical) | at most 150 ps | bank 116.8 ps, top 65.3 ps; port skew 0.201 ns and 0.214 ns | R25 |
+| Memories clocked before their capture registers | every memory | all ten, at both corners | R25 |
+| Scan shift, every chain | pass | pass, spare flip-flops on no chain | R25 |
+| Four-state reset, RTL and final netlists | no control unknown | pass on the RTL and the final netlists | R25 |
+| Static IR drop | 1.0% per level | bank 0.016%, top 0.084% | R25 |
+| Power (sign-off's workload) | release 1.4: bank at most 7.3 mW, top's own at most 15.763 mW | bank 5.76 mW; top 54.03 mW with the converter and the banks; top's own in `runs/r25_power.rst` (R21: 9.79, 75.72 and 19.70 mW) | R25 |
+| Spare cells | 1% to 2% of each level, no cell over about 150 um from a group | bank 39 groups, 1.62%, farthest cell 125.0 um; top 37 groups, 1.86%, 144.2 um | R25 |
 | Metal-only change of `ID` to revision 2 | base layers, ports, pins and outline frozen; only metal and vias differ | `frozen` passes; 9 metal and via layers differ, no base layer; 1 spare XOR2 and 1 tie cell wired, 2 pins moved | R21 |
 | `ID` test on the base netlists, expecting revision 2 | fails | fails at edge 17 on the read of `ID` | R21 |
-| VDDA and VSSA current density | technology LEF's DC limits | 0.864 mA/um against 16 mA/um on TopMetal2, by a bound (14 mA over 16.2 um), on both tops | R21 |
+| VDDA and VSSA current density | technology LEF's DC limits | 0.864 mA/um against 16 mA/um on TopMetal2, by a bound (14 mA over 16.2 um) | R25 |
 
 ## What is closed and what is open
 
-Closed: the specification, the interface description, the floorplan and
-budgets, the converter views, verification, the integration notes and the
-design review table with DR1 to DR18 and R1 to R3; the full RTL at 48 lanes;
-the reference model and its cases; the bench, which passes in sign-off with
-coverage and mutants; the constraints of the three modes at both levels,
-and stand-alone constraints for the hand-off; the flow of both levels to
-GDS in floorplan revision 2, with the ECO stage in two rounds; the
-project's own scripts; `make signoff` with the record check, `make handoff`
-and CI; sign-off of both levels, and the release bars, in the release run
-R17 (release 1.2, commit `d4876a2`). Since then: spare cells in the base
-layers of both levels, the layout revision in `ID`, the metal-only ECO
-stage with its patch proof, the spare check of wired spares, the layer
-comparison and the picture of the change, the bench on netlists, drive
-buffers and a third round in the timing ECO stage, and sign-off of the
-bank, the top's base and the changed top in the release run R21
-(release 1.3).
+Closed: the specification with its "Power" section, the interface
+description, the floorplan and budgets, the converter views, verification,
+the integration notes and the design review table with DR1 to DR18, R1 to
+R3 and P1 to P5; the full RTL at 48 lanes with the power gates of release
+1.4; the reference model and its cases; the bench, locked for this
+release, which passes in sign-off with coverage and mutants; the
+constraints of the three modes at both levels, with the bank's port budgets
+derived from its port registers' latency, and stand-alone constraints for
+the hand-off; the flow of both levels to GDS with spare cells and the
+timing ECO stage; the project's own scripts; `make signoff` with the record
+check, `make handoff` and CI; sign-off of both levels in the release run
+R25 (release 1.4); the power table of releases 1.3 and 1.4 and both power
+targets.
 
-Open: nothing stands in `signoff/pending`. What is known and not closed:
+Open, and known:
 
-- Flat and hierarchical timing differ by up to 37 ps on paths whose
-  launching or capturing register is clocked from a net that also feeds a
-  bank's clock pin (34 of the 80 worst paths, and the 72 converter paths,
-  in R17). The bank's timing view gives its clock pin as one capacitance,
-  where flat timing sees the RC network behind it; the loads are equal and
-  the drivers' slews differ. Flat timing accepts the converter interface
-  on the lower of the two readings (`runs/r17_compare_timing.rst`).
+- The bank bus check fails in R25 on the scan enable's fanout net (nine
+  pins, 1.35 times its pins' half perimeter, limit 1.3). The check takes
+  every net at a bank pin, this net is no bank bus, and every bus net is
+  within 1.29 times; it stands as a failed project check of the release.
+- The bank's hold slack is +0.008 ns in R25 (R21: +0.049 ns), since its tree
+  of `sg13g2_buf_2` leaves spreads 0.2 ns more and the flow's hold margin
+  of 0.05 ns counts on its own estimate.
+- Mutants that survive in R25, with the tests that would catch them, are
+  listed in the record; the bench is locked in this release, so those
+  tests are not added.
+- The metal-only stage reroutes beside the changed nets the neighbours
+  that the router moves. A route with every other net held fixed left
+  Metal2 shorts and crashed the router on R21's base, so the stage keeps
+  the full route and counts both (6 changed, 33 differing by shape on R21's
+  patch). It wires no spare flip-flop and cannot repair timing, slew or
+  antennas; the bank has no such stage.
+- Flat and hierarchical timing differ by up to 37 ps on paths clocked from
+  a net that also feeds a bank's clock pin (R17), since the bank's view
+  gives its clock pin as one capacitance; flat timing accepts the converter
+  interface on the lower of the two readings.
 - In shift mode the top spends more than the bank's budgets allow on
-  `scan_in` (11.8 ns against 3.0 ns) and on `rst_n` (12.3 ns against
-  11.7 ns), counted from the bank's mean clock arrival (R17's boundary
-  table). The bank's shift constraints keep its own functional budgets for
-  these inputs, so they do not bound the top's 10 ns shift budget; the
-  paths themselves meet with over 24 ns to spare in flat timing.
-- The global route's own count of bank nets over 1.3 times their pins'
-  half perimeter is in its 7.2 um gcells (17 of 211 in R17). The routed
-  wires, which `scripts/check_bank_buses.py` measures, are all within
-  1.20 times.
-- Runs repeat exactly at the pinned thread counts (R16 and R17 gave the
-  same figures); other counts were not checked beyond one ECO trial at 6
-  threads in R14's record.
-- The figures in the table of targets below, and the three open items
-  above, are release 1.2's (R17) where a row names R17. Run R21 measured
-  the base and the change of release 1.3; its record gives its figures
-  against R17's, and the rows that R21 changed name it.
-- The top's setup margin in the base is +0.048 ns (R21), where release 1.2
-  had +0.273 ns. The spare groups and the rows blocked for them change the
-  placement of the later repairs, and a metal-only fix on a correlator path
-  has little slack to spend.
-- The metal-only stage maps combinational changes ahead of existing
-  registers only: it wires no spare flip-flop, and cannot repair timing,
-  slew or antennas (integration notes, Metal-only changes). The bank has no
-  such stage.
-- Sign-off's `frozen` counts one cell added in the changed top (R19, R21)
-  where `base_layers` finds no change. Its netlists list the group's
-  tie-high cell with no connection in the base and driving a pin after the
-  change, which is the likely cell of that count.
-- After the run, `make handoff HANDOFF_RUN=R21` on R21's build wrote the
-  hand-off of the changed top and the bank, and its check found 0
-  problems; the port table was written again from the changed top's DEF
-  and equals R17's but for the run's name. The release bars (`--release`)
-  pass at `rch_bank` on R21's build (29 checks); those of both tops were
-  still running at this landing and are not claimed.
+  `scan_in` and `rst_n`, counted from the bank's mean (R17); the paths meet
+  with over 24 ns to spare in flat timing.
+- Runs repeat exactly at the pinned thread counts (R16 and R17).
 
 ## Using the repository
 
@@ -260,9 +239,9 @@ its results kept apart.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bank-place`, `make top-place` | runs each level through placement in `build/flow` |
 | `make bank-final`, `make top-final` | runs each level through clock tree, routing, fill and GDS |
-| `make signoff` | rebuilds both levels to GDS with spare cells and through the timing ECO stage (the base layers), applies the top's metal-only change, then runs `signoff run` on the bank, the top's base and the changed top, with the figures compared to `runs/signoff.csv`, and the project's own scripts on both tops (`RECORD=1` writes the figures instead) |
+| `make signoff` | rebuilds both levels to GDS with spare cells and through the timing ECO stage at layout revision 3, then runs `signoff run` on the bank and the top beside the project's scripts; compares the figures with `runs/signoff.csv` (`RECORD=1` writes them) |
 | `make -f flow.mk bank-eco`, `top-eco` | the timing ECO stage on each routed level in two rounds, written as the `eco` variant, the base layers |
-| `make -f flow.mk top-meco` | the metal-only change of the top on its base: resynthesis, the patch and its proof, spare cells wired and the changed nets rerouted, written as the `meco` variant |
+| `make meco-trial` | after `make signoff`: the metal-only stage to layout revision 4 on the top (`make -f flow.mk top-meco`), its own sign-off (`signoff/rch_top_meco_trial.toml`, `frozen` against the release), `gds-compare` and `bench-base-revision`; a trial, not a release |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF at three corners, netlist and DEF of both levels, a stand-alone SDC for each level, mode and corner, the converter's views and the flat timing reports, checked and listed in `build/handoff/manifest.txt` |
 | `make handoff-sdc-check` | times every port of both levels under the flow's and the stand-alone SDCs, in every mode at three corners, and fails beyond 1 ps |
 | `make reset-sim`, `make reset-sim-gate` | four-state reset simulation of the RTL, or of the final netlists |
@@ -272,8 +251,10 @@ its results kept apart.
 | `make -f flow.mk top-trial-route` | global route of the placed top with the bank-bus detours and the nets across the neck |
 | `make floorplan-check` | holds the placed databases to the floorplan and scan targets |
 | `make -f flow.mk spares-check` | the spare groups of both final databases, their ties, share and distance |
-| `make gds-compare` | the changed top's GDS against the base's, layer by layer; only metal, via and fill may differ |
-| `make bench-base-revision` | the bench's reset test, expecting layout revision 2, on the base's netlists, which must fail on the read of `ID` |
+| `make gds-compare` | the metal-only trial's GDS against the release's, layer by layer; only metal, via and fill may differ |
+| `make bench-base-revision` | the bench's reset test, expecting the trial's revision 4, on the release's netlists, which must fail on the read of `ID` |
+| `make latency-sim` | follows every replayed sample from its store read to each bank's input register (RTL); `latency-sim-bad` must fail on a reader that holds each word |
+| `make power-table` | the power record of a build with its targets (`POWER_BUILD`, `POWER_RUN`, `POWER_REFERENCE`), after `make power-windows` |
 | `make -f flow.mk top-image bank-image`, `meco-image` | draws each level's final database, cells shaded by unit and macros named, and the area that the metal-only change touches, into `runs/` |
 
 `signoff run signoff/rch_top.toml --only lock,design,bench` runs the bench as
