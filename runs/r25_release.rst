@@ -45,10 +45,10 @@ The power record of this run is ``runs/r25_power.rst`` (written by
      - 5.219, 3.227, 1.343 mW
      - 1.620, 2.798, 1.342 mW
      -
-   * - top's own power
+   * - top's own power (``power_mw`` less the converter's 16.837 mW and four banks)
      - 19.704 mW
-     - see the power record
-     - at most 15.763 mW
+     - 14.139 mW (-28%)
+     - at most 15.763 mW, met
    * - top's clock, registers, logic
      - 10.138, 7.806, 1.591 mW
      - 6.629, 5.769, 1.573 mW

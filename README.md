@@ -27,9 +27,9 @@ revision 3 (`ID` = `0x52434803`).
   on one net (below).
 - **Power against release 1.3 (R21)**: a bank draws 5.76 mW (9.79 mW,
   target at most 7.3 mW); the top with the converter and the four banks
-  54.03 mW (75.72 mW, goal at most 61.81 mW); the top's own power is in
-  `runs/r25_power.rst` (R21: 19.70 mW, target at most 15.763 mW; the first
-  try R23 gave 14.21 mW).
+  54.03 mW (75.72 mW, goal at most 61.81 mW); the top's own power, its
+  `power_mw` less the converter and the four banks, 14.14 mW (19.70 mW,
+  target at most 15.763 mW).
 - **The measures** (specification, "Power"): a gate for the bank's 120
   free-running control registers beside its three gates; group gates in the
   top's packet sender, window generator and search sequencer (469
@@ -174,7 +174,7 @@ commit `67e7c29` (release 1.4), those of R21 from commit `a1d03e8`
 | Scan shift, every chain | pass | pass, spare flip-flops on no chain | R25 |
 | Four-state reset, RTL and final netlists | no control unknown | pass on the RTL and the final netlists | R25 |
 | Static IR drop | 1.0% per level | bank 0.016%, top 0.084% | R25 |
-| Power (sign-off's workload) | release 1.4: bank at most 7.3 mW, top's own at most 15.763 mW | bank 5.76 mW; top 54.03 mW with the converter and the banks; top's own in `runs/r25_power.rst` (R21: 9.79, 75.72 and 19.70 mW) | R25 |
+| Power (sign-off's workload) | release 1.4: bank at most 7.3 mW, top's own at most 15.763 mW | bank 5.76 mW; top's own 14.14 mW; top 54.03 mW with the converter and the banks (R21: 9.79, 19.70 and 75.72 mW) | R25 |
 | Spare cells | 1% to 2% of each level, no cell over about 150 um from a group | bank 39 groups, 1.62%, farthest cell 125.0 um; top 37 groups, 1.86%, 144.2 um | R25 |
 | Metal-only change of `ID` to revision 2 | base layers, ports, pins and outline frozen; only metal and vias differ | `frozen` passes; 9 metal and via layers differ, no base layer; 1 spare XOR2 and 1 tie cell wired, 2 pins moved | R21 |
 | `ID` test on the base netlists, expecting revision 2 | fails | fails at edge 17 on the read of `ID` | R21 |
