@@ -11,7 +11,7 @@ stores and the converter macro. The search bank `rch_bank` (48 lanes, a 256x16
 replica store and a 512x32 energy store) is hardened once and placed four
 times, in one row over the band that holds the top's units.
 
-![Routed top level after the metal-only change, cells shaded by unit, macros outlined and named, spare groups marked (release run R21)](runs/rch_top_routed.png)
+![Routed top level of release 1.4, cells shaded by unit, macros outlined and named, spare groups marked (release run R25)](runs/rch_top_routed.png)
 
 ## Release 1.4
 
