@@ -58,6 +58,11 @@ The power record of this run is ``runs/r25_power.rst`` (written by
      - 54.026 mW (-29%)
      - at most 61.807 mW, met
 
+While tracking, with no dwell in progress, a bank now draws 0.98 mW, of
+which 0.66 mW is clock (R21: 3.14 and 2.22 mW), and the top's own logic
+draws 15.26 mW during the search and 13.96 mW while tracking (R21: 20.89 and
+19.67 mW), from sign-off's power check on windows of the workload.
+
 No cell was resized for power, so no path was touched by such resizing.
 The clock tree's buffers were chosen smaller when the tree was built.
 
