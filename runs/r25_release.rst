@@ -178,3 +178,85 @@ in R25 every bus net is within 1.29 times.
 The reset simulations of the RTL and the netlists, the scan shift through
 every chain, the spare check, utilization, channels and the VDDA current
 density passed.
+
+After the run
+-------------
+
+These steps ran on R25's build from the same clone, from 17:40 to
+18:15 UTC:
+
+.. code-block:: text
+
+   SIGNOFF PASS rch_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults     (--release)
+   SIGNOFF PASS rch_top: 32 passed; not applicable: frozen, faults                       (--release)
+   SIGNOFF PASS rch_top_meco_trial: 32 passed; not applicable: faults, record            (make meco-trial)
+
+- ``make handoff HANDOFF_RUN=R25``: the views of both levels and the
+  converter, stand-alone constraints and flat timing reports; its check,
+  ``handoff-bad``, ``handoff-sdc-check`` and ``handoff-sdc-bad`` pass. The
+  hand-off netlists list every placed cell, the antenna diodes included.
+- ``make power-windows`` and ``make power-table`` wrote
+  ``runs/r25_power.rst`` with both targets met.
+- ``make port-table`` from the top's DEF: the signal and supply pins equal
+  R17's and R21's.
+- Every failing case passes, that is, sees its check fail:
+  ``clock-report-bad``, ``flat-timing-bad``, ``bank-abstract-bad``,
+  ``spares-check-bad``, ``layout-checks-bad``, ``netlist-cells-bad``,
+  ``reset-sim-bad``, ``scan-sim-bad``, ``latency-sim-bad``,
+  ``power-table-bad``, ``gds-compare-bad``, ``meco-bad`` and
+  ``bench-base-revision-bad``; ``make latency-sim`` passes.
+- The layout pictures (``runs/rch_top_routed.png``, ``runs/rch_bank_routed.png``)
+  first stopped on the new clock split buffers, which the picture script
+  then put with the clock tree (commit after ``67e7c29``); they are drawn
+  from R25's databases.
+
+Trial of the metal-only stage to revision 4
+-------------------------------------------
+
+``make meco-trial`` raised the layout revision from 3 to 4 on R25's final
+top, as a trial of the stage and not as a released design. The patch
+script found one changed module, the register file, with three bits of the
+``ID`` read changed, and mended them by tying three pins high and moving
+one to a spare XOR2 (``spare_g03_xor2``, 52.2 um from its target), proved
+equal to the resynthesised netlist by Yosys. The stage rerouted the six
+changed nets with no routing or antenna violation, and setup and hold
+stayed as on the base (+0.264 and +0.054 ns in the flow's report).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R21's change (release 1.3)
+     - R25's trial
+   * - nets changed by the patch
+     - 6
+     - 6
+   * - nets whose wiring differs from the base (``make -f flow.mk meco-nets``)
+     - 33
+     - 37 (31 beside the changed ones)
+   * - ``frozen``: nets rerouted
+     - 46
+     - 38
+   * - ``frozen``: cells added, removed, resized, moved
+     - 1, 0, 0, 0
+     - 1, 0, 0, 0
+   * - layers that differ (``make gds-compare``)
+     - 9, metal and via
+     - 9, metal and via (Metal1 to Metal5, Via1 to Via4), no base layer
+
+The router keeps to the changed nets only where it must: its full route
+moved 31 neighbours, most of them clock nets whose wires pass the moved
+pins. A route with every other net held fixed was tried on R21's base and
+left six Metal2 shorts at the moved pins before the router crashed, so the
+stage keeps the full route and reports both counts. The cell counted as
+added is the group's tie-high cell, listed without a connection in the base
+netlist (``runs/r21_frozen_cell.rst``).
+
+``make bench-base-revision`` runs the bench built for revision 4 on R25's
+netlists and fails where it must:
+
+.. code-block:: text
+
+   BENCH FAIL edge 17: after power-up, read of ID: ID reads 0x52434803 (layout revision 3), expected 0x52434804 (layout revision 4)
+
+The picture of the change is ``runs/rch_top_meco_change.png``.

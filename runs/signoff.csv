@@ -26,3 +26,17 @@ rch_top,setup_slack_ns,0.293296
 rch_top,synth_cells,16413
 rch_top,timed_endpoints,23119
 rch_top,wire_length_um,1.61559e+06
+rch_top_meco_trial,bench_dwell_cycles,21715
+rch_top_meco_trial,cell_area_um2,357393
+rch_top_meco_trial,core_area_um2,4.87439e+06
+rch_top_meco_trial,die_area_um2,4.8904e+06
+rch_top_meco_trial,excepted_endpoints,6
+rch_top_meco_trial,exceptions,8
+rch_top_meco_trial,hold_slack_ns,0.054462
+rch_top_meco_trial,max_delays_ns,2
+rch_top_meco_trial,period_ns,8.695
+rch_top_meco_trial,power_mw,54.0257
+rch_top_meco_trial,setup_slack_ns,0.293258
+rch_top_meco_trial,synth_cells,16430
+rch_top_meco_trial,timed_endpoints,23119
+rch_top_meco_trial,wire_length_um,1.6159e+06

@@ -43,6 +43,11 @@ revision 3 (`ID` = `0x52434803`).
   2.594 ns at the top's registers; every register pair at a bank port
   within -0.221 to +0.323 ns; flat timing and the converter interface met;
   IR drop 0.016% and 0.084%; spare cells in both levels.
+- **After the run**: the release bars pass at both levels; `make handoff`
+  and its checks pass; the metal-only stage, run once as a trial to layout
+  revision 4 (`make meco-trial`), passes its own sign-off with `frozen`
+  (only metal and vias differ) and fails the revision-4 bench on the
+  release's netlists, as it must.
 - **New checks**: the broadcast latency counted per sample from its store
   read (`make latency-sim`), the boundary skew judged on the register pairs
   at each bank port (`make -f flow.mk clock-report-bad` fails on early port
@@ -161,7 +166,7 @@ commit `67e7c29` (release 1.4), those of R21 from commit `a1d03e8`
 | DRC, LVS and level check, top | clean | clean, the bank taken from its own passed sign-off | R25 |
 | Top equivalence and RTL comparison | pass | pass | R25 |
 | Electrical limits, both levels | met | met | R25 |
-| Sign-off record and release bars | figures within 2% of the record; release bars pass | R21 wrote the record of all three sign-off runs; the release bars were not run on R21 (R17: pass at both levels) | R21 |
+| Sign-off record and release bars | figures within 2% of the record; release bars pass | R25 wrote the record; the release bars pass at `rch_bank` (30 checks) and `rch_top` (32) | R25 |
 | Flat timing on extracted parasitics | met | setup +0.180 ns (slow), hold +0.042 ns (fast), at each corner's capacitance | R25 |
 | Flat against hierarchical timing, 80 worst paths and 72 converter paths | as pessimistic as sign-off where both time | 46 of 80 within 1 ps; the rest -34 to +37 ps in clock arrival on nets that feed a bank clock pin (stated below) | R17 |
 | Converter interface in flat timing | met | `adc_data` setup +0.791 ns, hold +0.195 ns; `dac_data` setup +0.349 ns, hold +0.095 ns | R25 |
@@ -176,8 +181,8 @@ commit `67e7c29` (release 1.4), those of R21 from commit `a1d03e8`
 | Static IR drop | 1.0% per level | bank 0.016%, top 0.084% | R25 |
 | Power (sign-off's workload) | release 1.4: bank at most 7.3 mW, top's own at most 15.763 mW | bank 5.76 mW; top's own 14.14 mW; top 54.03 mW with the converter and the banks (R21: 9.79, 19.70 and 75.72 mW) | R25 |
 | Spare cells | 1% to 2% of each level, no cell over about 150 um from a group | bank 39 groups, 1.62%, farthest cell 125.0 um; top 37 groups, 1.86%, 144.2 um | R25 |
-| Metal-only change of `ID` to revision 2 | base layers, ports, pins and outline frozen; only metal and vias differ | `frozen` passes; 9 metal and via layers differ, no base layer; 1 spare XOR2 and 1 tie cell wired, 2 pins moved | R21 |
-| `ID` test on the base netlists, expecting revision 2 | fails | fails at edge 17 on the read of `ID` | R21 |
+| Metal-only trial of `ID` to revision 4 | base layers, ports, pins and outline frozen; only metal and vias differ | `frozen` passes (1 cell counted as added, 38 nets rerouted); 9 metal and via layers differ, no base layer; 1 spare XOR2 wired, 3 pins tied; 6 nets changed, 37 differ from the base | R25 |
+| `ID` test on the release's netlists, expecting revision 4 | fails | fails at edge 17 on the read of `ID` (0x52434803) | R25 |
 | VDDA and VSSA current density | technology LEF's DC limits | 0.864 mA/um against 16 mA/um on TopMetal2, by a bound (14 mA over 16.2 um) | R25 |
 
 ## What is closed and what is open
