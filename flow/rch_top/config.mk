@@ -120,6 +120,12 @@ export GDS_ALLOW_EMPTY
 # Repeaters on the long nets across the band and up the central channel
 export RCH_MAX_WIRE_LENGTH = 800
 
+# Drive the bank pins of the scan enable and the test mode from a buffer
+# of their own on the banks' row (flow/bank_branch.tcl): the fanout repair
+# grouped u_bank0/scan_en with seven clock gates up to 300 um south of it in
+# run R25, 1.35 times the pins' half perimeter once routed
+export RCH_BANK_BRANCH = 1
+
 # Report the bank buses' detours and the nets across the neck at global route
 export POST_GLOBAL_ROUTE_TCL = flow/route_figures.tcl
 
