@@ -718,6 +718,19 @@ the top's own flip-flops and the ``scan_out`` ports' buffers, never a bank's
 ``scan_in`` pin. The top's 2,573 scan flip-flops (run R09) give segments of
 160 or 161, and chains of about 730 flip-flops.
 
+The scan enable and the test mode reach every bank's pins and, at the top,
+22 clock gates' test enables and the bank reset synchronizers' bypass cells.
+After stitching, ``flow/bank_branch.tcl`` gives the bank pins of each net
+that reaches them and 8 or more other loads one ``sg13g2_buf_4`` of their
+own (``bank_branch_*``), placed at the middle of those pins just south of
+the banks' row. The fanout repair that follows otherwise splits the port's
+net by location: in run R25 it grouped ``u_bank0/scan_en`` with seven clock
+gates 170 to 300 um south of it, a net of nine pins that routed 1.35 times
+its pins' half perimeter and failed the bank bus check. With the branch,
+the length repair leaves each pair of banks on a net along the row, as the
+broadcast bus is built. No bus net has more than 5 loads besides its bank
+pins, so the rule takes only these two nets.
+
 Synthesis of the top maps the window generator's two restart tables to
 multiplexers in a read hook (``flow/rch_top/canonicalize.tcl``). As tables,
 Yosys merged the chip count's low bits into a ROM read port and added 33

@@ -490,3 +490,23 @@ marks a figure that the run did not produce.
      - 0
      - 0
      - 20,527 cells, 54.03 mW with the banks
+   * - R26
+     - ``79652fa``
+     - rch_bank
+     - release 1.4, sign-off whole (SIGNOFF PASS), every project script passing
+     - 0.132
+     - 0
+     - 0.008
+     - 0
+     - 0
+     - 24,673 cells, 5.76 mW
+   * - R26
+     - ``79652fa``
+     - rch_top
+     - release 1.4, sign-off whole (SIGNOFF PASS), every project script passing
+     - 0.054
+     - 0
+     - 0.061
+     - 0
+     - 0
+     - 20,546 cells, 54.01 mW with the banks

@@ -13,30 +13,30 @@ rch_bank,synth_cells,21702
 rch_bank,timed_endpoints,19338
 rch_bank,wire_length_um,850244
 rch_top,bench_dwell_cycles,21715
-rch_top,cell_area_um2,357393
+rch_top,cell_area_um2,357346
 rch_top,core_area_um2,4.87439e+06
 rch_top,die_area_um2,4.8904e+06
 rch_top,excepted_endpoints,6
 rch_top,exceptions,8
-rch_top,hold_slack_ns,0.054333
+rch_top,hold_slack_ns,0.061485
 rch_top,max_delays_ns,2
 rch_top,period_ns,8.695
-rch_top,power_mw,54.0255
-rch_top,setup_slack_ns,0.293296
+rch_top,power_mw,54.0064
+rch_top,setup_slack_ns,0.054384
 rch_top,synth_cells,16413
 rch_top,timed_endpoints,23119
-rch_top,wire_length_um,1.61559e+06
+rch_top,wire_length_um,1.61821e+06
 rch_top_meco_trial,bench_dwell_cycles,21715
-rch_top_meco_trial,cell_area_um2,357393
+rch_top_meco_trial,cell_area_um2,357346
 rch_top_meco_trial,core_area_um2,4.87439e+06
 rch_top_meco_trial,die_area_um2,4.8904e+06
 rch_top_meco_trial,excepted_endpoints,6
 rch_top_meco_trial,exceptions,8
-rch_top_meco_trial,hold_slack_ns,0.054462
+rch_top_meco_trial,hold_slack_ns,0.060998
 rch_top_meco_trial,max_delays_ns,2
 rch_top_meco_trial,period_ns,8.695
-rch_top_meco_trial,power_mw,54.0257
-rch_top_meco_trial,setup_slack_ns,0.293258
+rch_top_meco_trial,power_mw,54.0064
+rch_top_meco_trial,setup_slack_ns,0.059397
 rch_top_meco_trial,synth_cells,16430
 rch_top_meco_trial,timed_endpoints,23119
-rch_top_meco_trial,wire_length_um,1.6159e+06
+rch_top_meco_trial,wire_length_um,1.61851e+06

@@ -11,24 +11,23 @@ stores and the converter macro. The search bank `rch_bank` (48 lanes, a 256x16
 replica store and a 512x32 energy store) is hardened once and placed four
 times, in one row over the band that holds the top's units.
 
-![Routed top level of release 1.4, cells shaded by unit, macros outlined and named, spare groups marked (release run R25)](runs/rch_top_routed.png)
+![Routed top level of release 1.4, cells shaded by unit, macros outlined and named, spare groups marked (release run R26)](runs/rch_top_routed.png)
 
 ## Release 1.4
 
-**Release 1.4 is the commit that records run R25**, which ran `make signoff
-RECORD=1` once on a clean checkout of commit `67e7c29` with an empty
-`build/` (record `runs/r25_release.rst`). It takes power out of the clocks
-that ran while there was nothing to clock, and builds the layout at layout
-revision 3 (`ID` = `0x52434803`).
+**Release 1.4 is the commit that records run R26**, which ran `make signoff
+RECORD=1` once on a clean checkout of commit `79652fa` with an empty
+`build/` (record `runs/r26_release.rst`), and ended with `signoff: 0 steps
+failed`. It takes power out of the clocks that ran while there was nothing
+to clock, and builds the layout at layout revision 3 (`ID` = `0x52434803`).
 
 - **Sign-off**: SIGNOFF PASS at `rch_bank` (29 checks) and at `rch_top`
   (31 checks, LVS, DRC and the level check included), with the power goals
-  met. Every project script passes except the bank bus check, which fails
-  on one net (below).
+  met, and every project script passing.
 - **Power against release 1.3 (R21)**: a bank draws 5.76 mW (9.79 mW,
   target at most 7.3 mW); the top with the converter and the four banks
-  54.03 mW (75.72 mW, goal at most 61.81 mW); the top's own power, its
-  `power_mw` less the converter and the four banks, 14.14 mW (19.70 mW,
+  54.01 mW (75.72 mW, goal at most 61.81 mW); the top's own power, its
+  `power_mw` less the converter and the four banks, 14.12 mW (19.70 mW,
   target at most 15.763 mW).
 - **The measures** (specification, "Power"): a gate for the bank's 120
   free-running control registers beside its three gates; group gates in the
@@ -36,13 +35,13 @@ revision 3 (`ID` = `0x52434803`).
   registers); clock trees of smaller buffers (bank `sg13g2_buf_2` leaves on
   an `sg13g2_buf_8` trunk, top `sg13g2_buf_8` leaves, no dummy loads); the
   tracking mode register on the free clock. The bank's clock power fell
-  from 5.22 to 1.62 mW and the top's from 10.14 to 6.63 mW.
-- **Held figures**: setup +0.132 ns in the bank and +0.293 ns at the top
-  (R21: +0.028, +0.048), hold +0.008 and +0.054 ns (R21: +0.049, +0.029);
-  coverage and mutants above sign-off's bars; insertion delay 2.218 to
-  2.594 ns at the top's registers; every register pair at a bank port
-  within -0.221 to +0.323 ns; flat timing and the converter interface met;
-  IR drop 0.016% and 0.084%; spare cells in both levels.
+  from 5.22 to 1.62 mW and the top's from 10.14 to 6.61 mW.
+- **Held figures**: setup +0.132 ns in the bank and +0.054 ns at the top
+  (R21: +0.028, +0.048), hold +0.008 and +0.061 ns (R21: +0.049, +0.029);
+  coverage and mutants above sign-off's bars; insertion delay 2.205 to
+  2.580 ns at the top's registers; every register pair at a bank port
+  within -0.200 to +0.322 ns; flat timing and the converter interface met;
+  IR drop 0.016% and 0.075%; spare cells in both levels.
 - **After the run**: the release bars pass at both levels; `make handoff`
   and its checks pass; the metal-only stage, run once as a trial to layout
   revision 4 (`make meco-trial`), passes its own sign-off with `frozen`
@@ -55,12 +54,17 @@ revision 3 (`ID` = `0x52434803`).
   latency, hand-off netlists with the antenna diodes, power targets in the
   power table, and review findings P1 to P5 in `doc/design_review.rst`.
 
-Runs R22 (trial), R23 and R24 were earlier attempts: R23 met both power
-targets and signed off the bank, and the top missed setup by 0.130 ns on
-the tracking mode bit behind the register file's gate; R24 stopped at the
-top's placement on the spare cells' distance
+Runs R22 (trial), R23, R24 and R25 were earlier attempts: R23 met both
+power targets and signed off the bank, and the top missed setup by
+0.130 ns on the tracking mode bit behind the register file's gate; R24
+stopped at the top's placement on the spare cells' distance; R25 signed
+off both levels but failed the bank bus check on the scan enable's net to
+`u_bank0` (1.35 times its pins' half perimeter, limit 1.3), which the
+fanout repair had grouped with seven clock gates up to 300 um south of the
+bank pin. R26 gives the bank pins of the scan enable and the test mode a
+buffer of their own on the banks' row (`flow/bank_branch.tcl`)
 (`runs/r22_power_trial.rst`, `runs/r23_release_try.rst`,
-`runs/r24_release_try.rst`).
+`runs/r24_release_try.rst`, `runs/r25_release.rst`).
 
 ## Release 1.3
 
@@ -141,49 +145,49 @@ What changed since release 1.1 (run R15):
 
 ## Targets and results
 
-Each row names its run (table in `runs/runs.rst`). Figures of R25 come from
-commit `67e7c29` (release 1.4), those of R21 from commit `a1d03e8`
+Each row names its run (table in `runs/runs.rst`). Figures of R26 come from
+commit `79652fa` (release 1.4), those of R25 from commit `67e7c29`, those of R21 from commit `a1d03e8`
 (release 1.3), and those of R17 from commit `2fa5265` (release 1.2).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench on RTL (8 runs) | pass | pass at both levels at layout revision 3 | R25 |
-| Gate-level bench, final netlists | pass | passes from four start states at both levels | R25 |
-| Line and branch coverage | 90% | bank 99.6% of lines, 97.9% of branches; top 99.9%, 99.4% (R21: 99.6%, 97.9%; 99.9%, 99.3%) | R25 |
-| Mutants caught | 85%, 70% in control | bank 96.7%, 95% in control; top 96.7%, 100% (R21: 100%, 95%; 96.7%, 100%); survivors listed in the record | R25 |
-| Dwell length (`bench_dwell_cycles`) | at most 24,000 cycles | 21,715 cycles | R25 |
+| Bench on RTL (8 runs) | pass | pass at both levels at layout revision 3 | R26 |
+| Gate-level bench, final netlists | pass | passes from four start states at both levels | R26 |
+| Line and branch coverage | 90% | bank 99.6% of lines, 97.9% of branches; top 99.9%, 99.4% (R21: 99.6%, 97.9%; 99.9%, 99.3%) | R26 |
+| Mutants caught | 85%, 70% in control | bank 96.7%, 95% in control; top 96.7%, 100% (R21: 100%, 95%; 96.7%, 100%); survivors listed in the record | R26 |
+| Dwell length (`bench_dwell_cycles`) | at most 24,000 cycles | 21,715 cycles | R26 |
 | Lanes per bank | 48 to 80 | 48 | R01 |
-| Bank cells | 21,723 after synthesis at 48 lanes (first estimate 17,000) | 21,702 after synthesis, 24,673 placed with 390 spares and 195 tie cells (25,194 in R21) | R25 |
-| Top cells | about 14,000 (estimate) | 16,413 after synthesis, banks as black boxes; 20,527 placed with 370 spares and 185 tie cells (21,149 in R21) | R25 |
+| Bank cells | 21,723 after synthesis at 48 lanes (first estimate 17,000) | 21,702 after synthesis, 24,673 placed with 390 spares and 195 tie cells (25,194 in R21) | R26 |
+| Top cells | about 14,000 (estimate) | 16,413 after synthesis, banks as black boxes; 20,546 placed with 370 spares and 185 tie cells (21,149 in R21) | R26 |
 | Bank outline | 1:1.5, long side north-south, 53% start | 754.08 x 1,115.10 um, 53% at the start, 61.0% at the end | R17 |
-| Die | at most 4.90 mm2 | 3,176.16 x 1,539.72 um, 4.890 mm2 (sign-off's die figure) | R25 |
-| Channels between macros | at most 40 um | 39.84 um between banks, 38.88 and 39.20 um beside the converter; 14 plain channels, all within the limit | R25 |
-| Nets across the neck over the converter | at most about half its tracks | 159 nets, 22% of 714 tracks | R17 |
-| Bank buses | within 1.3 times their pins' half perimeter, no overflow | **fails on one net**: the scan enable's fanout to the top's clock gates and `u_bank0` (9 pins) at 1.35 times; every bus net within 1.29 times | R25 |
-| Setup and hold, bank, every mode and corner | met | setup +0.132 ns, hold +0.008 ns (R21: +0.028, +0.049) | R25 |
-| DRC and LVS, bank | clean | clean | R25 |
-| Setup and hold, top, every mode and corner | met | setup +0.293 ns, hold +0.054 ns (R21: +0.048, +0.029) | R25 |
-| DRC, LVS and level check, top | clean | clean, the bank taken from its own passed sign-off | R25 |
-| Top equivalence and RTL comparison | pass | pass | R25 |
-| Electrical limits, both levels | met | met | R25 |
-| Sign-off record and release bars | figures within 2% of the record; release bars pass | R25 wrote the record; the release bars pass at `rch_bank` (30 checks) and `rch_top` (32) | R25 |
-| Flat timing on extracted parasitics | met | setup +0.180 ns (slow), hold +0.042 ns (fast), at each corner's capacitance | R25 |
-| Flat against hierarchical timing, 80 worst paths and 72 converter paths | as pessimistic as sign-off where both time | 46 of 80 within 1 ps; the rest -34 to +37 ps in clock arrival on nets that feed a bank clock pin (stated below) | R17 |
-| Converter interface in flat timing | met | `adc_data` setup +0.791 ns, hold +0.195 ns; `dac_data` setup +0.349 ns, hold +0.095 ns | R25 |
-| Broadcast latency from the SRAM read | at most 4 cycles, equal in all banks | register depth 3 from either store to every bank in flat timing; every replayed sample 3 cycles after its read (`make latency-sim`, RTL) | R25 |
-| Code epoch to the DAC pins | at most 6 cycles, fixed | 5 cycles on every path, as `tlm_epoch`, in flat timing | R25 |
-| Insertion delay (slow) | 3.0 ns at top registers, 5.1 ns in banks | top 2.218 to 2.594 ns, banks 2.197 to 2.660 ns | R25 |
-| Boundary skew (slow) | at most 0.5 ns, on the register pairs at each bank port | -0.221 to +0.323 ns | R25 |
-| Clock slew (typical) | at most 150 ps | bank 116.8 ps, top 65.3 ps; port skew 0.201 ns and 0.214 ns | R25 |
-| Memories clocked before their capture registers | every memory | all ten, at both corners | R25 |
-| Scan shift, every chain | pass | pass, spare flip-flops on no chain | R25 |
-| Four-state reset, RTL and final netlists | no control unknown | pass on the RTL and the final netlists | R25 |
-| Static IR drop | 1.0% per level | bank 0.016%, top 0.084% | R25 |
-| Power (sign-off's workload) | release 1.4: bank at most 7.3 mW, top's own at most 15.763 mW | bank 5.76 mW; top's own 14.14 mW; top 54.03 mW with the converter and the banks (R21: 9.79, 19.70 and 75.72 mW) | R25 |
-| Spare cells | 1% to 2% of each level, no cell over about 150 um from a group | bank 39 groups, 1.62%, farthest cell 125.0 um; top 37 groups, 1.86%, 144.2 um | R25 |
-| Metal-only trial of `ID` to revision 4 | base layers, ports, pins and outline frozen; only metal and vias differ | `frozen` passes (1 cell counted as added, 38 nets rerouted); 9 metal and via layers differ, no base layer; 1 spare XOR2 wired, 3 pins tied; 6 nets changed, 37 differ from the base | R25 |
-| `ID` test on the release's netlists, expecting revision 4 | fails | fails at edge 17 on the read of `ID` (0x52434803) | R25 |
-| VDDA and VSSA current density | technology LEF's DC limits | 0.864 mA/um against 16 mA/um on TopMetal2, by a bound (14 mA over 16.2 um) | R25 |
+| Die | at most 4.90 mm2 | 3,176.16 x 1,539.72 um, 4.890 mm2 (sign-off's die figure) | R26 |
+| Channels between macros | at most 40 um | 39.84 um between banks, 38.88 and 39.20 um beside the converter; 14 plain channels, all within the limit | R26 |
+| Nets across the neck over the converter | at most about half its tracks | 178 nets, 25% of 714 tracks, at global route | R26 |
+| Bank buses | within 1.3 times their pins' half perimeter, no overflow | 0 of 225 bank nets over 1.3 times on the routed wires, worst 1.21 times (R25 failed on the scan enable's net to `u_bank0` at 1.35 times) | R26 |
+| Setup and hold, bank, every mode and corner | met | setup +0.132 ns, hold +0.008 ns (R21: +0.028, +0.049) | R26 |
+| DRC and LVS, bank | clean | clean | R26 |
+| Setup and hold, top, every mode and corner | met | setup +0.054 ns, hold +0.061 ns (R21: +0.048, +0.029) | R26 |
+| DRC, LVS and level check, top | clean | clean, the bank taken from its own passed sign-off | R26 |
+| Top equivalence and RTL comparison | pass | pass | R26 |
+| Electrical limits, both levels | met | met | R26 |
+| Sign-off record and release bars | figures within 2% of the record; release bars pass | R26 wrote the record; the release bars pass at `rch_bank` (30 checks) and `rch_top` (32) | R26 |
+| Flat timing on extracted parasitics | met | setup +0.054 ns (slow), hold +0.053 ns (fast), at each corner's capacitance | R26 |
+| Flat against hierarchical timing, 80 worst paths and 72 converter paths | as pessimistic as sign-off where both time | 66 of 80 within 1 ps; 14 read 12 ps less hold slack flat (the fill registers into the west store, at the fast corner, by their launch clock); all 72 converter paths within 1 ps; no path more than 1 ps better flat (R17: 46 of 80, -34 to +37 ps) | R26 |
+| Converter interface in flat timing | met | `adc_data` setup +0.819 ns, hold +0.201 ns; `dac_data` setup +0.313 ns, hold +0.092 ns | R26 |
+| Broadcast latency from the SRAM read | at most 4 cycles, equal in all banks | register depth 3 from either store to every bank in flat timing; every replayed sample 3 cycles after its read (`make latency-sim`, RTL) | R26 |
+| Code epoch to the DAC pins | at most 6 cycles, fixed | 5 cycles on every path, as `tlm_epoch`, in flat timing | R26 |
+| Insertion delay (slow) | 3.0 ns at top registers, 5.1 ns in banks | top 2.205 to 2.580 ns, banks 2.191 to 2.659 ns | R26 |
+| Boundary skew (slow) | at most 0.5 ns, on the register pairs at each bank port | -0.200 to +0.322 ns | R26 |
+| Clock slew (typical) | at most 150 ps | bank 116.8 ps, top 66.0 ps; port skew 0.201 ns and 0.218 ns | R26 |
+| Memories clocked before their capture registers | every memory | all ten, at both corners | R26 |
+| Scan shift, every chain | pass | pass, spare flip-flops on no chain | R26 |
+| Four-state reset, RTL and final netlists | no control unknown | pass on the RTL and the final netlists | R26 |
+| Static IR drop | 1.0% per level | bank 0.016%, top 0.075% | R26 |
+| Power (sign-off's workload) | release 1.4: bank at most 7.3 mW, top's own at most 15.763 mW | bank 5.76 mW; top's own 14.12 mW; top 54.01 mW with the converter and the banks (R21: 9.79, 19.70 and 75.72 mW) | R26 |
+| Spare cells | 1% to 2% of each level, no cell over about 150 um from a group | bank 39 groups, 1.62%, farthest cell 125.0 um; top 37 groups, 1.86%, 144.2 um | R26 |
+| Metal-only trial of `ID` to revision 4 | base layers, ports, pins and outline frozen; only metal and vias differ | `frozen` passes (1 cell counted as added, 67 nets rerouted); 9 metal and via layers differ, no base layer; 1 spare XOR2 wired, 3 pins tied; 6 nets changed, 46 differ from the base by their wires | R26 |
+| `ID` test on the release's netlists, expecting revision 4 | fails | fails at edge 17 on the read of `ID` (0x52434803) | R26 |
+| VDDA and VSSA current density | technology LEF's DC limits | 0.864 mA/um against 16 mA/um on TopMetal2, by a bound (14 mA over 16.2 um) | R26 |
 
 ## What is closed and what is open
 
@@ -197,36 +201,38 @@ constraints of the three modes at both levels, with the bank's port budgets
 derived from its port registers' latency, and stand-alone constraints for
 the hand-off; the flow of both levels to GDS with spare cells and the
 timing ECO stage; the project's own scripts; `make signoff` with the record
-check, `make handoff` and CI; sign-off of both levels in the release run
-R25 (release 1.4); the power table of releases 1.3 and 1.4 and both power
-targets.
+check, `make handoff` and CI; sign-off of both levels with every project
+script passing in the release run R26 (release 1.4); the power table of
+releases 1.3 and 1.4 and both power targets.
 
 Open, and known:
 
-- The bank bus check fails in R25 on the scan enable's fanout net (nine
-  pins, 1.35 times its pins' half perimeter, limit 1.3). The check takes
-  every net at a bank pin, this net is no bank bus, and every bus net is
-  within 1.29 times; it stands as a failed project check of the release.
-- The bank's hold slack is +0.008 ns in R25 (R21: +0.049 ns), since its tree
-  of `sg13g2_buf_2` leaves spreads 0.2 ns more and the flow's hold margin
-  of 0.05 ns counts on its own estimate.
-- Mutants that survive in R25, with the tests that would catch them, are
+- The bank's hold slack is +0.008 ns (R21: +0.049 ns), since its tree of
+  `sg13g2_buf_2` leaves spreads 0.2 ns more and the flow's hold margin of
+  0.05 ns counts on its own estimate. The top's setup slack is +0.054 ns
+  (R25: +0.293 ns) on a tracking NCO path whose start register drives
+  155 fF; the timing ECO stage repairs only failing paths. Both pass.
+- Mutants that survive in R26, with the tests that would catch them, are
   listed in the record; the bench is locked in this release, so those
   tests are not added.
 - The metal-only stage reroutes beside the changed nets the neighbours
   that the router moves. A route with every other net held fixed left
   Metal2 shorts and crashed the router on R21's base, so the stage keeps
-  the full route and counts both (6 changed, 33 differing by shape on R21's
-  patch). It wires no spare flip-flop and cannot repair timing, slew or
-  antennas; the bank has no such stage.
-- Flat and hierarchical timing differ by up to 37 ps on paths clocked from
-  a net that also feeds a bank's clock pin (R17), since the bank's view
-  gives its clock pin as one capacitance; flat timing accepts the converter
-  interface on the lower of the two readings.
+  the full route and counts both (6 changed, 46 differing by their wires,
+  67 rerouted in `frozen`, in R26's trial). It wires no spare flip-flop and
+  cannot repair timing, slew or antennas; the bank has no such stage.
+- Flat and hierarchical timing differ: in R26, 14 of the 80 worst paths
+  (hold at the fast corner from the fill registers into the west store)
+  read 12 ps less slack flat, in their launch clock; R17 found up to 37 ps
+  on paths clocked from a net that also feeds a bank's clock pin, since the
+  bank's view gives its clock pin as one capacitance. Flat timing accepts
+  the converter interface on the lower of the two readings.
 - In shift mode the top spends more than the bank's budgets allow on
-  `scan_in` and `rst_n`, counted from the bank's mean (R17); the paths meet
-  with over 24 ns to spare in flat timing.
-- Runs repeat exactly at the pinned thread counts (R16 and R17).
+  `scan_in`, `scan_en`, `test_mode` and `rst_n`, counted from the bank's
+  mean (11.911 and 12.235 ns against 3.0 and 11.7 ns in R26); the paths
+  meet with over 24 ns to spare in flat timing.
+- Runs repeat exactly at the pinned thread counts (R16 and R17; R26's top
+  repeated a trial from R25's build to the picosecond).
 
 ## Using the repository
 
