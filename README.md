@@ -159,7 +159,7 @@ commit `79652fa` (release 1.4), those of R25 from commit `67e7c29`, those of R21
 | Lanes per bank | 48 to 80 | 48 | R01 |
 | Bank cells | 21,723 after synthesis at 48 lanes (first estimate 17,000) | 21,702 after synthesis, 24,673 placed with 390 spares and 195 tie cells (25,194 in R21) | R26 |
 | Top cells | about 14,000 (estimate) | 16,413 after synthesis, banks as black boxes; 20,546 placed with 370 spares and 185 tie cells (21,149 in R21) | R26 |
-| Bank outline | 1:1.5, long side north-south, 53% start | 754.08 x 1,115.10 um, 53% at the start, 61.0% at the end | R17 |
+| Bank outline | 1:1.5, long side north-south, 53% start | 754.08 x 1,115.10 um, 53% at the start, 58.8% at the end (sign-off's utilisation, macros included; R17: 61.0%) | R26 |
 | Die | at most 4.90 mm2 | 3,176.16 x 1,539.72 um, 4.890 mm2 (sign-off's die figure) | R26 |
 | Channels between macros | at most 40 um | 39.84 um between banks, 38.88 and 39.20 um beside the converter; 14 plain channels, all within the limit | R26 |
 | Nets across the neck over the converter | at most about half its tracks | 178 nets, 25% of 714 tracks, at global route | R26 |
