@@ -9,7 +9,7 @@ BENCH_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2
 # expects its own default of 2)
 TOP_NETLIST ?= $(FINAL_TOP)/6_final.v
 BANK_NETLIST ?= $(FINAL_BANK)/6_final.v
-BENCH_REVISION ?= 3
+BENCH_REVISION ?= 5
 BENCH_TEST ?= reset
 
 # Release 1.4's final netlists, at layout revision 3, against a bench that

@@ -82,7 +82,7 @@ module rch_regfile
 
   // Layout revision in the low byte of ID, which each build sets
 `ifndef RCH_LAYOUT_REVISION
-`define RCH_LAYOUT_REVISION 3
+`define RCH_LAYOUT_REVISION 5
 `endif
   localparam logic [7:0] LAYOUT_REVISION = 8'(`RCH_LAYOUT_REVISION);
   localparam logic [31:0] ID_VALUE = {24'h524348, LAYOUT_REVISION};
@@ -220,16 +220,17 @@ module rch_regfile
       srch_start <= 1'b0;
       start_zero <= 1'b0;
       trk_arm <= 1'b0;
-      overruns_clear <= 1'b0;
     end else begin
       run_start <= write_valid && address == ADDR_CTRL && data[0] && !run;
       car_freq_wr <= write_valid && address == ADDR_CAR_FREQ;
       srch_start <= write_valid && address == ADDR_SRCH_START && data[3:0] != 4'd0;
       start_zero <= write_valid && address == ADDR_SRCH_START && data[3:0] == 4'd0;
       trk_arm <= write_valid && address == ADDR_TRK_ARM;
-      overruns_clear <= write_valid && address == ADDR_OVERRUNS;
     end
   end
+
+  // Clear OVERRUNS at a + 1, with the other register writes
+  assign overruns_clear = write_valid && address == ADDR_OVERRUNS;
 
   // Set the sticky status bits, which win over a clearing write
   assign status_clear = write_valid && address == ADDR_STATUS;

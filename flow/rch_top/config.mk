@@ -68,7 +68,7 @@ export SYNTH_HDL_FRONTEND = slang
 
 # Build release 1.4's layout at layout revision 3, which the ID register
 # reads back. The metal-only stage resynthesises at its own revision.
-export RCH_LAYOUT_REVISION ?= 3
+export RCH_LAYOUT_REVISION ?= 5
 export VERILOG_DEFINES += -D RCH_LAYOUT_REVISION=$(RCH_LAYOUT_REVISION)
 export SYNTH_CANONICALIZE_TCL = flow/rch_top/canonicalize.tcl
 export SDC_FILE = constraints/rch_top_flow.sdc
