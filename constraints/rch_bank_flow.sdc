@@ -15,7 +15,8 @@ source constraints/rch_bank_scan.sdc
 set_input_delay {*}$outside -max 5.0 [get_ports rst_n]
 set_input_delay {*}$outside -min -0.7 [get_ports rst_n]
 
-# Skip hold from the test controls. Every sign-off mode holds them constant
-# by case analysis, so they never launch a timed transition there, and hold
-# repair on them would only delay the reset and scan enable trees.
-set_false_path -hold -from [get_ports {scan_en test_mode}]
+# Skip hold from test_mode. Every sign-off mode holds it constant by case
+# analysis, since it stays constant through a test session, so it never
+# launches a timed transition there, and hold repair on it would only delay
+# the reset bypass. scan_en keeps its hold check, as in shift.
+set_false_path -hold -from [get_ports test_mode]

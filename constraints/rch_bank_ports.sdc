@@ -10,8 +10,8 @@
 set_input_delay {*}$outside -max 2.93 [get_ports {bcast_* rep_* ctl_* res_sel*}]
 set_input_delay {*}$outside -min -0.77 [get_ports {bcast_* rep_* ctl_* res_sel*}]
 
-# Give the test controls the same budget from the bank's mean, though case
-# analysis holds them in every mode
+# Give the test controls the same budget from the bank's mean. scan_en is
+# timed in shift, and case analysis holds test_mode in every mode.
 set_input_delay {*}$outside -max 3.0 [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$outside -min -0.7 [get_ports {scan_in* scan_en test_mode}]
 

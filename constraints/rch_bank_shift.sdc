@@ -3,9 +3,11 @@
 set clk_core_period 40.0
 source constraints/clk_core.sdc
 
-# Select the test paths and the scan inputs for shift
+# Select the test paths for the whole test session. scan_en stays free:
+# it changes after the last shift edge and before the next shift, so its
+# paths to every scan enable and clock gate test enable are timed here, for
+# setup and hold, with the functional paths that it selects in between.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source constraints/rch_bank_drive.sdc
 source constraints/rch_bank_ports.sdc
