@@ -73,10 +73,12 @@ valid and ready are both high. The sender holds valid and the byte until
 then. Within a status packet ``pkt_out_valid`` stays high from the first
 byte to the last.
 
-``pkt_in_ready`` is low while ``rst_n`` is low, until every part of the
-design has left reset, and from the edge that accepts the last byte of a
-read until the response's first byte has been offered on the status stream.
-It is high at every other time, so a command processor that sends no read
+``pkt_in_ready`` is low while ``rst_n`` is low and until every part of the
+design has left reset. It rises at the sixth rising edge after ``rst_n``
+rises (``test_mode`` 0). It is also low from the edge that accepts the last
+byte of a read until the edge at which the response's first byte is offered
+on the status stream, and is high again from that edge. It is high at every
+other time, so a command processor that sends no read
 can send a byte every cycle. On an idle status stream the response's first
 byte is offered within 4 edges of the read's last byte.
 
@@ -115,10 +117,15 @@ Status packets
   highest energy) to 3, the energy (4 bytes, least significant first) and the
   phase index (2 bytes, 11 bits). That makes 104 bytes in all.
 
+  A search done at edge D (where ``RESULT_WAITING`` rises) offers its
+  result's first byte from edge D + 1 when the status stream is free.
+
 Order on the status stream
   Packets never interleave. A read response and a search result that both
   become ready in one cycle go out response first. Otherwise each packet
-  waits for the one being sent. Read responses keep the order of their reads.
+  waits for the one being sent. A packet that waits is offered at the edge
+  after the last byte of the packet before it. Read responses keep the order
+  of their reads.
 
 Register effects
 ----------------
@@ -230,7 +237,7 @@ Register map
      - ``TRK_CFG``
      - RW
      - ``0x08C60400``
-     - bits 15:0 ``INTERVAL`` (dumps, 16 or more; smaller values are stored, and the loop is then undefined), 19:16 ``K1``, 23:20 ``K2``, 27:24 ``K3``
+     - bits 15:0 ``INTERVAL`` (dumps, 16 or more; smaller values are stored, and the loop is then undefined), 19:16 ``K1``, 23:20 ``K2``, 27:24 ``K3``. A new ``INTERVAL`` applies at once, and an interval that already holds that many dumps or more ends with its next dump.
    * - ``0x12``
      - ``AID_RATIO``
      - RW
@@ -305,10 +312,10 @@ Register bits outside the fields read as 0 and are ignored on write.
        - Meaning
      * - 0
        - ``SEARCHING``
-       - a search has begun its first dwell and is not done
+       - a search runs, from the edge after its first dwell's swap edge until the search is done
      * - 1
        - ``START_WAITING``
-       - a start has been taken and its search has not begun its first dwell
+       - a start has been taken, until the edge after its first dwell's swap edge
      * - 2
        - ``RESULT_WAITING``
        - a search is done and its result packet has not been sent to its last byte
@@ -320,7 +327,7 @@ Register bits outside the fields read as 0 and are ignored on write.
        - sticky, a search start with a dwell count of 0, or a start while one was already waiting, was ignored
      * - 5
        - ``BAD_OPCODE``
-       - sticky, a command packet began with an unknown byte
+       - sticky, a command packet began with an unknown byte, set at the edge after the edge that accepts the byte
      * - 6
        - ``TRK_ARMED``
        - the tracking load is armed
@@ -352,19 +359,19 @@ Requests that meet
    * - A read response and a search result ready in one cycle
      - The response goes first.
    * - ``TRK_ARM`` while armed
-     - Stays armed, with the register values at the firing edge.
+     - Stays armed, with the register values at the firing edge. A ``TRK_ARM`` that takes effect at the firing edge takes no part in that firing and leaves the load armed after it.
    * - A tracking load register is written while armed
-     - The load uses the value that the register holds at the firing edge.
+     - The load takes the register values held before the firing edge, so a register that a write changes at the firing edge (a + 1) keeps its old value for that load.
    * - ``CAR_FREQ`` written while a loop update is in its pipeline
-     - A write that takes effect from E + 5 to E + 15 is overwritten at E + 16 by the loop's value. A write that takes effect at E + 16 wins, and the aid still uses the loop's new frequency. The carrier phase step applies in both cases.
+     - A write that takes effect from E + 5 to E + 15 is overwritten at E + 16 by the loop's value. A write that takes effect at E + 16 wins, and the aid still uses the loop's new frequency. The carrier phase step applies in both cases. A write that takes effect at E + 4 or earlier is the live frequency that the update adds to.
    * - ``CTRL.TRACK`` cleared while a loop update is in its pipeline
-     - ``TRACK`` is read at the edge before the update applies. If it is clear there, the whole update is dropped.
+     - ``TRACK`` is read after edge E + 15. If it is clear there, the whole update is dropped.
    * - ``CTRL.TRACK`` cleared
      - aid and dll return to zero at edge a + 2. The live carrier frequency keeps its value.
    * - ``CTRL.RUN`` written 1 while already 1
      - No effect. Only a change from 0 to 1 starts the front end.
    * - ``CTRL.RUN`` cleared while the front end runs
-     - Samples up to x[a] are kept, and the half chip in progress is dropped without a dump. Dumps already finished are still processed. A loop update already in its pipeline still changes the frequency, aid and dll, but its phase step is skipped while the NCOs hold.
+     - Samples up to x[a] are kept, and the half chip in progress is dropped without a dump. Dumps already finished are still processed. A loop update already in its pipeline still changes the frequency, aid and dll, but its phase step is skipped while the NCOs hold. A start at the edge at which an update applies (E + 16) sets the carrier phase to 0 without the step. The frequency, aid and dll still change.
    * - ``CTRL.RUN`` cleared during a search
      - Fills stop. The sequencer finishes a dwell in progress and then waits for the next swap, which comes after ``RUN`` is set again.
    * - A fill ends during a dwell

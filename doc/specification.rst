@@ -49,7 +49,7 @@ The chip rate follows from the code length and its 85.0 ms period, 261,888
 chips / 85.0 ms = 3,081,035 chips/s. At 115 MHz a chip lasts 37.33 cycles and
 a half chip 18.67 cycles, so the nominal code rate word is
 round(3,081,035 / 115e6 x 2^32) = 115,069,094 (``0x06DBD0A6``). A block of
-2,048 half chips takes 38,236 cycles to fill.
+2,048 half chips takes 38,221 cycles to fill.
 
 Each bank replays the stored block once for each group of ``LANES`` phases.
 The lane count was set at the first synthesis of the bank. At 64 lanes the
@@ -90,7 +90,7 @@ period in run R11.
 
 A dwell must end well inside the fill of the other buffer, so that normal
 operation never drops a block. The bound is 24,000 cycles, which is the
-slowest accepted lane count (48 lanes, 21,708 cycles) plus 10%. The
+slowest accepted lane count (48 lanes, 21,715 cycles) plus 10%. The
 register ``DWELL_CYCLES`` reports the measured length of the last dwell, and
 the testbench's workload run prints it as ``FIGURE dwell_cycles N``.
 
@@ -252,7 +252,15 @@ Sample stores
   holds the other store. On a swap, the block just filled becomes the search
   block and the other store fills next. Without a swap, the block just
   filled is dropped, ``OVERRUNS`` counts it, and the same store fills again
-  with the next block. The front end never stalls. While no search runs,
+  with the next block. Let E be the edge at which the code NCO leaves the
+  block's last half chip. The stores swap, or ``OVERRUNS`` counts the
+  dropped block, at edge E + 3, the swap edge from which ``DWELL_CYCLES``
+  counts. A waiting search takes that swap if its start took effect (a + 2,
+  for a last byte accepted at edge a) at E + 3 or earlier and the previous
+  result's last byte was accepted at E + 2 or earlier. A block whose last
+  dump has been made, which needs x[E - 1] kept, is swapped or counted even
+  if ``RUN`` is cleared before E + 3. The front end never stalls.
+  While no search runs,
   every fill ends in a swap. After reset store 0 fills first. Writing
   ``RUN`` to 0 stops the fill at once and abandons the block being filled;
   writing it to 1 again starts dump numbering afresh in the store that was
@@ -397,7 +405,8 @@ Code NCO
   when ``TRACK`` is cleared.
 
   Starting the front end resets the code NCO to phase 0, count 0 and both
-  generators to their seeds, and the carrier NCO's phase to 0. These are
+  generators to their seeds and the carrier NCO's phase to 0, and clears the
+  correlators' sums and the interval's dump count. These are
   also the reset values. While ``RUN`` is 0 both NCOs hold their state.
 
   A live frequency or rate word that changes at edge e is first used by the
@@ -410,7 +419,7 @@ Tracking load
   load fires at the first edge where the count would advance to ``TRK_AT``.
   At that edge, instead of advancing, the count takes ``TRK_CHIP``, the phase
   takes ``TRK_PHASE``, and the generators take ``TRK_G1`` and ``TRK_G2``.
-  The load then disarms.
+  The load then disarms. Only its firing and a reset disarm the load.
 
 Correlators
   The tracking unit correlates every unquantized dump with three replica
@@ -419,7 +428,10 @@ Correlators
   and chip k for j = 0, and the late chip is chip k - 1 for j = 0 and chip k
   for j = 1. Here chip k + 1 means the chip that the generators produce after
   their next step (the seed chip after chip 261,887), and chip k - 1 the chip
-  they produced before their last step. Each correlator adds s x DI and
+  they produced before their last change (a step, a restart at the code end,
+  a tracking load or a start), the regenerator's c'. When a tracking load
+  leaves the half-chip index unchanged, the dump takes the early, prompt and
+  late chips of the state of its last sample. Each correlator adds s x DI and
   s x DQ into 32-bit accumulators (IE, QE, IP, QP, IL, QL), with s = +1 for
   chip 0 and -1 for chip 1.
 
@@ -428,7 +440,7 @@ Correlators
   shows IP and QP) and cleared.
 
 Loop update
-  At the end of each interval with ``TRACK`` set, the tracking unit computes,
+  At the end of each interval the tracking unit computes,
   in 32-bit two's complement arithmetic that wraps:
 
   .. list-table::
@@ -458,7 +470,9 @@ Loop update
   Let E be the edge at which the code NCO enters the half chip after the
   interval's last dump. At edge E + 16 the live carrier frequency, aid and
   dll take their new values and the carrier phase takes the step, in
-  addition to its usual advance. The 16 cycles are the pipeline of the
+  addition to its usual advance. The update applies only if ``TRACK`` is set
+  after edge E + 15, and is otherwise dropped whole.
+  The 16 cycles are the pipeline of the
   update, and they are fixed so that the reference model can follow the
   loop exactly.
 
@@ -469,14 +483,17 @@ The regenerator shapes the tracked code for the 10-bit offset-binary DAC.
 From the code NCO state after edge e it takes the current chip c, the chip
 before it c', and the phase bits k = phase[31:29]. The chip c' is the chip
 that the generators produced before their last change, which is a step, a
-restart at the code end, a tracking load or a start of the front end. With A = ``DAC_AMP`` and
+restart at the code end, a tracking load or a start of the front end.
+After reset c' is chip value 0, the chip of the seeds. With A = ``DAC_AMP`` and
 s = +1 for chip 0 and -1 for chip 1, the DAC sample is 512 + s(c) x A when
 c equals c', and 512 + s(c) x floor(A x R[k] / 256) when they differ, with
 R = (0, 181, 256, 256, 256, 256, 256, 256).
 
 The path from the code NCO to the DAC pins is a fixed pipeline of five
 stages with no handshake in it. The sample for the state after edge e is on
-the converter's ``dac_data`` pins after edge e + 5. ``tlm_phase[39:0]`` is
+the converter's ``dac_data`` pins after edge e + 5. Each sample uses
+``DAC_AMP`` as it stands after the same edge e as the state, so a write
+first shows on ``dac_data`` after edge a + 6. ``tlm_phase[39:0]`` is
 the chip count and phase bits 31 to 10 of the same state, and ``tlm_epoch``
 is high for one cycle when the chip count changed to 0 at edge e (a code
 epoch), both after edge e + 5. The code epoch thus reaches the DAC pins in
@@ -505,7 +522,9 @@ clock, so the design has one reset domain. Asserting ``rst_n`` clears every
 control register at once. ``rch_reset_sync`` releases the top's reset on the
 second rising edge after ``rst_n`` rises, and a registered copy with one
 more stage in each bank releases the banks two edges later. ``pkt_in_ready``
-stays low until every part has left reset. The stores' contents are not
+stays low until every part has left reset. While ``rst_n`` is low and
+through the sixth rising edge after it rises, ``dac_data`` is 512, and
+``tlm_phase`` and ``tlm_epoch`` are 0. The stores' contents are not
 cleared, and nothing reads them before it has written them.
 
 ``rst_n`` must be low for at least four rising edges of ``clk_core``. That
