@@ -359,7 +359,7 @@ Requests that meet
    * - A read response and a search result ready in one cycle
      - The response goes first.
    * - ``TRK_ARM`` while armed
-     - Stays armed, with the register values at the firing edge. A ``TRK_ARM`` that takes effect at the firing edge takes no part in that firing and leaves the load armed after it.
+     - Stays armed, with the register values held before the firing edge. A ``TRK_ARM`` that takes effect at the firing edge takes no part in that firing and leaves the load armed after it.
    * - A tracking load register is written while armed
      - The load takes the register values held before the firing edge, so a register that a write changes at the firing edge (a + 1) keeps its old value for that load.
    * - ``CAR_FREQ`` written while a loop update is in its pipeline
