@@ -151,7 +151,7 @@ Register map
    * - ``0x00``
      - ``ID``
      - RO
-     - ``0x52434803``
+     - ``0x52434805``
      - bits 31:8 ``0x524348``, bits 7:0 layout revision (see below)
    * - ``0x01``
      - ``CTRL``
@@ -280,9 +280,10 @@ Register bits outside the fields read as 0 and are ignored on write.
   Bits 7:0 of ``ID`` give the layout revision, so that software can tell
   one set of masks from another, a metal-only change from the layers that
   it was made on included. The revision is fixed when the design is built,
-  by the Verilog define ``RCH_LAYOUT_REVISION``, and is 3 when the define
+  by the Verilog define ``RCH_LAYOUT_REVISION``, and is 5 when the define
   is not given. The reset value in the table is that of the RTL, which is
-  release 1.4's.
+  release 1.5's. A new set of masks takes a revision that no earlier
+  layout has used.
 
   .. list-table::
      :header-rows: 1
@@ -302,6 +303,9 @@ Register bits outside the fields read as 0 and are ignored on write.
      * - Trial of the metal-only stage on release 1.4, not released
        - 4
        - ``0x52434804``
+     * - Release 1.5, every mask new
+       - 5
+       - ``0x52434805``
 
 ``STATUS`` bits
   .. list-table::
