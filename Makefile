@@ -39,10 +39,11 @@ help:
 	@echo "                  at both levels, on the distance or on missing spares"
 	@echo "make scan-sim     shift patterns through every scan chain of both final netlists"
 	@echo "make signoff      both levels from the sources to GDS with spare cells and through the timing ECO stage"
-	@echo "                  (release 1.4's layout, revision 3), then every sign-off check and script on the bank"
+	@echo "                  (release 1.5's layout, revision 5), then every sign-off check and script on the bank"
 	@echo "                  and the top, with the figures compared to runs/signoff.csv (RECORD=1 writes them there)"
-	@echo "make meco-trial   after make signoff: the metal-only stage to layout revision 4 on the top, its own"
-	@echo "                  sign-off (signoff/rch_top_meco_trial.toml), gds-compare and bench-base-revision"
+	@echo "make meco-trial   release 1.4's trial of the metal-only stage to layout revision 4, its own sign-off"
+	@echo "                  (signoff/rch_top_meco_trial.toml), gds-compare and bench-base-revision; run it"
+	@echo "                  at commit 6233f16, which builds release 1.4's base"
 	@echo "make handoff      views of both levels and the converter, stand-alone constraints and flat timing"
 	@echo "                  reports, checked, with a manifest, in build/handoff"
 	@echo "make handoff-bad  the hand-off check on a copy with a view removed, one emptied, an SDC that sources"
@@ -106,7 +107,7 @@ scan-sim-bad:
 	grep "where the wrong order wants" build/scan-sim/bad_order.log
 
 # Full sign-off: both levels from the sources to GDS and through the timing
-# ECO stage, which gives release 1.4's layout at layout revision 3. The
+# ECO stage, which gives release 1.5's layout at layout revision 5. The
 # sign-off command judges the bank and then the top, since the top's level
 # check reads the bank's result and each run with RECORD=1 writes
 # runs/signoff.csv, while the project's own scripts run beside them on the
@@ -156,8 +157,9 @@ signoff:
 	wait
 	@$(call step_verdict,$(SIGNOFF_LOGS),runs scripts,signoff)
 
-# Trial of the metal-only stage on release 1.4's final layout, after make
-# signoff, whose bank result the trial's level check reads: the change to
+# Trial of the metal-only stage on release 1.4's final layout, run at commit
+# 6233f16 after make signoff, whose bank result the trial's level check
+# reads. At later commits the base is another release. The change to
 # layout revision MECO_REVISION (flow/meco.mk), its own sign-off with
 # [frozen] against the release's final database, the layer comparison, and
 # the bench at the trial's revision on the release's netlists, which must

@@ -5,7 +5,7 @@
 BENCH_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2
 
 # Netlists under test, at the revision that BENCH_REVISION gives the bench
-# (3 for release 1.4's layout; empty for no define, so that the bench
+# (5 for release 1.5's layout; empty for no define, so that the bench
 # expects its own default of 2)
 TOP_NETLIST ?= $(FINAL_TOP)/6_final.v
 BANK_NETLIST ?= $(FINAL_BANK)/6_final.v
@@ -13,7 +13,8 @@ BENCH_REVISION ?= 5
 BENCH_TEST ?= reset
 
 # Release 1.4's final netlists, at layout revision 3, against a bench that
-# expects the metal-only trial's revision (flow/meco.mk)
+# expects the metal-only trial's revision (flow/meco.mk). It runs at commit
+# 6233f16, which builds them.
 BASE_REVISION ?= 3
 BASE_TOP_NETLIST ?= $(BENCH_RESULTS)/rch_top/$(ECO_VARIANT)/6_final.v
 BASE_BANK_NETLIST ?= $(FINAL_BANK)/6_final.v

@@ -14,7 +14,7 @@ BANK_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rch_bank/$(FLOW_VARIANT)
 TOP_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rch_top/$(FLOW_VARIANT)
 
 # Sign-off, the project's checks and the hand-off read both levels after
-# the timing ECO, which is release 1.4's layout. TOP_VARIANT=meco reads the
+# the timing ECO, which is release 1.5's layout. TOP_VARIANT=meco reads the
 # top after the trial of the metal-only stage.
 ECO_VARIANT ?= eco
 MECO_VARIANT ?= meco

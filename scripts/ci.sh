@@ -68,12 +68,6 @@ step bank_early signoff_step signoff/rch_bank.toml --early $bank_results/3_place
 step top_synth make -f flow.mk top-synth FLOW_WORK=$flow NUM_CORES=$threads ABSTRACT_STAGE=3_place
 step top_early signoff_step signoff/rch_top.toml --early $top_results/1_2_yosys.v -D flow=$flow -D variant=base -D bank_variant=base --out $out/signoff_top_early
 
-# Resynthesise the top at the metal-only trial's layout revision, find and
-# prove the patch against the top's synthesis, and see a spoiled patch fail
-meco_vars="FLOW_WORK=$flow NUM_CORES=$threads ECO_VARIANT=base"
-step meco_patch make -f flow.mk meco-patch $meco_vars
-step meco_patch_fails_when_spoiled make -f flow.mk meco-bad $meco_vars
-
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

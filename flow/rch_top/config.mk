@@ -66,7 +66,7 @@ export FASTROUTE_TCL = flow/rch_top/fastroute.tcl
 export VERILOG_FILES ?= $(filter-out rtl/rch_bank.sv,$(sort $(wildcard rtl/*.sv))) views/rch_conv.v
 export SYNTH_HDL_FRONTEND = slang
 
-# Build release 1.4's layout at layout revision 3, which the ID register
+# Build release 1.5's layout at layout revision 5, which the ID register
 # reads back. The metal-only stage resynthesises at its own revision.
 export RCH_LAYOUT_REVISION ?= 5
 export VERILOG_DEFINES += -D RCH_LAYOUT_REVISION=$(RCH_LAYOUT_REVISION)
