@@ -24,6 +24,7 @@ SCRATCH = os.path.join(ROOT, 'build', 'model')
 SAMPLE_RATE = 115e6
 CHIP_RATE = 3081035.0
 SPARSE_STEP = 97
+HALF_CHIP_RATE = 0x80000000
 
 
 def carrier_word(hertz):
@@ -389,7 +390,7 @@ def case_code_end(positions):
 
     # Find the fill ends by a dry run of the NCO, with the code rate raised after the last search begins
     last = len(order) - 1
-    dry = Channel(np.zeros(4), 400 + fill * (len(order) + 4))
+    dry = Channel(np.zeros(4), 400 + fill * (len(order) + 4) + 2 * DWELL_BOUND)
     dry.write(45, 'CODE_RATE', rate)
     dry.write(run_at, 'CTRL', 1)
     while len(dry.blocks) <= last:
@@ -398,7 +399,18 @@ def case_code_end(positions):
     dry.write(fast_at, 'CODE_RATE', fast_rate)
     while len(dry.blocks) <= last + 4:
         dry.run_to(dry.edge + 200)
-    end = dry.blocks[last + 4]['end'] + DWELL_BOUND + 1000
+
+    # Then a half chip a cycle, so that a block fills in 2,048 cycles, for a
+    # search whose dwell drops a block every fill
+    half_chip_at = dry.blocks[last + 4]['end'] + DWELL_BOUND + 1000
+    dry.write(half_chip_at, 'CODE_RATE', HALF_CHIP_RATE)
+    while sum(block['end'] > half_chip_at + 2 for block in dry.blocks) < 5:
+        dry.run_to(dry.edge + 200)
+    half_first = next(k for k, block in enumerate(dry.blocks) if block['end'] > half_chip_at + 2)
+    dwell_block = half_first + 1
+    begin = dry.blocks[dwell_block]['end']
+    drops = [dry.blocks[dwell_block + k]['end'] for k in range(1, 4)]
+    end = begin + DWELL_BOUND + 1000
     adc = random_adc(end + 8, seed=3303)
 
     # Keep only the first two dumps of one block, so that its energies tie
@@ -410,7 +422,9 @@ def case_code_end(positions):
         adc[changes[1] - 1:dry.blocks[tie_block]['end'] - 1] = 0
     case = Case('code_end', f'Code end: {len(order)} one-dwell searches whose windows cross '
                             f'chip 261,887 at word positions {order}, then a 2-dwell search '
-                            f'with a block dropped at 2.5 times the nominal code rate', adc, end)
+                            f'with a block dropped at 2.5 times the nominal code rate, then '
+                            f'OVERRUNS cleared next to the edges that count drops at a half chip '
+                            f'a cycle', adc, end)
     channel = case.channel
 
     # Configure a faster code so that blocks fill in about 23,000 cycles
@@ -462,9 +476,34 @@ def case_code_end(positions):
     case.write('OVERRUNS', 0)
     case.read('OVERRUNS', case.cursor + 200)
     case.read('OVERRUNS', ends[3] + DWELL_BOUND + 750)
+
+    # Start a 1-dwell search at a half chip a cycle. Clear OVERRUNS after
+    # three dropped blocks with writes accepted at E + 2, E + 1 and E + 3, so
+    # that the register changes on, before and after the counting edge E + 3.
+    case.write('CODE_RATE', HALF_CHIP_RATE, half_chip_at)
+    case.write('SRCH_START', 1, begin - 1000)
+    for drop, accepted in zip(drops, (2, 1, 3)):
+        case.write('OVERRUNS', 0, drop + accepted)
+        case.read('OVERRUNS', drop + 400)
+
+    # Return to the raised rate before the dwell's tenth fill ends. At 2,048
+    # cycles a fill it would end inside the model's margin before the dwell end.
+    case.write('CODE_RATE', fast_rate, drops[-1] + 1000)
+    half_ends = [case.block_end(k) for k in range(half_first, dwell_block + 4)]
+    if half_ends != [dry.blocks[k]['end'] for k in range(half_first, dwell_block + 4)]:
+        raise ModelError('dry run and case disagree on the fill ends at a half chip a cycle')
+    if channel.searcher.results[-1]['dwell_edges'] != [begin]:
+        raise ModelError('the 1-dwell search does not run on the block before the drops')
+
+    # Check that the clears on and before the counting edge keep the drop
+    channel.run_to(drops[-1] + 600)
+    if [channel.overruns_at(drop + 402) for drop in drops] != [1, 1, 0]:
+        raise ModelError('OVERRUNS does not read 1, 1 and 0 after the clears next to the drops')
     case.notes.append(f'fill about {fill} cycles, CODE_RATE {rate:#010x}, tie block {tie_block}')
     case.notes.append(f'CODE_RATE {fast_rate:#010x} at {fast_at}, fill ends {ends}, '
                       f'dwells from {ends[1]} and {ends[3]}')
+    case.notes.append(f'CODE_RATE {HALF_CHIP_RATE:#010x} at {half_chip_at}, dwell from {begin}, '
+                      f'drops at {drops} cleared by writes accepted 2, 1 and 3 edges later')
     return case
 
 

@@ -29,6 +29,10 @@ RESPONSE_BYTES = 6
 LOOP_DELAY = 16
 REGEN_DELAY = 5
 
+# A dropped block is counted in OVERRUNS at E + 3, where the code NCO left
+# the block's last half chip at E
+OVERRUN_DELAY = 3
+
 # Mixer and DAC tables
 COS = (7, 6, 5, 3, 0, -3, -5, -6, -7, -6, -5, -3, 0, 3, 5, 6)
 SIN = tuple(COS[(p - 4) % 16] for p in range(16))
@@ -644,12 +648,15 @@ class Channel:
         return self.register_at(name, e)
 
     def overruns_at(self, e):
+        # Apply a clear (a + 1) ahead of a count (E + 3) at the same edge, so
+        # that the count becomes 1. Both edges are exact, so no read is kept
+        # away from them.
         value = 0
-        for edge, kind in sorted(self.overrun_events):
-            if abs(edge - e) <= 20:
-                raise ModelError(f'read of OVERRUNS after edge {e} is next to a change')
-            if edge < e:
-                value = 0 if kind == 'clear' else min(value + 1, 0xFFFF)
+        events = sorted(self.overrun_events, key=lambda event: (event[0], event[1] != 'clear'))
+        for edge, kind in events:
+            if edge > e:
+                break
+            value = 0 if kind == 'clear' else min(value + 1, 0xFFFF)
         return value
 
     def status_at(self, e):
@@ -827,7 +834,7 @@ class Searcher:
             begin, done_low, done_high = self.dwells[-1]
             if begin < end <= done_high + SCHEDULE_MARGIN:
                 if end < done_low - SCHEDULE_MARGIN:
-                    channel.overrun_events.append((end, 'count'))
+                    channel.overrun_events.append((end + OVERRUN_DELAY, 'count'))
                     return
                 raise ModelError(f'fill end at {end} is near the end of the dwell begun at {begin}')
 
