@@ -67,7 +67,7 @@ Runs
      - register reset values and fields, back-to-back dwells and replays (a 2-dwell search, then a waiting 1-dwell search), every best-four entry
    * - ``code_end``
      - model
-     - 16 one-dwell searches whose windows cross the code end at every position within a replica word, chip-value rejection, and blocks dropped at a raised code rate with ``OVERRUNS`` read, cleared and read again
+     - 16 one-dwell searches whose windows cross the code end at every position within a replica word, chip-value rejection, blocks dropped at a raised code rate with ``OVERRUNS`` read, cleared and read again, and clearing writes that change ``OVERRUNS`` one edge before, at and after the edge that counts a dropped block
    * - ``doppler``
      - model
      - tracking from a direct load at chip 261,887 with negative carrier aid, 32 loop updates, a ``DAC_AMP`` change, ``TRACK`` cleared

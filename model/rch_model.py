@@ -40,7 +40,7 @@ DAC_RAMP = (0, 181, 256, 256, 256, 256, 256, 256)
 
 MASK32 = 0xFFFFFFFF
 
-# Margins around edges that the documents leave open.
+# Windows that the model keeps around edges that it does not fix.
 # A swap, a search end, a result's last byte and a loop latch each happen
 # within a few cycles of the model's nominal edge, so every command and read
 # keeps these distances from them.
