@@ -5,10 +5,10 @@
 # the wire along the band, all from the input registers' own clock edge.
 # Each figure adds the input registers' offset from the bank's mean at the
 # slow corner, since the delays count from that mean. The port registers
-# stay on the free clock beside the bank's gates and come 0.066 ns before
-# the mean (routed bank of release 1.4).
-set_input_delay {*}$outside -max 2.93 [get_ports {bcast_* rep_* ctl_* res_sel*}]
-set_input_delay {*}$outside -min -0.77 [get_ports {bcast_* rep_* ctl_* res_sel*}]
+# stay on the free clock beside the bank's gates and come 0.019 ns before
+# the mean (routed bank of release 1.5).
+set_input_delay {*}$outside -max 2.98 [get_ports {bcast_* rep_* ctl_* res_sel*}]
+set_input_delay {*}$outside -min -0.72 [get_ports {bcast_* rep_* ctl_* res_sel*}]
 
 # Give the test controls the same budget from the bank's mean. scan_en is
 # timed in shift, and case analysis holds test_mode in every mode.
@@ -18,6 +18,6 @@ set_input_delay {*}$outside -min -0.7 [get_ports {scan_in* scan_en test_mode}]
 # Give the results the same skew and margin as hold debt at the top's
 # capture registers, and leave the wire and their setup 4.3 ns, from the
 # output registers' own clock edge. Each figure takes off the output
-# registers' offset from the bank's mean (-0.066 ns).
-set_output_delay {*}$outside -max 4.37 [get_ports {res_busy res_data*}]
-set_output_delay {*}$outside -min -0.63 [get_ports {res_busy res_data*}]
+# registers' offset from the bank's mean (-0.020 ns).
+set_output_delay {*}$outside -max 4.32 [get_ports {res_busy res_data*}]
+set_output_delay {*}$outside -min -0.68 [get_ports {res_busy res_data*}]

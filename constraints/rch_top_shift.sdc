@@ -11,3 +11,7 @@ set_case_analysis 1 [get_ports test_mode]
 
 source constraints/rch_top_drive.sdc
 source constraints/rch_top_shift_ports.sdc
+
+# Report the scan enable's paths as a group of their own, so that every
+# timing report shows them beside the worst paths of the clock
+group_path -name scan_en -from [get_ports scan_en]

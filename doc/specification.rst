@@ -567,6 +567,10 @@ differ only in the test controls and the period.
      - 1
      - 40.0 ns
 
+``scan_en`` falls after the last shift edge of each pattern and rises again
+before the next shift, so the shift constraints leave it free and time its
+paths for setup and hold.
+
 The top's tree reaches the converter's clock pin and its interface registers
 from one leaf branch. Insertion delay is at most 3.0 ns at top registers and
 5.1 ns at bank registers. The top's tree feeds each bank's clock pin early by
