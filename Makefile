@@ -49,6 +49,8 @@ help:
 	@echo "make handoff-bad  the hand-off check on a copy with a view removed, one emptied, an SDC that sources"
 	@echo "                  an outside file and a flat timing report from other parasitics, which must fail"
 	@echo "make handoff-sdc-check the ports of both levels timed under the flow's and the stand-alone SDCs, within 1 ps"
+	@echo "make scan-enable-check scan_en timed in shift for setup and hold at both levels and corners on the hand-off,"
+	@echo "                  with its arcs in the views; scan-enable-check-bad must fail with scan_en held"
 	@echo "make handoff-sdc-bad the same comparison on a stand-alone SDC whose reference is 5 ps off, which must fail"
 	@echo "make gds-compare  the metal-only trial's GDS against release 1.4's, layer by layer; differences only on"
 	@echo "                  metal and vias pass"

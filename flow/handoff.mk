@@ -20,7 +20,8 @@ HANDOFF_FLAT_CORNERS = slow fast
 HANDOFF_SDC_BUILD ?= build/standalone-sdc
 HANDOFF_RUN ?=
 
-.PHONY: handoff handoff-check handoff-bad handoff-inputs handoff-sdc-check handoff-sdc-bad port-table
+.PHONY: handoff handoff-check handoff-bad handoff-inputs handoff-sdc-check handoff-sdc-bad port-table \
+        scan-enable-check scan-enable-check-bad
 
 # Folder content
 handoff_level_files = $(1)/$(1).gds $(1)/$(1).def $(1)/$(1).v $(1)/$(1).lef \
@@ -295,6 +296,15 @@ handoff-sdc-check:
 
 handoff-sdc-bad:
 	SDC_BUILD=$(HANDOFF_SDC_BUILD) scripts/standalone_sdc.sh check-bad $(HANDOFF)
+
+# Time scan_en in shift at both levels and at the slow and fast corners, on
+# the hand-off's netlists and parasitics, and look for its setup and hold
+# arcs in each level's view; the bad case holds scan_en at 1 and must fail
+scan-enable-check:
+	scripts/check_scan_enable.sh check $(HANDOFF)
+
+scan-enable-check-bad:
+	scripts/check_scan_enable.sh check-bad $(HANDOFF)
 
 # Port table of the integration notes, from the top's final DEF
 PORT_TABLE_DEF ?= $(HANDOFF_TOP_RESULTS)/6_final.def
