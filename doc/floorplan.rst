@@ -562,12 +562,11 @@ output's its budget less e, to 0.01 ns.
      - -0.7 ns to 4.3 ns
      - -0.7 - e to 4.3 - e
 
-On the routed bank of run R21, d was -0.003 ns and e +0.003 ns (the
-abstract's table above), so the figures were the ones that the bank's mean
-gave. In release 1.4 the bank's control registers sit behind a gate and
-the port registers stay on the free clock, and on the routed bank of trial
-R22 both d and e are -0.066 ns: the inputs take -0.77 to 2.93 ns and the
-outputs -0.63 to 4.37 ns from the mean. At the slow corner ``flow/rch_bank/abstract.tcl``
+The bank's control registers sit behind a gate and the port registers stay
+on the free clock. The figures as written take d as -0.019 ns and e as
+-0.020 ns, so the inputs take -0.72 to 2.98 ns and the outputs -0.68 to
+4.32 ns from the mean. On the routed bank of the release run R27, d is
+-0.067 ns and e -0.070 ns, within the check's 0.05 ns. At the slow corner ``flow/rch_bank/abstract.tcl``
 reads the figures of a sample input (``bcast_first``) and output
 (``res_data[0]``) from the constraints, derives them again from the
 measured offsets, and stops without writing the view if any of the four

@@ -46,8 +46,8 @@ sdc = ["constraints/rch_bank_shift.sdc"]
 # Inputs from the top. The boundary skew of at most 0.5 ns and a margin of
 # 0.2 ns are hold debt, and the wire along the band takes up to 3.0 ns, from
 # the input registers' own clock edge. Each figure adds their offset from
-# the bank's mean at the slow corner (-0.019 ns on release 1.5's routed
-# bank, whose port registers stay on the free clock beside its gates), since
+# the bank's mean at the slow corner (-0.019 ns; -0.067 ns on release 1.5's
+# routed bank, whose port registers stay on the free clock beside its gates), since
 # sign-off counts from the mean (floorplan description, bank port budgets).
 [[timing.port]]
 name = "bcast_*"
@@ -72,8 +72,8 @@ load_ff = 15
 
 # Results to the top's capture registers under the bank's pins, with the
 # same skew and margin as hold debt at the top, from the output registers'
-# own clock edge less their offset from the mean (-0.020 ns on release
-# 1.5's routed bank). res_sel is an input like those above.
+# own clock edge less their offset from the mean (-0.020 ns; -0.070 ns on
+# release 1.5's routed bank). res_sel is an input like those above.
 [[timing.port]]
 name = "res_*"
 modes = ["func", "capture", "shift"]
