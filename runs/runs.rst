@@ -510,3 +510,23 @@ marks a figure that the run did not produce.
      - 0
      - 0
      - 20,546 cells, 54.01 mW with the banks
+   * - R27
+     - ``e2d10e0``
+     - rch_bank
+     - release 1.5, sign-off whole (SIGNOFF PASS), every project script passing
+     - 0.170
+     - 0
+     - 0.006
+     - 0
+     - 0
+     - 24,867 cells, 5.77 mW
+   * - R27
+     - ``e2d10e0``
+     - rch_top
+     - release 1.5, sign-off whole (SIGNOFF PASS), every project script passing
+     - 0.323
+     - 0
+     - 0.051
+     - 0
+     - 0
+     - 20,444 cells, 53.77 mW with the banks

@@ -11,7 +11,50 @@ stores and the converter macro. The search bank `rch_bank` (48 lanes, a 256x16
 replica store and a 512x32 energy store) is hardened once and placed four
 times, in one row over the band that holds the top's units.
 
-![Routed top level of release 1.4, cells shaded by unit, macros outlined and named, spare groups marked (release run R26)](runs/rch_top_routed.png)
+![Routed top level of release 1.5, cells shaded by unit, macros outlined and named, spare groups marked (release run R27)](runs/rch_top_routed.png)
+
+## Release 1.5
+
+**Release 1.5 is the commit that records run R27**, which ran `make signoff
+RECORD=1` once on a clean checkout of commit `e2d10e0` with an empty
+`build/` (record `runs/r27_release.rst`), and ended with `signoff: 0 steps
+failed`. It mends two faults in one layout with every mask new, at layout
+revision 5 (`ID` = `0x52434805`).
+
+- **OVERRUNS**: a clearing write now changes the register at a + 1, as
+  every register write does, so a clear that lands on the edge that counts
+  a dropped block (E + 3) leaves the count at 1. The generated case
+  `code_end` clears it one edge before, at and after that edge, and fails
+  on release 1.4's register file.
+- **scan_en in shift**: both levels' shift constraints hold only
+  `test_mode`, so the paths from `scan_en` to every scan enable and clock
+  gate test enable are timed for setup and hold at the slow and fast
+  corners, in a path group of their own that sign-off's reports list. The
+  flow repairs their hold, and the Liberty views carry `scan_en`'s hold
+  arcs. `make scan-enable-check` times them on the hand-off's views and
+  fails with `scan_en` held (`scan-enable-check-bad`).
+- **Sign-off**: SIGNOFF PASS at `rch_bank` (29 checks) and at `rch_top`
+  (31 checks, LVS, DRC and the level check included), with the power goals
+  met and every project script passing. Setup +0.170 ns in the bank and
+  +0.323 ns at the top, hold +0.006 and +0.051 ns; `scan_en` in shift at
+  the fast corner has +0.072 ns of hold in the bank and +0.324 ns at the
+  top.
+- **Documents**: the specification, the interface description, the
+  integration notes and the model's description correct five statements
+  that were false of the design and give the edges that a reader needs to
+  check the ports.
+- The bank's port budgets were derived again from its port registers'
+  latency (inputs -0.72 to 2.98 ns, outputs -0.68 to 4.32 ns).
+- **After the run**: the release bars pass at both levels (30 and 32
+  checks); `make handoff`, its checks and `make scan-enable-check` pass on
+  R27's build; the power table gives a bank 5.77 mW and the top's own
+  logic 13.85 mW, within release 1.4's targets; every `-bad` target sees
+  its check fail.
+
+Commits after `e2d10e0` change documents, comments, the record and the
+scan enable check, and no setting of the build. The metal-only trial of release 1.4 and its checks (`make meco-trial`,
+`make bench-base-revision`, the patch steps) stay in the tree, outside the
+build and CI, and run at commit `6233f16`, which builds release 1.4's base.
 
 ## Release 1.4
 
@@ -145,49 +188,49 @@ What changed since release 1.1 (run R15):
 
 ## Targets and results
 
-Each row names its run (table in `runs/runs.rst`). Figures of R26 come from
-commit `79652fa` (release 1.4), those of R25 from commit `67e7c29`, those of R21 from commit `a1d03e8`
-(release 1.3), and those of R17 from commit `2fa5265` (release 1.2).
+Each row names its run (table in `runs/runs.rst`). Figures of R27 come from
+commit `e2d10e0` (release 1.5), those of R26 from commit `79652fa` (release
+1.4), and those of R17 from commit `2fa5265` (release 1.2).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench on RTL (8 runs) | pass | pass at both levels at layout revision 3 | R26 |
-| Gate-level bench, final netlists | pass | passes from four start states at both levels | R26 |
-| Line and branch coverage | 90% | bank 99.6% of lines, 97.9% of branches; top 99.9%, 99.4% (R21: 99.6%, 97.9%; 99.9%, 99.3%) | R26 |
-| Mutants caught | 85%, 70% in control | bank 96.7%, 95% in control; top 96.7%, 100% (R21: 100%, 95%; 96.7%, 100%); survivors listed in the record | R26 |
-| Dwell length (`bench_dwell_cycles`) | at most 24,000 cycles | 21,715 cycles | R26 |
+| Bench on RTL (8 runs) | pass | pass at both levels at layout revision 5, with `OVERRUNS` cleared around the counting edge in `code_end` | R27 |
+| Gate-level bench, final netlists | pass | passes from four start states at both levels | R27 |
+| Line and branch coverage | 90% | bank 99.6% of lines, 97.9% of branches; top 99.9%, 99.4% | R27 |
+| Mutants caught | 85%, 70% in control | bank 96.7%, 95% in control; top 96.7%, 100%; survivors listed in the record | R27 |
+| Dwell length (`bench_dwell_cycles`) | at most 24,000 cycles | 21,715 cycles | R27 |
 | Lanes per bank | 48 to 80 | 48 | R01 |
-| Bank cells | 21,723 after synthesis at 48 lanes (first estimate 17,000) | 21,702 after synthesis, 24,673 placed with 390 spares and 195 tie cells (25,194 in R21) | R26 |
-| Top cells | about 14,000 (estimate) | 16,413 after synthesis, banks as black boxes; 20,546 placed with 370 spares and 185 tie cells (21,149 in R21) | R26 |
-| Bank outline | 1:1.5, long side north-south, 53% start | 754.08 x 1,115.10 um, 53% at the start, 58.8% at the end (sign-off's utilisation, macros included; R17: 61.0%) | R26 |
-| Die | at most 4.90 mm2 | 3,176.16 x 1,539.72 um, 4.890 mm2 (sign-off's die figure) | R26 |
-| Channels between macros | at most 40 um | 39.84 um between banks, 38.88 and 39.20 um beside the converter; 14 plain channels, all within the limit | R26 |
-| Nets across the neck over the converter | at most about half its tracks | 178 nets, 25% of 714 tracks, at global route | R26 |
-| Bank buses | within 1.3 times their pins' half perimeter, no overflow | 0 of 225 bank nets over 1.3 times on the routed wires, worst 1.21 times (R25 failed on the scan enable's net to `u_bank0` at 1.35 times) | R26 |
-| Setup and hold, bank, every mode and corner | met | setup +0.132 ns, hold +0.008 ns (R21: +0.028, +0.049) | R26 |
-| DRC and LVS, bank | clean | clean | R26 |
-| Setup and hold, top, every mode and corner | met | setup +0.054 ns, hold +0.061 ns (R21: +0.048, +0.029) | R26 |
-| DRC, LVS and level check, top | clean | clean, the bank taken from its own passed sign-off | R26 |
-| Top equivalence and RTL comparison | pass | pass | R26 |
-| Electrical limits, both levels | met | met | R26 |
-| Sign-off record and release bars | figures within 2% of the record; release bars pass | R26 wrote the record; the release bars pass at `rch_bank` (30 checks) and `rch_top` (32) | R26 |
-| Flat timing on extracted parasitics | met | setup +0.054 ns (slow), hold +0.053 ns (fast), at each corner's capacitance | R26 |
-| Flat against hierarchical timing, 80 worst paths and 72 converter paths | as pessimistic as sign-off where both time | 66 of 80 within 1 ps; 14 read 12 ps less hold slack flat (the fill registers into the west store, at the fast corner, by their launch clock); all 72 converter paths within 1 ps; no path more than 1 ps better flat (R17: 46 of 80, -34 to +37 ps) | R26 |
-| Converter interface in flat timing | met | `adc_data` setup +0.819 ns, hold +0.201 ns; `dac_data` setup +0.313 ns, hold +0.092 ns | R26 |
-| Broadcast latency from the SRAM read | at most 4 cycles, equal in all banks | register depth 3 from either store to every bank in flat timing; every replayed sample 3 cycles after its read (`make latency-sim`, RTL) | R26 |
-| Code epoch to the DAC pins | at most 6 cycles, fixed | 5 cycles on every path, as `tlm_epoch`, in flat timing | R26 |
-| Insertion delay (slow) | 3.0 ns at top registers, 5.1 ns in banks | top 2.205 to 2.580 ns, banks 2.191 to 2.659 ns | R26 |
-| Boundary skew (slow) | at most 0.5 ns, on the register pairs at each bank port | -0.200 to +0.322 ns | R26 |
-| Clock slew (typical) | at most 150 ps | bank 116.8 ps, top 66.0 ps; port skew 0.201 ns and 0.218 ns | R26 |
-| Memories clocked before their capture registers | every memory | all ten, at both corners | R26 |
-| Scan shift, every chain | pass | pass, spare flip-flops on no chain | R26 |
-| Four-state reset, RTL and final netlists | no control unknown | pass on the RTL and the final netlists | R26 |
-| Static IR drop | 1.0% per level | bank 0.016%, top 0.075% | R26 |
-| Power (sign-off's workload) | release 1.4: bank at most 7.3 mW, top's own at most 15.763 mW | bank 5.76 mW; top's own 14.12 mW; top 54.01 mW with the converter and the banks (R21: 9.79, 19.70 and 75.72 mW) | R26 |
-| Spare cells | 1% to 2% of each level, no cell over about 150 um from a group | bank 39 groups, 1.62%, farthest cell 125.0 um; top 37 groups, 1.86%, 144.2 um | R26 |
-| Metal-only trial of `ID` to revision 4 | base layers, ports, pins and outline frozen; only metal and vias differ | `frozen` passes (1 cell counted as added, 67 nets rerouted); 9 metal and via layers differ, no base layer; 1 spare XOR2 wired, 3 pins tied; 6 nets changed, 46 differ from the base by their wires | R26 |
-| `ID` test on the release's netlists, expecting revision 4 | fails | fails at edge 17 on the read of `ID` (0x52434803) | R26 |
-| VDDA and VSSA current density | technology LEF's DC limits | 0.864 mA/um against 16 mA/um on TopMetal2, by a bound (14 mA over 16.2 um) | R26 |
+| Bank cells | 21,723 after synthesis at 48 lanes (first estimate 17,000) | 21,702 after synthesis, 24,867 placed with 390 spares and 195 tie cells | R27 |
+| Top cells | about 14,000 (estimate) | 16,449 after synthesis, banks as black boxes; 20,444 placed with 370 spares and 185 tie cells | R27 |
+| Bank outline | 1:1.5, long side north-south, 53% start | 754.08 x 1,115.10 um, 53% at the start, 59.2% at the end (sign-off's utilisation, macros included) | R27 |
+| Die | at most 4.90 mm2 | 3,176.16 x 1,539.72 um, 4.890 mm2 (sign-off's die figure) | R27 |
+| Channels between macros | at most 40 um | 39.84 um between banks, 38.88 and 39.20 um beside the converter; 14 plain channels, all within the limit | R27 |
+| Nets across the neck over the converter | at most about half its tracks | 155 nets, 22% of 714 tracks, at global route | R27 |
+| Bank buses | within 1.3 times their pins' half perimeter, no overflow | 0 of 228 bank nets over 1.3 times on the routed wires, worst of 50 um and more 1.12 times | R27 |
+| Setup and hold, bank, every mode and corner | met | setup +0.170 ns, hold +0.006 ns (R26: +0.132, +0.008) | R27 |
+| `scan_en` in shift, both levels, slow and fast | setup and hold met at 10.0 ns and 0.0 ns (top) | bank setup +31.699 ns, hold +0.072 ns (fast); top setup +21.729 ns, hold +0.324 ns (fast); timed in no mode before R27 | R27 |
+| DRC and LVS, bank | clean | clean | R27 |
+| Setup and hold, top, every mode and corner | met | setup +0.323 ns, hold +0.051 ns (R26: +0.054, +0.061) | R27 |
+| DRC, LVS and level check, top | clean | clean, the bank taken from its own passed sign-off | R27 |
+| Top equivalence and RTL comparison | pass | pass | R27 |
+| Electrical limits, both levels | met | met | R27 |
+| Sign-off record and release bars | figures within 2% of the record; release bars pass | R27 wrote the record; the release bars pass at `rch_bank` (30 checks) and `rch_top` (32) | R27 |
+| Flat timing on extracted parasitics | met | setup +0.323 ns (slow), hold +0.051 ns (fast), at each corner's capacitance | R27 |
+| Flat against hierarchical timing, 80 worst paths and 72 converter paths | as pessimistic as sign-off where both time | 150 of 152 within 1 ps; 2 read 13 ps less hold slack flat (the fill registers into the west store, at the fast corner, by their launch clock); none more than 1 ps better flat (R17: 46 of 80, -34 to +37 ps) | R27 |
+| Converter interface in flat timing | met | `adc_data` setup +1.254 ns, hold +0.242 ns; `dac_data` setup +0.330 ns, hold +0.088 ns | R27 |
+| Broadcast latency from the SRAM read | at most 4 cycles, equal in all banks | register depth 3 from either store to every bank in flat timing; every replayed sample 3 cycles after its read (`make latency-sim`, RTL) | R27 |
+| Code epoch to the DAC pins | at most 6 cycles, fixed | 5 cycles on every path, as `tlm_epoch`, in flat timing | R27 |
+| Insertion delay (slow) | 3.0 ns at top registers, 5.1 ns in banks | top 2.253 to 2.632 ns, banks 2.292 to 2.771 ns | R27 |
+| Boundary skew (slow) | at most 0.5 ns, on the register pairs at each bank port | -0.089 to +0.403 ns | R27 |
+| Clock slew (typical) | at most 150 ps | bank 113.9 ps, top 92.5 ps; port skew 0.195 ns and 0.204 ns | R27 |
+| Memories clocked before their capture registers | every memory | all ten, at both corners | R27 |
+| Scan shift, every chain | pass | pass, spare flip-flops on no chain | R27 |
+| Four-state reset, RTL and final netlists | no control unknown | pass on the RTL and the final netlists | R27 |
+| Static IR drop | 1.0% per level | bank 0.016%, top 0.113% | R27 |
+| Power (sign-off's workload) | bank at most 7.3 mW, top's own at most 15.763 mW | bank 5.77 mW; top's own 13.85 mW; top 53.77 mW with the converter and the banks (R26: 5.76, 14.12 and 54.01 mW; power table `runs/r27_power.rst`) | R27 |
+| Spare cells | 1% to 2% of each level, no cell over about 150 um from a group | bank 39 groups, 1.61%, farthest cell 125.0 um; top 37 groups, 1.87%, 136.2 um | R27 |
+| Metal-only trial of `ID` to revision 4, on release 1.4 | base layers, ports, pins and outline frozen; only metal and vias differ | `frozen` passes (1 cell counted as added, 67 nets rerouted); 9 metal and via layers differ, no base layer; 6 nets changed, 46 differ from the base by their wires; runs at commit `6233f16` | R26 |
+| VDDA and VSSA current density | technology LEF's DC limits | 0.864 mA/um against 16 mA/um on TopMetal2, by a bound (14 mA over 16.2 um) | R27 |
 
 ## What is closed and what is open
 
@@ -195,42 +238,40 @@ Closed: the specification with its "Power" section, the interface
 description, the floorplan and budgets, the converter views, verification,
 the integration notes and the design review table with DR1 to DR18, R1 to
 R3 and P1 to P5; the full RTL at 48 lanes with the power gates of release
-1.4; the reference model and its cases; the bench, locked for this
-release, which passes in sign-off with coverage and mutants; the
-constraints of the three modes at both levels, with the bank's port budgets
-derived from its port registers' latency, and stand-alone constraints for
-the hand-off; the flow of both levels to GDS with spare cells and the
-timing ECO stage; the project's own scripts; `make signoff` with the record
-check, `make handoff` and CI; sign-off of both levels with every project
-script passing in the release run R26 (release 1.4); the power table of
-releases 1.3 and 1.4 and both power targets.
+1.4 and the `OVERRUNS` clear at a + 1 of release 1.5; the reference model
+and its cases, with the counting edge of a dropped block fixed at E + 3;
+the bench, locked for this release, which passes in sign-off with coverage
+and mutants; the constraints of the three modes at both levels, with
+`scan_en` timed in shift, the bank's port budgets derived from its port
+registers' latency, and stand-alone constraints for the hand-off; the flow
+of both levels to GDS with spare cells and the timing ECO stage; the
+project's own scripts, `make scan-enable-check` among them; `make signoff`
+with the record check, `make handoff` and CI; sign-off of both levels with
+every project script passing in the release run R27 (release 1.5).
 
 Open, and known:
 
-- The bank's hold slack is +0.008 ns (R21: +0.049 ns), since its tree of
-  `sg13g2_buf_2` leaves spreads 0.2 ns more and the flow's hold margin of
-  0.05 ns counts on its own estimate. The top's setup slack is +0.054 ns
-  (R25: +0.293 ns) on a tracking NCO path whose start register drives
-  155 fF; the timing ECO stage repairs only failing paths. Both pass.
-- Mutants that survive in R26, with the tests that would catch them, are
-  listed in the record; the bench is locked in this release, so those
-  tests are not added.
-- The metal-only stage reroutes beside the changed nets the neighbours
-  that the router moves. A route with every other net held fixed left
-  Metal2 shorts and crashed the router on R21's base, so the stage keeps
-  the full route and counts both (6 changed, 46 differing by their wires,
-  67 rerouted in `frozen`, in R26's trial). It wires no spare flip-flop and
-  cannot repair timing, slew or antennas; the bank has no such stage.
-- Flat and hierarchical timing differ: in R26, 14 of the 80 worst paths
-  (hold at the fast corner from the fill registers into the west store)
-  read 12 ps less slack flat, in their launch clock; R17 found up to 37 ps
-  on paths clocked from a net that also feeds a bank's clock pin, since the
-  bank's view gives its clock pin as one capacitance. Flat timing accepts
-  the converter interface on the lower of the two readings.
+- The bank's hold slack is +0.006 ns, on `scan_out[3]`, a chain end's
+  output to the top, at the fast corner (R26: +0.008 ns). It passes.
+- The bank's port budgets were derived from a trial bank whose port
+  registers came 0.019 ns before its mean; in R27 they come 0.067 ns
+  before it, which the abstract's check accepts at its 0.05 ns limit. A
+  later build whose registers move further stops at the abstract until
+  the budgets are derived again.
+- Mutants that survive in R27 (those of R26), with the tests that would
+  catch them, are listed in R26's record; the bench is locked in this
+  release, so those tests are not added.
 - In shift mode the top spends more than the bank's budgets allow on
   `scan_in`, `scan_en`, `test_mode` and `rst_n`, counted from the bank's
-  mean (11.911 and 12.235 ns against 3.0 and 11.7 ns in R26); the paths
-  meet with over 24 ns to spare in flat timing.
+  mean (13.041 and 12.150 ns against 3.0 and 11.7 ns in R27); flat timing
+  meets those paths with more than 21 ns to spare.
+- Flat and hierarchical timing differ on 2 of 152 compared paths in R27
+  (hold at the fast corner from the fill registers into the west store,
+  13 ps less flat, in their launch clock).
+- The metal-only stage is tried only on release 1.4 (R26's trial, at commit
+  `6233f16`): its full route moves neighbours of the changed nets, it
+  wires no spare flip-flop and cannot repair timing, slew or antennas, and
+  the bank has no such stage.
 - Runs repeat exactly at the pinned thread counts (R16 and R17; R26's top
   repeated a trial from R25's build to the picosecond).
 
@@ -250,11 +291,12 @@ its results kept apart.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bank-place`, `make top-place` | runs each level through placement in `build/flow` |
 | `make bank-final`, `make top-final` | runs each level through clock tree, routing, fill and GDS |
-| `make signoff` | rebuilds both levels to GDS with spare cells and through the timing ECO stage at layout revision 3, then runs `signoff run` on the bank and the top beside the project's scripts; compares the figures with `runs/signoff.csv` (`RECORD=1` writes them) |
+| `make signoff` | rebuilds both levels to GDS with spare cells and through the timing ECO stage at layout revision 5, then runs `signoff run` on the bank and the top beside the project's scripts; compares the figures with `runs/signoff.csv` (`RECORD=1` writes them) |
 | `make -f flow.mk bank-eco`, `top-eco` | the timing ECO stage on each routed level in two rounds, written as the `eco` variant, the base layers |
-| `make meco-trial` | after `make signoff`: the metal-only stage to layout revision 4 on the top (`make -f flow.mk top-meco`), its own sign-off (`signoff/rch_top_meco_trial.toml`, `frozen` against the release), `gds-compare` and `bench-base-revision`; a trial, not a release |
+| `make meco-trial` | release 1.4's trial, run at commit `6233f16` after `make signoff`: the metal-only stage to layout revision 4 on the top (`make -f flow.mk top-meco`), its own sign-off (`signoff/rch_top_meco_trial.toml`, `frozen` against the release), `gds-compare` and `bench-base-revision`; not a release |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF at three corners, netlist and DEF of both levels, a stand-alone SDC for each level, mode and corner, the converter's views and the flat timing reports, checked and listed in `build/handoff/manifest.txt` |
 | `make handoff-sdc-check` | times every port of both levels under the flow's and the stand-alone SDCs, in every mode at three corners, and fails beyond 1 ps |
+| `make scan-enable-check` | after `make handoff`: times `scan_en` in shift for setup and hold at both levels and at the slow and fast corners, and looks for its arcs in the views; `scan-enable-check-bad` must fail |
 | `make reset-sim`, `make reset-sim-gate` | four-state reset simulation of the RTL, or of the final netlists |
 | `make scan-sim` | shifts patterns through every scan chain of both final netlists |
 | `make -f flow.mk flat-timing`, `clock-report` | flat timing across both levels with its comparison to the hierarchical timing, insertion delay and boundary skew |
@@ -262,8 +304,8 @@ its results kept apart.
 | `make -f flow.mk top-trial-route` | global route of the placed top with the bank-bus detours and the nets across the neck |
 | `make floorplan-check` | holds the placed databases to the floorplan and scan targets |
 | `make -f flow.mk spares-check` | the spare groups of both final databases, their ties, share and distance |
-| `make gds-compare` | the metal-only trial's GDS against the release's, layer by layer; only metal, via and fill may differ |
-| `make bench-base-revision` | the bench's reset test, expecting the trial's revision 4, on the release's netlists, which must fail on the read of `ID` |
+| `make gds-compare` | the metal-only trial's GDS against the release's, layer by layer; only metal, via and fill may differ (at commit `6233f16`) |
+| `make bench-base-revision` | the bench's reset test, expecting the trial's revision 4, on release 1.4's netlists, which must fail on the read of `ID` (at commit `6233f16`) |
 | `make latency-sim` | follows every replayed sample from its store read to each bank's input register (RTL); `latency-sim-bad` must fail on a reader that holds each word |
 | `make power-table` | the power record of a build with its targets (`POWER_BUILD`, `POWER_RUN`, `POWER_REFERENCE`), after `make power-windows` |
 | `make -f flow.mk top-image bank-image`, `meco-image` | draws each level's final database, cells shaded by unit and macros named, and the area that the metal-only change touches, into `runs/` |
