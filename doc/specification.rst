@@ -259,9 +259,8 @@ Sample stores
   for a last byte accepted at edge a) at E + 3 or earlier and the previous
   result's last byte was accepted at E + 2 or earlier. A block whose last
   dump has been made, which needs x[E - 1] kept, is swapped or counted even
-  if ``RUN`` is cleared before E + 3. The front end never stalls.
-  While no search runs,
-  every fill ends in a swap. After reset store 0 fills first. Writing
+  if ``RUN`` is cleared before E + 3. The front end never stalls. While no
+  search runs, every fill ends in a swap. After reset store 0 fills first. Writing
   ``RUN`` to 0 stops the fill at once and abandons the block being filled;
   writing it to 1 again starts dump numbering afresh in the store that was
   to fill next.
@@ -471,10 +470,9 @@ Loop update
   interval's last dump. At edge E + 16 the live carrier frequency, aid and
   dll take their new values and the carrier phase takes the step, in
   addition to its usual advance. The update applies only if ``TRACK`` is set
-  after edge E + 15, and is otherwise dropped whole.
-  The 16 cycles are the pipeline of the
-  update, and they are fixed so that the reference model can follow the
-  loop exactly.
+  after edge E + 15, and is otherwise dropped whole. The 16 cycles are the
+  pipeline of the update, and they are fixed so that the reference model
+  can follow the loop exactly.
 
 Downlink regenerator
 --------------------
