@@ -237,7 +237,7 @@ Register map
      - ``TRK_CFG``
      - RW
      - ``0x08C60400``
-     - bits 15:0 ``INTERVAL`` (dumps, 16 or more; smaller values are stored, and the loop is then undefined), 19:16 ``K1``, 23:20 ``K2``, 27:24 ``K3``. A new ``INTERVAL`` applies at once, and an interval that already holds that many dumps or more ends with its next dump.
+     - bits 15:0 ``INTERVAL`` (dumps, 16 or more; smaller values are stored, and the loop is then undefined), 19:16 ``K1``, 23:20 ``K2``, 27:24 ``K3``. Each dump is counted against ``INTERVAL`` as it stands after edge E + 2, where E is the edge at which the code NCO leaves the dump's half chip, and an interval that then holds that many dumps or more ends with that dump.
    * - ``0x12``
      - ``AID_RATIO``
      - RW

@@ -207,16 +207,16 @@ commit `e2d10e0` (release 1.5), those of R26 from commit `79652fa` (release
 | Channels between macros | at most 40 um | 39.84 um between banks, 38.88 and 39.20 um beside the converter; 14 plain channels, all within the limit | R27 |
 | Nets across the neck over the converter | at most about half its tracks | 155 nets, 22% of 714 tracks, at global route | R27 |
 | Bank buses | within 1.3 times their pins' half perimeter, no overflow | 0 of 228 bank nets over 1.3 times on the routed wires, worst of 50 um and more 1.12 times | R27 |
-| Setup and hold, bank, every mode and corner | met | setup +0.170 ns, hold +0.006 ns (R26: +0.132, +0.008) | R27 |
-| `scan_en` in shift, both levels, slow and fast | setup and hold met at 10.0 ns and 0.0 ns (top) | bank setup +31.699 ns, hold +0.072 ns (fast); top setup +21.729 ns, hold +0.324 ns (fast); timed in no mode before R27 | R27 |
+| Setup and hold, bank, every mode and corner | met | setup +0.170 ns, hold +0.006 ns | R27 |
+| `scan_en` in shift, both levels, slow and fast | setup and hold met at 10.0 ns and 0.0 ns (top) | bank setup +31.699 ns, hold +0.072 ns (fast); top setup +21.729 ns, hold +0.324 ns (fast) | R27 |
 | DRC and LVS, bank | clean | clean | R27 |
-| Setup and hold, top, every mode and corner | met | setup +0.323 ns, hold +0.051 ns (R26: +0.054, +0.061) | R27 |
+| Setup and hold, top, every mode and corner | met | setup +0.323 ns, hold +0.051 ns | R27 |
 | DRC, LVS and level check, top | clean | clean, the bank taken from its own passed sign-off | R27 |
 | Top equivalence and RTL comparison | pass | pass | R27 |
 | Electrical limits, both levels | met | met | R27 |
 | Sign-off record and release bars | figures within 2% of the record; release bars pass | R27 wrote the record; the release bars pass at `rch_bank` (30 checks) and `rch_top` (32) | R27 |
 | Flat timing on extracted parasitics | met | setup +0.323 ns (slow), hold +0.051 ns (fast), at each corner's capacitance | R27 |
-| Flat against hierarchical timing, 80 worst paths and 72 converter paths | as pessimistic as sign-off where both time | 150 of 152 within 1 ps; 2 read 13 ps less hold slack flat (the fill registers into the west store, at the fast corner, by their launch clock); none more than 1 ps better flat (R17: 46 of 80, -34 to +37 ps) | R27 |
+| Flat against hierarchical timing, 80 worst paths and 72 converter paths | as pessimistic as sign-off where both time | 150 of 152 within 1 ps; 2 read 13 ps less hold slack flat (the fill registers into the west store, at the fast corner, by their launch clock); none more than 1 ps better flat | R27 |
 | Converter interface in flat timing | met | `adc_data` setup +1.254 ns, hold +0.242 ns; `dac_data` setup +0.330 ns, hold +0.088 ns | R27 |
 | Broadcast latency from the SRAM read | at most 4 cycles, equal in all banks | register depth 3 from either store to every bank in flat timing; every replayed sample 3 cycles after its read (`make latency-sim`, RTL) | R27 |
 | Code epoch to the DAC pins | at most 6 cycles, fixed | 5 cycles on every path, as `tlm_epoch`, in flat timing | R27 |
@@ -227,7 +227,7 @@ commit `e2d10e0` (release 1.5), those of R26 from commit `79652fa` (release
 | Scan shift, every chain | pass | pass, spare flip-flops on no chain | R27 |
 | Four-state reset, RTL and final netlists | no control unknown | pass on the RTL and the final netlists | R27 |
 | Static IR drop | 1.0% per level | bank 0.016%, top 0.113% | R27 |
-| Power (sign-off's workload) | bank at most 7.3 mW, top's own at most 15.763 mW | bank 5.77 mW; top's own 13.85 mW; top 53.77 mW with the converter and the banks (R26: 5.76, 14.12 and 54.01 mW; power table `runs/r27_power.rst`) | R27 |
+| Power (sign-off's workload) | bank at most 7.3 mW, top's own at most 15.763 mW | bank 5.77 mW; top's own 13.85 mW; top 53.77 mW with the converter and the banks (power table `runs/r27_power.rst`) | R27 |
 | Spare cells | 1% to 2% of each level, no cell over about 150 um from a group | bank 39 groups, 1.61%, farthest cell 125.0 um; top 37 groups, 1.87%, 136.2 um | R27 |
 | Metal-only trial of `ID` to revision 4, on release 1.4 | base layers, ports, pins and outline frozen; only metal and vias differ | `frozen` passes (1 cell counted as added, 67 nets rerouted); 9 metal and via layers differ, no base layer; 6 nets changed, 46 differ from the base by their wires; runs at commit `6233f16` | R26 |
 | VDDA and VSSA current density | technology LEF's DC limits | 0.864 mA/um against 16 mA/um on TopMetal2, by a bound (14 mA over 16.2 um) | R27 |
@@ -252,7 +252,7 @@ every project script passing in the release run R27 (release 1.5).
 Open, and known:
 
 - The bank's hold slack is +0.006 ns, on `scan_out[3]`, a chain end's
-  output to the top, at the fast corner (R26: +0.008 ns). It passes.
+  output to the top, at the fast corner. It passes.
 - The bank's port budgets were derived from a trial bank whose port
   registers came 0.019 ns before its mean; in R27 they come 0.067 ns
   before it, which the abstract's check accepts at its 0.05 ns limit. A
