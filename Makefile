@@ -40,7 +40,14 @@ help:
 	@echo "make scan-sim     shift patterns through every scan chain of both final netlists"
 	@echo "make signoff      both levels from the sources to GDS with spare cells and through the timing ECO stage"
 	@echo "                  (release 1.5's layout, revision 5), then every sign-off check and script on the bank"
-	@echo "                  and the top, with the figures compared to runs/signoff.csv (RECORD=1 writes them there)"
+	@echo "                  and the top, with the figures compared to runs/signoff.csv (RECORD=1 writes them there),"
+	@echo "                  and the layout checks below that the sign-off command leaves out"
+	@echo "make diode-check  antenna cells beside every input port, gate on a port's net and block input pin of both"
+	@echo "                  final databases; diode-check-bad must fail with radii of 0.5 um"
+	@echo "make antenna-check strict antenna ratios on both final layouts, the banks and memories inside the top"
+	@echo "                  counted; antenna-check-bad must fail on a gate on a long line without a diode"
+	@echo "make drc-tables   the kit's TopMetal2 rules, TM2.bR included, and TM2.bR without shielding on both final"
+	@echo "                  layouts; drc-tables-bad must fail on TopMetal2 lines 4.0 um apart"
 	@echo "make meco-trial   release 1.4's trial of the metal-only stage to layout revision 4, its own sign-off"
 	@echo "                  (signoff/rch_top_meco_trial.toml), gds-compare and bench-base-revision; run it"
 	@echo "                  at commit 6233f16, which builds release 1.4's base"
@@ -131,6 +138,10 @@ signoff_top_steps = "$(MAKE) reset-sim-gate TOP_VARIANT=$(1)" "$(MAKE) scan-sim 
 SIGNOFF_RUNS = "signoff run signoff/rch_bank.toml $(SIGNOFF_ARGS)" \
     "signoff run signoff/rch_top.toml $(SIGNOFF_ARGS)"
 SIGNOFF_SCRIPTS = "$(MAKE) reset-sim" $(call signoff_top_steps,$(ECO_VARIANT))
+# The layout checks that the sign-off command leaves out: antenna diodes
+# beside block inputs, strict antenna ratios across the hierarchy, and the
+# kit's TopMetal2 rules with TM2.bR
+SIGNOFF_LAYOUT = "$(MAKE) -f flow.mk diode-check" "$(MAKE) -f flow.mk drc-tables" "$(MAKE) -f flow.mk antenna-check"
 
 # Run a list of steps in order into a log of its own, and count the failures
 step_group = ( failed=0; for step in $(2); do \
@@ -153,11 +164,13 @@ signoff:
 	$(MAKE) -f flow.mk conv-views-built
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: sign-off runs in $(SIGNOFF_LOGS)/runs.log, project scripts in $(SIGNOFF_LOGS)/scripts.log"
+	@echo "signoff: sign-off runs in $(SIGNOFF_LOGS)/runs.log, project scripts in $(SIGNOFF_LOGS)/scripts.log," \
+	  "layout checks in $(SIGNOFF_LOGS)/layout.log"
 	@$(call step_group,$(SIGNOFF_LOGS)/runs,$(SIGNOFF_RUNS)) & \
 	$(call step_group,$(SIGNOFF_LOGS)/scripts,$(SIGNOFF_SCRIPTS)) & \
+	$(call step_group,$(SIGNOFF_LOGS)/layout,$(SIGNOFF_LAYOUT)) & \
 	wait
-	@$(call step_verdict,$(SIGNOFF_LOGS),runs scripts,signoff)
+	@$(call step_verdict,$(SIGNOFF_LOGS),runs scripts layout,signoff)
 
 # Trial of the metal-only stage on release 1.4's final layout, run at commit
 # 6233f16 after make signoff, whose bank result the trial's level check

@@ -185,6 +185,50 @@ layout-checks-bad:
 	! CHECK_WRONG=1 CHECK_DIR=$(CHECK_DIR) CHECK_ODB=$(FINAL_TOP)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_vdda_em.tcl
 	! CHECK_WRONG=1 CHECK_DIR=$(CHECK_DIR) CHECK_ODB=$(FINAL_TOP)/$(LAYOUT_STAGE).odb openroad -python -no_init scripts/check_bank_buses.py
 
+# Antenna diodes of both final databases: every input port, every gate on
+# a port's net and every input pin of a placed block has an antenna cell
+# beside it (flow/antenna_diodes.tcl)
+.PHONY: diode-check diode-check-bad antenna-check antenna-check-bad drc-tables drc-tables-bad
+
+diode-check:
+	CHECK_ODB=$(FINAL_BANK)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_diodes.tcl
+	CHECK_ODB=$(FINAL_TOP)/$(LAYOUT_STAGE).odb openroad -no_init -exit scripts/check_diodes.tcl
+
+# The same with radii of 0.5 um, which must fail at both levels
+diode-check-bad:
+	mkdir -p $(CHECK_DIR)
+	for odb in $(FINAL_BANK)/$(LAYOUT_STAGE).odb $(FINAL_TOP)/$(LAYOUT_STAGE).odb; do \
+	  log=$(CHECK_DIR)/diodes_bad_$$(basename $$(dirname $$(dirname $$odb))).log; \
+	  if CHECK_WRONG=1 CHECK_ODB=$$odb openroad -no_init -exit scripts/check_diodes.tcl > $$log 2>&1; then \
+	    echo "diode-check-bad: $$odb passed"; exit 1; \
+	  fi; \
+	  grep '^FAIL .* targets without an antenna cell' $$log || { tail -n 5 $$log; exit 1; }; \
+	done
+	@echo "diode-check-bad: PASS, both levels fail"
+
+# Strict antenna ratios (scripts/antenna_strict.py) and the kit's TopMetal2
+# rules with TM2.bR (scripts/drc_tables.py) on both final layouts; the top's
+# GDS holds the banks and the memories, whose metal and gates count
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+ANTENNA_THREADS ?= 4
+antenna-check:
+	$(KLAYOUT_PYTHON) scripts/antenna_strict.py --gds $(FINAL_BANK)/6_final.gds --top rch_bank \
+	  --out $(CHECK_DIR)/antenna/rch_bank --threads $(ANTENNA_THREADS)
+	$(KLAYOUT_PYTHON) scripts/antenna_strict.py --gds $(FINAL_TOP)/6_final.gds --top rch_top \
+	  --out $(CHECK_DIR)/antenna/rch_top --threads $(ANTENNA_THREADS)
+
+# A gate on a long Metal1 line without a diode, which must fail, and with one
+antenna-check-bad:
+	$(KLAYOUT_PYTHON) scripts/antenna_strict.py --bad --out $(CHECK_DIR)/antenna/bad
+
+drc-tables:
+	$(KLAYOUT_PYTHON) scripts/drc_tables.py --gds $(FINAL_BANK)/6_final.gds --top rch_bank --out $(CHECK_DIR)/drc_tables/rch_bank
+	$(KLAYOUT_PYTHON) scripts/drc_tables.py --gds $(FINAL_TOP)/6_final.gds --top rch_top --out $(CHECK_DIR)/drc_tables/rch_top
+
+# TopMetal2 lines 4.0 um apart, which must fail, and 5.0 um apart
+drc-tables-bad:
+	$(KLAYOUT_PYTHON) scripts/drc_tables.py --bad --out $(CHECK_DIR)/drc_tables/bad
+
 # Spare cells of both final databases: group contents, ties, share and spread
 .PHONY: spares-check spares-check-bad
 

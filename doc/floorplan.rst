@@ -373,7 +373,10 @@ Power grid
 The top's grid is the Metal1 rails, TopMetal1 straps (4.0 um at 50.16 um)
 over the band, one TopMetal1 pair the full height of the die in each side
 margin and in each of the three channels, and TopMetal2 straps (6.0 um at
-60 um) over the whole die. All straps run to the die edge, where they become
+60 um, the ``VDD`` and ``VSS`` strap of a pair 5.0 um apart) over the whole
+die. The kit's recommended rule TM2.bR wants 5.0 um of space beside a
+TopMetal2 line wider than 5.0 um over a run of more than 50 um, and every
+pair runs the die's width. All straps run to the die edge, where they become
 the supply pins that feed the grid from all four sides. The banks' abstract
 obstructs TopMetal1, so the band's straps stop at the banks, and a macro
 grid joins each bank's TopMetal1 pins to the TopMetal2 straps above them.
@@ -386,6 +389,51 @@ TopMetal1 straps above.
 pin, 40 um wide, from the south die edge onto the converter's supply pin,
 16.2 um long with the 4.2 um lift, and neither is joined to ``VDD`` or
 ``VSS``.
+
+Antenna diodes
+--------------
+
+The flow's antenna repair judges each net from the areas that the views
+give, and sees neither the metal nor the gates inside a hardened block or a
+memory. The kit's ratio on the finished layout counts both, and a driver or
+a diode protects a gate only from the metal that joins the two at the layer
+being judged, with the layers below it. Both levels therefore put an
+antenna cell (``sg13g2_antennanp``, named ``rch_diode_N``) beside:
+
+- each input port of the level, since the level is itself a hardened block
+  to whoever places it, and each gate that the port's net drives;
+- each input pin of a block that the level places: the memories in the
+  bank, and the banks, the sample stores and the converter at the top. A
+  memory's own wire takes part of the ratio that its view does not state.
+
+``flow/antenna_diodes.tcl`` lists these targets. After the tap cells
+(``flow/place_diodes.tcl``) each port and block pin gets its diode on the
+free site nearest to the pin, fixed there before any other cell is placed.
+The ports sit on the die edge, a core margin away from the first row, and a
+memory's pins face a 20 um keep-out, so those diodes stand just beyond the
+margin or the keep-out. The clock's source net and the blocks' clock pins
+wait for the clock tree, which moves the pins onto nets of its own and
+cannot trace a clock net through a diode.
+
+A buffer that a repair puts ahead of a port's loads takes the port's diode
+onto its own output net, and one put ahead of a block pin leaves the pin's
+diode behind on its input net. At the end of ``flow/post_cts.tcl`` each
+such diode goes back to the net of the pin beside which it stands, up to
+eight buffer stages away, and every target still without a diode gets one
+on the nearest site, fixed, with the placed cells moved off it; since that
+placement moves a gate now and then off its new diode, up to three more
+rounds follow with those gates held. The timing ECO stage does the same
+after its repair, on free sites alone. A target counts as served by any
+antenna cell on its net within 16 um of its pin (four rows), within 16 um
+beyond the core's edge for a port, and within 40 um for a block pin. The
+flow's own antenna repair adds its diodes on top of these.
+
+``make diode-check`` holds both final databases to those radii, and
+``make antenna-check`` runs the kit's antenna deck on both final GDS files
+in a strict form (``scripts/antenna_strict.py``): a diode or driver
+counts for a layer only where that layer and the ones below it join it to
+the gate. The top's GDS holds the banks and the memories, so their metal
+and gates count there.
 
 Clock across the bank boundary
 ------------------------------

@@ -28,6 +28,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 export MAKE_TRACKS = flow/make_tracks.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl
 
+# Antenna diodes beside the ports and the blocks' input pins, fixed after
+# the tap cells (flow/place_diodes.tcl); the gates on the ports' nets and
+# the blocks' clock pins get theirs after the clock tree (flow/post_cts.tcl)
+export POST_TAPCELL_TCL = flow/place_diodes.tcl
+
 # Placement
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1

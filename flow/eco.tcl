@@ -209,13 +209,18 @@ proc copy_through {reason} {
     file copy -force $base_odb $::env(RESULTS_DIR)/6_1_fill.odb
     write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
     write_summary $before $before $before [dict create "added cells" 0 "resized cells" 0 "removed cells" 0 \
-        "hold delay cells" 0 "changed nets" 0 "rerouted nets" 0 "routing violations" 0]
+        "hold delay cells" 0 "antenna diodes" 0 "changed nets" 0 "rerouted nets" 0 "routing violations" 0]
     exit
 }
 set misses [dict filter $before script {name value} {
     expr {([string match "*WNS*" $name] && $value < 0) || ([string match "*pins" $name] && $value > 0)}
 }]
-if {![dict size $misses]} {
+# Antenna diodes (flow/antenna_diodes.tcl): a repair that splits a port's
+# net or moves its gate leaves a target without its diode, which this stage
+# then adds, so the database passes through only with every target served
+source flow/antenna_diodes.tcl
+set diode_gaps [rch_diode_report $block eco_before]
+if {![dict size $misses] && !$diode_gaps} {
     copy_through "no violations"
 }
 
@@ -445,6 +450,12 @@ for {set round 0} {$round < 8} {incr round} {
 }
 set repaired [violations repaired]
 
+# Put back the diodes that the repair took off their pins' nets, and add
+# those that the targets still lack, legalized with the repair's cells
+progress "[rch_diode_rehome $block] antenna diodes put back on the nets of their pins"
+set diodes [rch_diode_place $block 0]
+progress "$diodes antenna diodes added"
+
 # Count the changed cells
 set added 0
 set resized 0
@@ -474,6 +485,7 @@ foreach inst $unchanged {
     $inst setPlacementStatus PLACED
 }
 progress "legalized with [llength $unchanged] cells locked"
+rch_diode_report $block eco_legalized
 
 # Destroy the wires of every net whose pins changed or moved, and count
 # the nets left for the router whoever took their wires off. New nets have
@@ -544,4 +556,4 @@ progress "wrote $::env(RESULTS_DIR)/6_1_fill.odb"
 extract_corner_parasitics $::env(OBJECTS_DIR)/eco_route.spef
 set after [violations after]
 write_summary $before $repaired $after [dict create "added cells" $added "resized cells" $resized "removed cells" $removed \
-    "hold delay cells" $delay_cells "changed nets" $changed "rerouted nets" $rerouted "routing violations" $drc_count]
+    "hold delay cells" $delay_cells "antenna diodes" $diodes "changed nets" $changed "rerouted nets" $rerouted "routing violations" $drc_count]

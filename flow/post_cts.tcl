@@ -310,7 +310,33 @@ for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
 }
 puts "post_cts: $inserted delay cells ahead of hold endpoints"
-detailed_placement
+
+# Antenna diodes beside the level's input ports, the gates that they drive
+# and the inputs of the blocks that it places (flow/antenna_diodes.tcl),
+# placed with the delay cells. The placement moves a gate now and then off
+# its new diode, so later rounds serve what the first left, with those
+# gates held where they stand.
+source flow/antenna_diodes.tcl
+puts "post_cts: [rch_diode_rehome $block] antenna diodes put back on the nets of their pins"
+for {set round 1} {$round <= 4} {incr round} {
+    set held {}
+    if {$round > 1} {
+        foreach cell [lsort -unique [rch_diode_unserved_gates $block]] {
+            if {$cell ne "NULL" && [$cell getPlacementStatus] eq "PLACED"} {
+                $cell setPlacementStatus LOCKED
+                lappend held $cell
+            }
+        }
+    }
+    puts "post_cts: round $round, [rch_diode_place $block] antenna diodes added, [llength $held] gates held"
+    detailed_placement
+    foreach cell $held {
+        $cell setPlacementStatus PLACED
+    }
+    if {![rch_diode_report $block "post_cts round $round"]} {
+        break
+    }
+}
 check_placement -verbose
 
 # Report the tree for the run record

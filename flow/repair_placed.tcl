@@ -18,3 +18,8 @@ check_placement
 
 # Connect the supplies of the cells that repair added
 global_connect
+
+# Put back the antenna diodes that the port buffers and the repair took off
+# their pins' nets (flow/antenna_diodes.tcl)
+source flow/antenna_diodes.tcl
+puts "repair_placed: [rch_diode_rehome [ord::get_db_block]] antenna diodes put back on the nets of their pins"

@@ -56,6 +56,11 @@ step latency_sim_fails_on_held_word make latency-sim-bad
 # Check the bank's sources and its bench in place
 step bank_function signoff_step signoff/rch_bank.toml --only lock,design,bench --out $out/signoff_bank
 
+# See the strict antenna check fail on a gate on a long line without a
+# diode, and the TopMetal2 rules fail on lines 4.0 um apart
+step antenna_check_fails_without_diode make -f flow.mk antenna-check-bad CHECK_DIR=$out/checks
+step drc_tables_fail_on_close_lines make -f flow.mk drc-tables-bad CHECK_DIR=$out/checks
+
 # Take the bank through placement, then its abstract, then the top's synthesis
 step bank_synth make -f flow.mk bank-synth FLOW_WORK=$flow NUM_CORES=$threads
 step bank_place make -f flow.mk bank-place FLOW_WORK=$flow NUM_CORES=$threads
@@ -64,6 +69,8 @@ step bank_floorplan env CHECK_LEVEL=rch_bank CHECK_ODB=$bank_results/3_place.odb
 step bank_floorplan_fails_on_wrong_targets bash -c "! CHECK_WRONG=1 CHECK_LEVEL=rch_bank CHECK_ODB=$bank_results/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl"
 step bank_scan_shift env LEVEL=rch_bank NETLIST=$bank_results/3_place.odb /usr/bin/python3 scripts/scan_shift.py
 step bank_scan_shift_fails_on_wrong_length bash -c "! SCAN_SIM_WRONG=1 LEVEL=rch_bank NETLIST=$bank_results/3_place.odb /usr/bin/python3 scripts/scan_shift.py > $out/scan_wrong.log 2>&1 && grep '^chain  0: .*FAIL' $out/scan_wrong.log"
+step bank_placed_diodes env CHECK_ODB=$bank_results/3_place.odb CHECK_KINDS="port block" CHECK_SKIP_NETS=clk_core openroad -no_init -exit scripts/check_diodes.tcl
+step bank_placed_diodes_fail_on_small_radius bash -c "! CHECK_WRONG=1 CHECK_ODB=$bank_results/3_place.odb CHECK_KINDS='port block' CHECK_SKIP_NETS=clk_core openroad -no_init -exit scripts/check_diodes.tcl"
 step bank_early signoff_step signoff/rch_bank.toml --early $bank_results/3_place.odb --out $out/signoff_bank_early
 step top_synth make -f flow.mk top-synth FLOW_WORK=$flow NUM_CORES=$threads ABSTRACT_STAGE=3_place
 step top_early signoff_step signoff/rch_top.toml --early $top_results/1_2_yosys.v -D flow=$flow -D variant=base -D bank_variant=base --out $out/signoff_top_early

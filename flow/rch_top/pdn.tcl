@@ -20,11 +20,13 @@ set bank_width [ord::dbu_to_microns [[[ord::get_db] findMaster rch_bank] getWidt
 set margin_x 20.16
 
 # Rails, TopMetal1 straps over the band and beside the banks, TopMetal2
-# straps over the whole die, all fed at the die edge
+# straps over the whole die, all fed at the die edge. The TopMetal2 pair
+# stands 5.0 um apart: the kit's rule TM2.bR wants that space beside a line
+# wider than 5.0 um over a run of more than 50 um.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 2.0 -pitch 50.16 -offset 30.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 4.0 -pitch 60.0 -offset 16.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 5.0 -pitch 60.0 -offset 16.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -134,10 +134,11 @@ foreach inst [$block getInsts] {
 }
 puts [format "seed_place: %d cells west of x = %.2f um, %d east" [llength $west_cells] $split_x [llength $east_cells]]
 
-# Collect free sites east of the split, two rows and 12 um apart
+# Collect free sites east of the split, two rows and 12 um apart, clear of
+# the blocks and of the fixed cells, the antenna diodes beside the pins
 set obstacles {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
         lappend obstacles [$inst getBBox]
     }
 }
