@@ -39,7 +39,7 @@ help:
 	@echo "                  at both levels, on the distance or on missing spares"
 	@echo "make scan-sim     shift patterns through every scan chain of both final netlists"
 	@echo "make signoff      both levels from the sources to GDS with spare cells and through the timing ECO stage"
-	@echo "                  (release 1.5's layout, revision 5), then every sign-off check and script on the bank"
+	@echo "                  (release 1.6's layout, revision 6), then every sign-off check and script on the bank"
 	@echo "                  and the top, with the figures compared to runs/signoff.csv (RECORD=1 writes them there),"
 	@echo "                  and the layout checks below that the sign-off command leaves out"
 	@echo "make diode-check  antenna cells beside every input port, gate on a port's net and block input pin of both"
@@ -116,7 +116,7 @@ scan-sim-bad:
 	grep "where the wrong order wants" build/scan-sim/bad_order.log
 
 # Full sign-off: both levels from the sources to GDS and through the timing
-# ECO stage, which gives release 1.5's layout at layout revision 5. The
+# ECO stage, which gives release 1.6's layout at layout revision 6. The
 # sign-off command judges the bank and then the top, since the top's level
 # check reads the bank's result and each run with RECORD=1 writes
 # runs/signoff.csv, while the project's own scripts run beside them on the

@@ -5,11 +5,11 @@
 BENCH_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2
 
 # Netlists under test, at the revision that BENCH_REVISION gives the bench
-# (5 for release 1.5's layout; empty for no define, so that the bench
+# (6 for release 1.6's layout; empty for no define, so that the bench
 # expects its own default of 2)
 TOP_NETLIST ?= $(FINAL_TOP)/6_final.v
 BANK_NETLIST ?= $(FINAL_BANK)/6_final.v
-BENCH_REVISION ?= 5
+BENCH_REVISION ?= 6
 BENCH_TEST ?= reset
 
 # Release 1.4's final netlists, at layout revision 3, against a bench that

@@ -68,7 +68,7 @@
       "+test=chip_limit"
     ],
     "defines": {
-      "RCH_LAYOUT_REVISION": "5"
+      "RCH_LAYOUT_REVISION": "6"
     }
   },
   "spec": "doc/specification.rst",
@@ -95,6 +95,6 @@
     "documents": []
   },
   "defines": {
-    "RCH_LAYOUT_REVISION": "5"
+    "RCH_LAYOUT_REVISION": "6"
   }
 }

@@ -69,7 +69,7 @@
       "+test=chip_limit"
     ],
     "defines": {
-      "RCH_LAYOUT_REVISION": "5"
+      "RCH_LAYOUT_REVISION": "6"
     }
   },
   "spec": "doc/specification.rst",
@@ -94,6 +94,6 @@
     "documents": []
   },
   "defines": {
-    "RCH_LAYOUT_REVISION": "5"
+    "RCH_LAYOUT_REVISION": "6"
   }
 }

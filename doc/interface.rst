@@ -151,7 +151,7 @@ Register map
    * - ``0x00``
      - ``ID``
      - RO
-     - ``0x52434805``
+     - ``0x52434806``
      - bits 31:8 ``0x524348``, bits 7:0 layout revision (see below)
    * - ``0x01``
      - ``CTRL``
@@ -280,9 +280,9 @@ Register bits outside the fields read as 0 and are ignored on write.
   Bits 7:0 of ``ID`` give the layout revision, so that software can tell
   one set of masks from another, a metal-only change from the layers that
   it was made on included. The revision is fixed when the design is built,
-  by the Verilog define ``RCH_LAYOUT_REVISION``, and is 5 when the define
+  by the Verilog define ``RCH_LAYOUT_REVISION``, and is 6 when the define
   is not given. The reset value in the table is that of the RTL, which is
-  release 1.5's. A new set of masks takes a revision that no earlier
+  release 1.6's. A new set of masks takes a revision that no earlier
   layout has used.
 
   .. list-table::
@@ -306,6 +306,9 @@ Register bits outside the fields read as 0 and are ignored on write.
      * - Release 1.5, every mask new
        - 5
        - ``0x52434805``
+     * - Release 1.6, every mask new (release 1.5 with antenna diodes and TopMetal2 spacing)
+       - 6
+       - ``0x52434806``
 
 ``STATUS`` bits
   .. list-table::

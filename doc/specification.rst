@@ -505,11 +505,12 @@ carries read responses and search results. The packet formats, the register
 map and the cycle of each effect are given in the interface description.
 
 ``ID`` (address ``0x00``) holds ``0x524348`` in bits 31:8 and the layout
-revision in bits 7:0. Release 1.5 changes every mask and reads revision 5,
+revision in bits 7:0. Release 1.6 changes every mask and reads revision 6,
 which is also the RTL's own revision. Revision 1 was the base layers of
 release 1.3 and of every earlier release, revision 2 release 1.3 after
-its metal-only change, and revision 3 release 1.4. Revision 4 is a trial of
-the metal-only stage on release 1.4's layout and is not released. The
+its metal-only change, revision 3 release 1.4 and revision 5 release 1.5.
+Revision 4 is a trial of the metal-only stage on release 1.4's layout and
+is not released. The
 interface description lists the values.
 
 Reset

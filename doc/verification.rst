@@ -33,15 +33,15 @@ Layout revision
 
 The bench expects ``ID`` at its own layout revision, which the define
 ``RCH_LAYOUT_REVISION`` sets as it does for the RTL, 2 when it is not given.
-The RTL's own default is 5, release 1.5's revision, so the bench must be
+The RTL's own default is 6, release 1.6's revision, so the bench must be
 built with the define wherever it runs. Every design file sets it for the
 RTL and the bench together: ``design.json`` and the bank's
-``designs/rch_bank.json`` (whose bench runs the whole top) at 5, and
+``designs/rch_bank.json`` (whose bench runs the whole top) at 6, and
 ``designs/rch_top_rev4.json`` at 4 for the trial of the metal-only stage on
 release 1.4, which runs at commit ``6233f16``.
 Every read of ``ID`` that the bench compares is checked against that value,
 which for a read in a case takes the place of the bytes in ``expect.txt``.
-The cases are written at the RTL's revision 5, so the same cases serve a
+The cases are written at the RTL's revision 6, so the same cases serve a
 build at any revision, and a bench built at the design's revision passes. A
 bench that expects another revision fails on each read with a line that
 names the value read and the value expected::
@@ -98,7 +98,7 @@ and takes the bench's defines in ``design.json`` when it is not set.
 replaces the build folder ``build/bench``. For example,
 ``RCH_DEFINES="-DRCH_LAYOUT_REVISION=4" make bench`` tests the trial's
 revision, and ``RCH_RTL_DEFINES="-DRCH_LAYOUT_REVISION=4" make bench`` runs
-the bench that expects revision 5 on the RTL at revision 4, where
+the bench that expects revision 6 on the RTL at revision 4, where
 ``replays``, ``reset``, ``backpressure`` and ``chip_limit`` must fail on
 ``ID`` and the other four pass. Sign-off runs the same
 bench with ``signoff run signoff/rch_top.toml --only lock,design,bench``,

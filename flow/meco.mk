@@ -8,7 +8,7 @@ MECO_VARIANT ?= meco
 # The base is the top after the timing ECO. The trial of the stage that is
 # not released (make meco-trial) resynthesised release 1.4's layout, at
 # layout revision 3, at revision 4, and runs at commit 6233f16. A change on
-# release 1.5 (revision 5) sets MECO_REVISION to 6.
+# release 1.6 (revision 6) sets MECO_REVISION to 7.
 MECO_REVISION ?= 4
 MECO_BASE = $(FLOW_WORK)/results/ihp-sg13g2/rch_top/$(ECO_VARIANT)
 MECO_BASE_SYNTH = $(FLOW_WORK)/results/ihp-sg13g2/rch_top/base/1_2_yosys.v

@@ -63,10 +63,10 @@ ADDRESS = {
 NAME = {address: name for name, address in ADDRESS.items()}
 NOMINAL_RATE = 0x06DBD0A6
 
-# ID holds the layout revision in bits 7:0. The RTL is at revision 5, and a
+# ID holds the layout revision in bits 7:0. The RTL is at revision 6, and a
 # model of a build at another revision gives it to Channel as layout_revision.
 ID_PREFIX = 0x524348
-LAYOUT_REVISION = 5
+LAYOUT_REVISION = 6
 
 # Writable fields and reset values
 FIELD = {

@@ -82,7 +82,7 @@ module rch_regfile
 
   // Layout revision in the low byte of ID, which each build sets
 `ifndef RCH_LAYOUT_REVISION
-`define RCH_LAYOUT_REVISION 5
+`define RCH_LAYOUT_REVISION 6
 `endif
   localparam logic [7:0] LAYOUT_REVISION = 8'(`RCH_LAYOUT_REVISION);
   localparam logic [31:0] ID_VALUE = {24'h524348, LAYOUT_REVISION};

@@ -2,7 +2,7 @@ include = ["signoff/rch_top.limits.toml", "signoff/rch_top_power.toml", "signoff
 design = "design.json"
 patience = 3
 
-# Release 1.4's top after the timing ECO, built at layout revision 3
+# Release 1.6's top after the timing ECO, built at layout revision 6
 [vars]
 flow = "build/flow"
 variant = "eco"

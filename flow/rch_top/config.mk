@@ -66,9 +66,9 @@ export FASTROUTE_TCL = flow/rch_top/fastroute.tcl
 export VERILOG_FILES ?= $(filter-out rtl/rch_bank.sv,$(sort $(wildcard rtl/*.sv))) views/rch_conv.v
 export SYNTH_HDL_FRONTEND = slang
 
-# Build release 1.5's layout at layout revision 5, which the ID register
+# Build release 1.6's layout at layout revision 6, which the ID register
 # reads back. The metal-only stage resynthesises at its own revision.
-export RCH_LAYOUT_REVISION ?= 5
+export RCH_LAYOUT_REVISION ?= 6
 export VERILOG_DEFINES += -D RCH_LAYOUT_REVISION=$(RCH_LAYOUT_REVISION)
 export SYNTH_CANONICALIZE_TCL = flow/rch_top/canonicalize.tcl
 export SDC_FILE = constraints/rch_top_flow.sdc
