@@ -396,7 +396,10 @@ proc rch_free_site {free master x y limit} {
 # free site nearest to its pin, fixed; returns the count. With push, only
 # fixed cells, blocks and blockages take sites, and the caller's
 # detailed_placement moves the placed cells off the new diodes; without it,
-# every placed cell takes its sites. A target with no free site within
+# every placed cell takes its sites, unless the nearest free site lies
+# beyond the target's radius: then the diode takes the nearest site clear
+# of fixed cells, and rch_diode_pushed lists it, so that the caller can
+# leave the cells under it free to move. A target with no free site within
 # three times its radius gets its diode at the pin, placed, for the
 # caller's detailed_placement to move. skip_clocks leaves out the clock's
 # source nets and the blocks' clock pins, which the clock tree moves onto
@@ -407,6 +410,8 @@ proc rch_diode_add {block kinds push skip_clocks} {
         error "antenna diodes: no master $::rch_diode_master"
     }
     set free [rch_row_free $block $push]
+    set free_fixed [expr {$push ? $free : [rch_row_free $block 1]}]
+    set ::rch_diode_pushed {}
     set clock_nets {}
     if {$skip_clocks} {
         foreach clock [all_clocks] {
@@ -439,16 +444,33 @@ proc rch_diode_add {block kinds push skip_clocks} {
         set index [rch_diode_index $block $index]
         set inst [odb::dbInst_create $block $master rch_diode_$index]
         set best [rch_free_site $free $master $x $y [expr {3 * $radius}]]
+        # Without push, a free site that lies beyond the radius (less 2 um
+        # for the pin's place in the cell) gives way to the nearest site
+        # clear of fixed cells, whose placed cells the caller must free to
+        # move
+        set pushed 0
+        if {!$push && (![llength $best] || [lindex $best 0] > $radius - [ord::microns_to_dbu 2.0])} {
+            set near [rch_free_site $free_fixed $master $x $y [expr {$radius - [ord::microns_to_dbu 2.0]}]]
+            if {[llength $near]} {
+                set best $near
+                set pushed 1
+            }
+        }
         if {[llength $best]} {
             lassign $best cost row site
             set box [$row getBBox]
             set site_width [[$row getSite] getWidth]
             set sites [expr {[$master getWidth] / $site_width}]
-            set flags [dict get $free $row]
-            for {set i $site} {$i < $site + $sites} {incr i} {
-                lset flags $i 0
+            foreach map {free free_fixed} {
+                set flags [dict get [set $map] $row]
+                for {set i $site} {$i < $site + $sites} {incr i} {
+                    lset flags $i 0
+                }
+                dict set $map $row $flags
             }
-            dict set free $row $flags
+            if {$pushed} {
+                lappend ::rch_diode_pushed $inst
+            }
             $inst setOrient [$row getOrient]
             $inst setLocation [expr {[$box xMin] + $site * $site_width}] [$box yMin]
             $inst setPlacementStatus FIRM

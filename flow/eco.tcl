@@ -456,7 +456,10 @@ progress "[rch_diode_rehome $block] antenna diodes put back on the nets of their
 set diodes [rch_diode_place $block 0]
 progress "$diodes antenna diodes added"
 
-# Count the changed cells
+# Count the changed cells. A cell under a diode that had to take a site
+# beside its gate from a placed cell is left free to move.
+set pushed_boxes [lmap diode $::rch_diode_pushed {$diode getBBox}]
+set freed 0
 set added 0
 set resized 0
 set unchanged {}
@@ -467,9 +470,23 @@ foreach inst [$block getInsts] {
     } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
         incr resized
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend unchanged $inst
+        set box [$inst getBBox]
+        set under 0
+        foreach diode $pushed_boxes {
+            if {[$box xMin] < [$diode xMax] && [$box xMax] > [$diode xMin] &&
+                [$box yMin] < [$diode yMax] && [$box yMax] > [$diode yMin]} {
+                set under 1
+                break
+            }
+        }
+        if {$under} {
+            incr freed
+        } else {
+            lappend unchanged $inst
+        }
     }
 }
+progress "[llength $::rch_diode_pushed] diodes took sites from placed cells, $freed cells under them free to move"
 set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $added)}]
 progress "$added cells added, $resized resized, $removed removed"
 if {$added + $resized + $removed == 0} {

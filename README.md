@@ -304,6 +304,9 @@ its results kept apart.
 | `make -f flow.mk top-trial-route` | global route of the placed top with the bank-bus detours and the nets across the neck |
 | `make floorplan-check` | holds the placed databases to the floorplan and scan targets |
 | `make -f flow.mk spares-check` | the spare groups of both final databases, their ties, share and distance |
+| `make -f flow.mk diode-check` | an antenna cell beside every input port, every gate on a port's net and every input pin of a placed block, on both final databases |
+| `make -f flow.mk antenna-check` | the kit's antenna deck in a strict copy, which counts a diode or driver only where the metal joins it to the gate, on both final GDS files; the top's holds the banks and the memories |
+| `make -f flow.mk drc-tables` | the kit's TopMetal2 table with its recommended rule TM2.bR, and TM2.bR again without shielding, on both final GDS files |
 | `make gds-compare` | the metal-only trial's GDS against the release's, layer by layer; only metal, via and fill may differ (at commit `6233f16`) |
 | `make bench-base-revision` | the bench's reset test, expecting the trial's revision 4, on release 1.4's netlists, which must fail on the read of `ID` (at commit `6233f16`) |
 | `make latency-sim` | follows every replayed sample from its store read to each bank's input register (RTL); `latency-sim-bad` must fail on a reader that holds each word |
