@@ -48,9 +48,11 @@ proc rch_box_centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Whether a net carries a signal that a diode may join
+# Whether a net carries a signal that a diode may join: not a supply, and
+# not held untouched, as the converter's analog nets are from their ports
+# to its pins
 proc rch_signal_net {net} {
-    return [expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+    return [expr {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}}]
 }
 
 # Targets as {kind name net x y radius}, in database units
