@@ -5,7 +5,9 @@ a finished layout, and the rule TM2.bR once more without shielding.
 The kit's TopMetal2 table holds the recommended rule TM2.bR: 5.0 um of space
 beside a TopMetal2 line wider than 5.0 um over a parallel run of more than
 50 um. This check runs that table through the kit's run_drc.py, with the
-recommended rules on. The kit's deck measures the space from every
+recommended rules on, in flat mode, on a copy of the layout that holds only
+the layers that the table reads (TopMetal2 and the inductor layer),
+flattened into the top cell. The kit's deck measures the space from every
 TopMetal2 shape to the wide lines with KLayout's default shielding, under
 which a wide line hides its own copy, so two wide lines closer than 5.0 um
 pass it and only a wide line beside a narrow one fails. The check therefore
@@ -31,6 +33,30 @@ import xml.etree.ElementTree as ET
 from pathlib import Path
 
 KIT_DRC = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.tech/klayout/tech/drc"
+THREADS = int(os.environ.get("DRC_TABLES_THREADS", "4"))
+# The GDS layers that each table's rules read (the TopMetal2 table: TopMetal2
+# and the inductor layer)
+LAYERS = {"topmetal2": [(134, 0), (27, 0)]}
+
+
+def flatten(gds, top, path, layers):
+    """Write the given layers of top, flattened, into a new GDS."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(str(gds))
+    if not layout.has_cell(top):
+        sys.exit(f"drc_tables: FAIL, {gds} has no cell {top}")
+    cell = layout.cell(top)
+    result = db.Layout()
+    result.dbu = layout.dbu
+    target = result.create_cell(top)
+    for number, datatype in layers:
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            continue
+        region = db.Region(cell.begin_shapes_rec(index))
+        target.shapes(result.layer(number, datatype)).insert(region)
+    result.write(str(path))
 # The rules that each table must report as run, so that a table that stops
 # early or skips its recommended rules does not pass
 EXPECTED = {"topmetal2": ["TM2.a", "TM2.b", "TM2.bR"]}
@@ -45,7 +71,19 @@ def run(gds, top, out, tables):
     if not script.is_file():
         sys.exit(f"drc_tables: FAIL, the kit's {script} is missing")
     python = os.environ.get("PYTHON_EXE", sys.executable)
-    command = [python, str(script), f"--path={gds}", f"--topcell={top}", f"--run_dir={out}", "--run_mode=flat"]
+    # The kit's deck reads every layer of the layout before it runs a
+    # table, and flat mode flattens each (over 6 million contacts on the
+    # top), while the tables checked here read only the layers in LAYERS.
+    # The deck therefore runs flat on a copy that holds those layers alone,
+    # flattened into the top cell. The kit's script passes the density
+    # thread count on as the deck's threads.
+    layers = sorted({layer for table in tables for layer in LAYERS.get(table, [])})
+    if len(layers) == 0 or any(table not in LAYERS for table in tables):
+        sys.exit(f"drc_tables: FAIL, no layer list for the tables {', '.join(tables)}")
+    checked = out / f"{top}_layers.gds"
+    flatten(gds, top, checked, layers)
+    command = [python, str(script), f"--path={checked}", f"--topcell={top}", f"--run_dir={out}", "--run_mode=flat",
+               f"--density_thr={THREADS}"]
     command += [f"--table={table}" for table in tables]
     print("drc_tables: " + " ".join(command), flush=True)
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -112,13 +150,16 @@ def read_markers(reports):
 
 
 def summary(found, label):
+    """Print each rule's markers by place (the unshielded rule reports each
+    pair of lines once from each side); return the number of markers."""
     total = 0
     for rule in sorted(found):
-        markers = sorted(found[rule])
+        markers = found[rule]
+        places = sorted({(round(x, 3), round(y, 3)) for x, y in markers})
         total += len(markers)
-        shown = ", ".join(f"({x:.2f}, {y:.2f})" for x, y in markers[:6])
-        more = f" and {len(markers) - 6} more" if len(markers) > 6 else ""
-        print(f"{label}: rule {rule}: {len(markers)} markers at {shown}{more}")
+        shown = ", ".join(f"({x:.2f}, {y:.2f})" for x, y in places[:6])
+        more = f" and {len(places) - 6} more" if len(places) > 6 else ""
+        print(f"{label}: rule {rule}: {len(markers)} markers at {len(places)} places: {shown}{more}")
     return total
 
 
