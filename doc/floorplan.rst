@@ -425,7 +425,10 @@ placement moves a gate now and then off its new diode, up to three more
 rounds follow with those gates held. The timing ECO stage does the same
 after its repair, on free sites alone. A target counts as served by any
 antenna cell on its net within 16 um of its pin (four rows), within 16 um
-beyond the core's edge for a port, and within 40 um for a block pin. The
+beyond the nearest row that no block or placement blockage covers for a
+port, and within 40 um for a block pin. The top's ``clk_core`` pin lies
+between the converter's keep-out and a sample store's, where no row is open
+for about 200 um, so its diode stands that far off. The
 flow's own antenna repair adds its diodes on top of these.
 
 ``make diode-check`` holds both final databases to those radii, and

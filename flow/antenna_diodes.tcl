@@ -14,7 +14,7 @@
 #     view does not state.
 # A target counts as served by any antenna cell on its net whose pin lies
 # within the target's radius: RCH_DIODE_RADIUS (16 um, four rows) for gates,
-# the same beyond the core's edge for ports,
+# the same beyond the nearest open row for ports,
 # and RCH_DIODE_BLOCK_RADIUS (40 um) for block pins, whose keep-outs hold
 # cells 20 um off the pin edge. The flow's own repair adds its diodes
 # on top of these.
@@ -55,6 +55,60 @@ proc rch_signal_net {net} {
     return [expr {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}}]
 }
 
+# Manhattan distance from a point to the nearest stretch of row that no
+# block or placement blockage covers, which does not change after the
+# floorplan and is found once a session
+proc rch_row_distance {block x y} {
+    if {![info exists ::rch_open_rows]} {
+        set covers {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                lappend covers [$inst getBBox]
+            }
+        }
+        foreach blockage [$block getBlockages] {
+            lappend covers [$blockage getBBox]
+        }
+        set ::rch_open_rows {}
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            set spans [list [list [$box xMin] [$box xMax]]]
+            foreach cover $covers {
+                if {[$cover yMin] >= [$box yMax] || [$cover yMax] <= [$box yMin]} {
+                    continue
+                }
+                set kept {}
+                foreach span $spans {
+                    lassign $span x0 x1
+                    if {[$cover xMax] <= $x0 || [$cover xMin] >= $x1} {
+                        lappend kept $span
+                        continue
+                    }
+                    if {[$cover xMin] > $x0} {
+                        lappend kept [list $x0 [$cover xMin]]
+                    }
+                    if {[$cover xMax] < $x1} {
+                        lappend kept [list [$cover xMax] $x1]
+                    }
+                }
+                set spans $kept
+            }
+            foreach span $spans {
+                lappend ::rch_open_rows [list {*}$span [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    set best -1
+    foreach open $::rch_open_rows {
+        lassign $open x0 x1 y0 y1
+        set distance [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+        if {$best < 0 || $distance < $best} {
+            set best $distance
+        }
+    }
+    return [expr {max($best, 0)}]
+}
+
 # Targets as {kind name net x y radius}, in database units
 proc rch_diode_targets {block} {
     set radius [ord::microns_to_dbu [rch_diode_setting RCH_DIODE_RADIUS 16.0]]
@@ -68,11 +122,11 @@ proc rch_diode_targets {block} {
         if {![rch_signal_net $net]} {
             continue
         }
-        # A port's radius starts at the core's edge, which may lie a margin
-        # off the pin
+        # A port's radius starts at the nearest row that no block or
+        # blockage covers, a core margin off the pin, or farther where the
+        # blocks' keep-outs reach the die edge
         lassign [rch_box_centre [$bterm getBBox]] x y
-        set core [$block getCoreArea]
-        set margin [expr {max(0, [$core xMin] - $x, $x - [$core xMax]) + max(0, [$core yMin] - $y, $y - [$core yMax])}]
+        set margin [rch_row_distance $block $x $y]
         lappend targets [list port [$bterm getName] $net $x $y [expr {$margin + $radius}]]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
@@ -401,11 +455,12 @@ proc rch_free_site {free master x y limit} {
 # every placed cell takes its sites, unless the nearest free site lies
 # beyond the target's radius: then the diode takes the nearest site clear
 # of fixed cells, and rch_diode_pushed lists it, so that the caller can
-# leave the cells under it free to move. A target with no free site within
+# leave the cells under it free to move. A target with no site within
 # three times its radius gets its diode at the pin, placed, for the
-# caller's detailed_placement to move. skip_clocks leaves out the clock's
-# source nets and the blocks' clock pins, which the clock tree moves onto
-# nets of its own and cannot trace through a diode.
+# caller's detailed_placement to move, if its net has none; if its net has
+# one farther off, it is named and keeps that one. skip_clocks leaves out
+# the clock's source nets and the blocks' clock pins, which the clock tree
+# moves onto nets of its own and cannot trace through a diode.
 proc rch_diode_add {block kinds push skip_clocks} {
     set master [[ord::get_db] findMaster $::rch_diode_master]
     if {$master eq "NULL"} {
@@ -443,8 +498,6 @@ proc rch_diode_add {block kinds push skip_clocks} {
         if {$distance >= 0 && $distance <= $radius} {
             continue
         }
-        set index [rch_diode_index $block $index]
-        set inst [odb::dbInst_create $block $master rch_diode_$index]
         set best [rch_free_site $free $master $x $y [expr {3 * $radius}]]
         # Without push, a free site that lies beyond the radius (less 2 um
         # for the pin's place in the cell) gives way to the nearest site
@@ -458,6 +511,13 @@ proc rch_diode_add {block kinds push skip_clocks} {
                 set pushed 1
             }
         }
+        if {![llength $best] && $distance >= 0} {
+            puts [format "antenna diodes: no site for %s %s within %.2f um; it keeps its diode %.2f um away" $kind $name \
+                [ord::dbu_to_microns [expr {3 * $radius}]] [ord::dbu_to_microns $distance]]
+            continue
+        }
+        set index [rch_diode_index $block $index]
+        set inst [odb::dbInst_create $block $master rch_diode_$index]
         if {[llength $best]} {
             lassign $best cost row site
             set box [$row getBBox]
