@@ -116,11 +116,13 @@ def summary(found, label):
                 entry["ratios"][name] = float(value)
     for rule in sorted(found):
         print(f"{label}: {rule}: {len(found[rule])} markers")
+    order = ["m1", "v1", "m2", "v2", "m3", "v3", "m4", "v4", "m5", "tv1", "tm1", "tv2", "tm2"]
     for (x, y), entry in sorted(gates.items()):
-        layers = [f"{name[:-6]} {value:.0f}" for name, value in entry["ratios"].items()
-                  if name.endswith("_ratio") and value > 0]
+        ratios = entry["ratios"]
+        layers = [f"{name} {ratios[name + '_ratio']:.0f}" for name in order if ratios.get(name + "_ratio", 0) > 0]
+        metal = sum(ratios.get(name + "_ratio", 0) for name in order if not name.startswith(("v", "tv")))
         print(f"{label}: gate at ({x:.2f}, {y:.2f}) fails {', '.join(sorted(entry['rules']))}; "
-              f"layer ratios {', '.join(layers) if layers else 'none'}")
+              f"cumulative metal ratio {metal:.0f}; layer ratios {', '.join(layers) if layers else 'none'}")
     return len(gates)
 
 
