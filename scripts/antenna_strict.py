@@ -157,7 +157,9 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--bad", action="store_true")
     args = parser.parse_args()
-    out = Path(args.out)
+    # Absolute paths throughout, since KLayout finds a relative report path
+    # from elsewhere than the current folder
+    out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     if args.bad:
         paths = bad_layouts(out)
@@ -175,7 +177,7 @@ def main():
         parser.error("--gds and --top are needed")
     if not Path(args.gds).is_file():
         sys.exit(f"antenna_strict: FAIL, no layout {args.gds}")
-    found = run(Path(args.gds), args.top, out, args.threads)
+    found = run(Path(args.gds).resolve(), args.top, out, args.threads)
     total = summary(found, args.top)
     if total:
         sys.exit(f"antenna_strict: FAIL, {total} gates with markers on {args.top} ({args.gds})")

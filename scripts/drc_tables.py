@@ -196,7 +196,9 @@ def main():
     parser.add_argument("--bad", action="store_true")
     args = parser.parse_args()
     tables = args.table or ["topmetal2"]
-    out = Path(args.out)
+    # Absolute paths throughout, since KLayout finds a relative report path
+    # from elsewhere than the current folder
+    out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     if args.bad:
         results = {}
@@ -217,7 +219,7 @@ def main():
         parser.error("--gds and --top are needed")
     if not Path(args.gds).is_file():
         sys.exit(f"drc_tables: FAIL, no layout {args.gds}")
-    found = check(Path(args.gds), args.top, out, tables)
+    found = check(Path(args.gds).resolve(), args.top, out, tables)
     total = summary(found, args.top)
     if total:
         sys.exit(f"drc_tables: FAIL, {total} markers of the tables {', '.join(tables)} and own/TM2.bR_unshielded on {args.top}")
