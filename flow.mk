@@ -345,7 +345,7 @@ flat-timing-bad: handoff-netlists
 CLOCK_BAD_DIR ?= build/clock-bad
 clock-report-bad: handoff-netlists
 	$(FLAT_INPUTS) scripts/flat_timing.sh clock-bad
-	CLOCK_BAD_NETLIST=$(FINAL_BANK)/6_final.v CLOCK_BAD_SPEF=$(FINAL_BANK)/6_final.spef CLOCK_BAD_DIR=$(CLOCK_BAD_DIR) \
+	CLOCK_BAD_NETLIST=$(HANDOFF_BANK_NETLIST) CLOCK_BAD_SPEF=$(FINAL_BANK)/6_final.spef CLOCK_BAD_DIR=$(CLOCK_BAD_DIR) \
 	  sta -no_init -exit scripts/clock_bad_copy.tcl
 	log=$(CLOCK_BAD_DIR)/clock_func_slow.log; \
 	if $(FLAT_INPUTS) FLAT_BANK_NETLIST=$(CLOCK_BAD_DIR)/rch_bank_bad.v FLAT_BANK_SPEF=$(CLOCK_BAD_DIR)/rch_bank_bad.spef \
