@@ -14,7 +14,7 @@ import pya
 SPARES = ("spare cells", "spare_*", "#000000", r"^spare_")
 CLOCK_TREE = ("clock tree", "clkbuf*, delaybuf*, clock_split*", "#5a5a5a", r"^(clkbuf|clkload|delaybuf|clock_split)")
 REPAIR = ("buffers, ties, antenna cells", "outside the units", "#b4b4b4",
-          r"^(ANTENNA_|rch_diode_|fanout|wire|input|output|hold|eco_hold|max_cap|max_length|load_slew|split|rebuffer|scan_in_buffer|scan_out_buffer)")
+          r"^(ANTENNA_|rch_diode_|fanout|wire|input|output|hold|eco_hold|eco_slew_buffer|eco_drive_buffer|eco_memory_buffer|max_cap|max_length|load_slew|split|rebuffer|scan_in_buffer|scan_out_buffer)")
 GROUPS = {
     "rch_top": [
         SPARES,
