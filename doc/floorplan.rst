@@ -616,7 +616,7 @@ output's its budget less e, to 0.01 ns.
 The bank's control registers sit behind a gate and the port registers stay
 on the free clock. The figures as written take d as -0.019 ns and e as
 -0.020 ns, so the inputs take -0.72 to 2.98 ns and the outputs -0.68 to
-4.32 ns from the mean. On the routed bank of the release run R27, d is
+4.32 ns from the mean. On the routed bank of the release run R28, d is
 -0.067 ns and e -0.070 ns, within the check's 0.05 ns. At the slow corner ``flow/rch_bank/abstract.tcl``
 reads the figures of a sample input (``bcast_first``) and output
 (``res_data[0]``) from the constraints, derives them again from the

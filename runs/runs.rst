@@ -530,3 +530,23 @@ marks a figure that the run did not produce.
      - 0
      - 0
      - 20,444 cells, 53.77 mW with the banks
+   * - R28
+     - ``3323b6b`` (checks from ``53e7414``)
+     - rch_bank
+     - release 1.6, sign-off whole (SIGNOFF PASS), every project script and layout check passing
+     - 0.106
+     - 0
+     - 0.017
+     - 0
+     - 0
+     - 25,156 cells, 5.79 mW
+   * - R28
+     - ``3323b6b`` (checks from ``53e7414``)
+     - rch_top
+     - release 1.6, sign-off whole (SIGNOFF PASS), every project script and layout check passing
+     - 0.286
+     - 0
+     - 0.051
+     - 0
+     - 0
+     - 21,226 cells, 53.87 mW with the banks
